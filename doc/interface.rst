@@ -1,0 +1,270 @@
+Wheatear-DPD interface
+======================
+
+This document gives everything that is seen at the ports and registers of
+``wheatear_dpd``, fully enough to verify the block from. Number formats, the
+update sequence and the arithmetic are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 115 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 25 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring reset, active low
+   * - ``tx_tdata``
+     - in
+     - 32
+     - ``clk``
+     - transmit capture sample, Q in 31:16, I in 15:0
+   * - ``tx_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - transmit capture valid
+   * - ``tx_tready``
+     - out
+     - 1
+     - ``clk``
+     - transmit capture ready
+   * - ``fb_tdata``
+     - in
+     - 32
+     - ``clk``
+     - feedback capture sample, Q in 31:16, I in 15:0
+   * - ``fb_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - feedback capture valid
+   * - ``fb_tready``
+     - out
+     - 1
+     - ``clk``
+     - feedback capture ready
+   * - ``coef_tdata``
+     - out
+     - 32
+     - ``clk``
+     - coefficient, Q2.14, imaginary part in 31:16, real part in 15:0
+   * - ``coef_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - coefficient valid
+   * - ``coef_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last (16th) beat of a packet
+   * - ``coef_tready``
+     - in
+     - 1
+     - ``clk``
+     - coefficient ready
+   * - ``ring_in_data``
+     - in
+     - 8
+     - ``ring_clk``
+     - ring byte in
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring byte valid in
+   * - ``ring_out_data``
+     - out
+     - 8
+     - ``ring_clk``
+     - ring byte out
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring byte valid out
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - scan test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 8
+     - shift
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - shift
+     - scan chain outputs, low until the chains are stitched
+
+Every output is driven by a register. While its domain is in reset, every
+``tready`` and ``tvalid`` output and ``ring_out_valid`` is low.
+
+Capture ports
+-------------
+
+Both capture ports are AXI4-Stream slaves. ``tx_tready`` and ``fb_tready``
+rise together on the cycle after an update starts, and each port then takes
+exactly 512 beats. A beat is taken on a rising edge of ``clk`` with ``tvalid``
+and ``tready`` both high, and beat ``n`` becomes sample ``n``. After its
+512th beat a port's ``tready`` is low in the next cycle and stays low until the
+next update. The two ports are independent: either may finish first, and
+alignment starts when both have finished. Outside the capture phase both
+``tready`` outputs are low, and ``tvalid`` and ``tdata`` are ignored.
+
+Coefficient port
+----------------
+
+After a solve that is not singular, the block sends one packet of 16 beats,
+coefficient 0 first, with ``coef_tlast`` high on beat 15 only. ``coef_tvalid``,
+``coef_tdata`` and ``coef_tlast`` hold their values from the cycle in which
+``coef_tvalid`` rises until the beat is taken (``coef_tvalid`` and
+``coef_tready`` high on a rising edge), whatever ``coef_tready`` does in
+between. Each beat is sent exactly once. ``coef_tready`` may change in any
+cycle, including single-cycle gaps, and a stall of any length only delays the
+packet. A singular solve sends no packet.
+
+A ``rst_n`` during the packet drops ``coef_tvalid`` at the first clock edge
+of the reset, so the receiver gets fewer than 16 beats and no
+``coef_tlast``. The receiver must discard such a packet. The next update
+sends a whole packet.
+
+Register ring
+-------------
+
+The node forwards every byte from ``ring_in`` to ``ring_out`` two
+``ring_clk`` cycles later, data and valid alike. It answers a frame of the
+specification's form whose byte 0 equals ``NODE_ID`` (5) by replacing byte 3
+with its response: a read returns the register's value, a write returns byte 2.
+A write takes effect in the cycle after its frame's closing idle cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Access
+     - Contents
+   * - 0x00
+     - ID
+     - read
+     - 0xD5
+   * - 0x01
+     - CONTROL
+     - write
+     - bit 0 START (reads 0)
+   * - 0x02
+     - STATUS
+     - read
+     - bit 0 BUSY, bit 1 DONE, bit 2 SINGULAR, bit 3 START_IGNORED
+   * - 0x03
+     - LAG
+     - read
+     - bits 4:0 the lag found by the last update
+   * - 0x04
+     - LANES
+     - read
+     - the number of lanes
+   * - 0x05
+     - BUILD_CYCLES0
+     - read
+     - BUILD_CYCLES bits 7:0
+   * - 0x06
+     - BUILD_CYCLES1
+     - read
+     - BUILD_CYCLES bits 15:8
+   * - 0x07
+     - BUILD_CYCLES2
+     - read
+     - BUILD_CYCLES bits 23:16
+
+Other addresses read 0 and ignore writes. Writes to read-only registers are
+ignored, and their response is still byte 2.
+
+STATUS bits:
+
+- BUSY is 1 from an accepted START until the update has ended and its results
+  have been copied, and also whenever the ``clk`` domain is in reset or busy,
+  as the ring side sees it through the READY synchronizer. It is 1 for two
+  ``ring_clk`` cycles after ``ring_rst_n`` ends.
+- DONE is set when an update completes (the copy of the results is taken on
+  it) and cleared by an accepted START and by ``ring_rst_n``. After
+  ``ring_rst_n`` a DONE still high in the ``clk`` domain is copied again.
+- SINGULAR, LAG and BUILD_CYCLES read the copy taken with DONE. They are 0
+  after ``ring_rst_n`` until the next copy.
+- START_IGNORED is set by a START write that is not accepted, and cleared by
+  an accepted START and by ``ring_rst_n``.
+
+A START write (bit 0 of CONTROL set) is accepted when the ring side sees
+READY and no START handshake is under way, which is exactly when BUSY is 0.
+Otherwise it is ignored and sets START_IGNORED. A write to CONTROL with bit 0
+clear does nothing.
+
+Where requests meet
+-------------------
+
+- A START write and a status update in the same ``ring_clk`` cycle: the
+  write is judged on BUSY as it was before that cycle, and the copy of the
+  results is taken in the same cycle. An accepted START clears DONE even when
+  the copy's DONE arrives in that cycle.
+- A START against READY: a START seen by the ring side while the ``clk``
+  domain is leaving reset is either accepted before READY falls or ignored.
+  An accepted START whose request reaches a ``clk`` domain that is in reset,
+  or has not seen the request low since its reset, starts no update. BUSY
+  then falls without DONE, which the host reads as a lost start. No update
+  ever starts without a START, and a request never starts two updates.
+- A stalled capture source or coefficient receiver holds BUSY until it moves
+  or ``rst_n`` is asserted.
+- Coefficient back-pressure: see Coefficient port.
+- Both capture ports: beats on the two ports in the same cycle are both
+  taken.
+
+Resets
+------
+
+``rst_n`` alone stops any update at once: the capture ports drop ``tready``,
+the coefficient port drops ``coef_tvalid``, and the engine returns to idle,
+READY once the reset has ended. The SRAM contents, SINGULAR, LAG and
+BUILD_CYCLES are kept. DONE in the ``clk`` domain is cleared, but the ring's
+copy is not. A START handshake that meets a ``rst_n`` ends as described
+above.
+
+``ring_rst_n`` alone clears the ring node's registers, its copy of the
+results and its side of the handshakes. An update that is running goes on,
+and BUSY reads 1 until it ends. The ring forwards nothing while in reset,
+and decodes nothing after it until an idle cycle.
+
+Each reset must last at least 4 cycles of its own clock, with both clocks
+running. Accesses in the first cycle after a reset ends are served: a beat
+offered on a capture port is taken once an update runs, and a ring byte is
+forwarded.

@@ -1,0 +1,408 @@
+Wheatear-DPD specification
+==========================
+
+Wheatear-DPD is the adaptation engine of the digital predistortion loop. It
+takes a transmit capture of 512 complex samples from the actuator and a
+feedback capture of 512 samples from the observation receiver, finds the lag
+between them, builds the normal equations of a 16-term memory polynomial
+(orders 1, 3, 5 and 7, taps 0 to 3) by indirect learning, and solves them for
+the actuator's coefficients. It is hardened as one flat IHP SG13G2 macro,
+``wheatear_dpd``, clocked at 115 MHz. There is one level and no partition, so
+there is no hierarchy to time flat.
+
+The Python reference model (``model/``) follows this document bit for bit.
+Ports, registers and what is seen at them are given in the interface
+document.
+
+Update sequence
+---------------
+
+A START written over the register ring runs one update. The sequencer steps
+through the phases below and returns to idle with DONE set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+     - Cycles at two lanes
+   * - Capture
+     - Both capture ports open together. Each takes exactly 512 beats into
+       its own SRAM (transmit into TX, feedback into B1).
+     - 512 or more, set by the sources
+   * - Alignment
+     - The lanes correlate lags 0 to 31, ``LANES`` lags a pass. The sums are
+       converted to binary32 and stored. The FMA forms the lag metric, and
+       the largest metric gives the lag.
+     - 16 x 513, plus the search
+   * - Basis
+     - B1 is read in address order. The orders 3, 5 and 7 are formed and
+       written to B3, B5 and B7 at the same address.
+     - about 1,030
+   * - Build
+     - 152 terms, ``LANES`` a pass. Each pass streams all 512 samples once.
+     - 76 x 512, plus a short tail
+   * - Solve
+     - LDL^H factorization in place, forward substitution, diagonal scaling
+       and back substitution, on one FMA.
+     - about 10,000 (estimate)
+   * - Output
+     - 16 coefficients as Q2.14 on the coefficient stream.
+     - 16 or more
+   * - Finish
+     - Results are loaded, DONE rises 16 cycles later, and the engine is
+       READY again 16 cycles after DONE.
+     - 33
+
+``LANES`` is the sizing parameter of the top level (1 to 3, set to 2 from the
+first synthesis; see the run record of that synthesis). Each lane retires one
+complex multiply-accumulate a cycle.
+
+Number formats
+--------------
+
+Samples are Q1.15, packed as ``tdata[15:0]`` = I and ``tdata[31:16]`` = Q on
+every stream and in every SRAM word. "Rounded half-up" below means
+``floor(x + 1/2)`` at the kept precision, which for a two's complement value
+is: add half of the last kept bit, then shift right arithmetically.
+
+Basis generator
+~~~~~~~~~~~~~~~
+
+For a feedback sample ``y = I + jQ`` (integers in -32768..32767):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Formula
+     - Width
+   * - ``m2`` (abs(y)^2, Q2.15)
+     - ``(I*I + Q*Q + 2^14) >> 15``
+     - 17 bits unsigned, at most 65,536
+   * - ``m4`` (abs(y)^4, Q3.15)
+     - ``(m2*m2 + 2^14) >> 15``
+     - 18 bits unsigned, at most 131,072
+   * - ``m6`` (abs(y)^6, Q4.15)
+     - ``(m4*m2 + 2^14) >> 15``
+     - 19 bits unsigned, at most 262,144
+   * - basis of order k (k = 3, 5, 7)
+     - ``sat16((I*m + 2^14) >> 15)`` and the same for Q, with ``m`` =
+       ``m2``, ``m4``, ``m6``
+     - 16 bits signed
+
+``sat16`` clamps to -32768..32767, and the shift is arithmetic. The basis of
+order 1 is the feedback sample itself. B3, B5 and B7 hold the orders 3, 5 and
+7 at the address of their sample in B1.
+
+Lanes
+~~~~~
+
+A lane forms ``conj(a) * b`` from two complex 16-bit operands:
+``re = ar*br + ai*bi`` and ``im = ar*bi - ai*br``, each exact in 33 bits.
+Each is rounded half-up to 30 bits, ``(re + 4) >> 3``, and added into a 40-bit
+signed accumulator. Over 512 samples the sum stays below 2^38 in magnitude,
+so it never wraps.
+
+Converter
+~~~~~~~~~
+
+A 40-bit sum leaves the lanes as the binary32 of its integer value, rounded
+to nearest even. Zero becomes +0. No scaling is applied, since the solution
+does not depend on the scale of the equations.
+
+Binary32 fused multiply-add
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fma(a, b, c)`` returns ``a*b + c`` rounded once, to nearest even, with
+these rules:
+
+- An input with a zero exponent field is taken as a zero of its own sign.
+- A NaN input, ``inf * 0``, and the sum of opposite infinities give the
+  canonical NaN ``0x7FC00000``. Otherwise an infinite product or addend gives
+  that infinity.
+- The exact sum is rounded to a 24-bit significand with an unbounded
+  exponent. A rounded magnitude of 2^128 or more gives an infinity of the
+  sum's sign. A rounded magnitude below 2^-126 gives a zero of the sum's
+  sign.
+- An exact zero sum is +0, except that ``(-0) + (-0)`` (a product of zero
+  with negative sign plus a negative zero) is -0.
+
+The operations below write ``-x`` for ``x`` with its sign bit inverted, and
+``mul(a, b)`` for ``fma(a, b, +0)``.
+
+Reciprocal
+~~~~~~~~~~
+
+The reciprocal of a positive normal ``d`` with biased exponent ``E`` and
+fraction ``f`` starts from a seed table of 128 entries indexed by the top
+seven fraction bits, ``k = f[22:16]``:
+
+``T[k] = floor((262144 + 257 + 2k) / (2 * (257 + 2k)))``
+
+which is ``512 / (1 + (k + 0.5)/128)`` rounded half-up, and lies in
+257..510. The seed ``x0`` has sign 0, biased exponent ``253 - E`` and fraction
+``(T[k] - 256) << 15``. A seed exponent of 0 or less gives ``x0 = +0``. Two
+Newton steps follow, each two FMAs:
+
+``e0 = fma(-d, x0, 1.0)``, ``x1 = fma(x0, e0, x0)``,
+``e1 = fma(-d, x1, 1.0)``, ``r = fma(x1, e1, x1)``.
+
+``model/seed_table.py`` writes the table into ``rtl/dpd_recip_seed.sv``.
+
+Coefficient output
+~~~~~~~~~~~~~~~~~~
+
+Each binary32 component ``x`` leaves as ``round(x * 2^14)``, rounded to
+nearest even and clamped to -32768..32767. An exponent field of 255
+(infinity or NaN) clamps by its sign bit.
+
+Alignment
+---------
+
+Lane ``l`` of a pass whose lowest lag is ``L`` correlates lag ``L + l``:
+
+``c[lag] = sum over n = 0..511 of conj(TX[n]) * B1[n + lag]``
+
+with ``B1[a] = 0`` for ``a > 511``. The window is not cleared between
+passes. B1 is read from address ``L`` for ``512 + LANES - 1`` cycles,
+``LANES - 1`` cycles ahead of TX, so that lane ``l`` finds ``B1[n + L + l]``
+in tap ``LANES - 1 - l`` of order 1 when ``TX[n]`` is in the target entry.
+``ceil(32 / LANES)`` passes cover the lags, and a lag slot past 31 (at three
+lanes) is masked and writes nothing. Sum ``c[lag]`` is stored at matrix word
+``152 + lag``.
+
+The lag search reads the 32 words in order and computes
+``metric = fma(im, im, mul(re, re))``. Lag 0 starts as the best, and a later
+lag replaces the best only with a strictly larger metric, so the smaller lag
+wins a tie. Metrics are never negative, so they are compared as unsigned
+integers.
+
+Build
+-----
+
+Term index ``i = 4 * order_index + tap`` numbers the 16 basis functions
+(``order_index`` 0 to 3 for orders 1, 3, 5, 7). For sample ``n`` (0 to 511)
+of a pass, function ``i`` is
+
+``phi_i[n] = B(order)[n + lag - tap]``
+
+read as zero where ``n + lag - tap > 511`` or ``n - tap < 0``. The target is
+``x[n] = TX[n]``. The build forms the 136 entries of the upper triangle and
+the 16 cross terms:
+
+- ``R[i][j] = sum over n of conj(phi_i[n]) * phi_j[n]`` for ``i <= j``, at
+  matrix word ``idx(i, j) = 16i - i(i-1)/2 + (j - i)`` (0 to 135),
+- ``p[i] = sum over n of conj(phi_i[n]) * x[n]`` at word ``136 + i``.
+
+Term ``t`` (0 to 151) is the word address itself: terms 0 to 135 are the
+``R`` entries in row order and 136 to 151 are ``p``. Pass ``k`` gives lane
+``l`` term ``k * LANES + l``, and a lane whose term would be 152 or more is
+masked. ``ceil(152 / LANES)`` passes of 512 cycles run back to back with no
+bubble.
+
+Matrix words hold binary32 pairs, real part in bits 31:0 and imaginary part in
+bits 63:32. Words 184 to 199 are the solver's scratch vector ``v``.
+
+Solver
+------
+
+The solver factors ``R = U^H D U`` in place, with ``U`` unit upper
+triangular and ``D`` real, then solves ``U^H z = p``, ``y = D^-1 z`` and
+``U w = y``. Every complex step below is written as its real FMAs, and the
+order given is the order of each real chain. The real and imaginary chains of
+one element are independent, so the hardware may interleave them.
+
+Factorization, for ``j`` from 0 to 15:
+
+#. For ``k`` from 0 to ``j-1``: ``d = Re M[idx(k,k)]``, ``u = M[idx(k,j)]``,
+   ``v[k] = (mul(d, u.re), mul(d, u.im))``, stored at word ``184 + k``.
+#. ``a = Re M[idx(j,j)]``. For ``k`` from 0 to ``j-1``, with ``u = M[idx(k,j)]``:
+   ``a = fma(-v.re, u.re, a)`` then ``a = fma(-v.im, u.im, a)``. This is
+   ``D[j]``.
+#. If ``D[j]`` is not a positive normal number (sign set, or exponent field 0
+   or 255), the solve stops with SINGULAR and no coefficients are sent.
+#. ``r[j]`` is the reciprocal of ``D[j]``. Word ``idx(j,j)`` becomes
+   ``(D[j], r[j])``.
+#. For ``i`` from ``j+1`` to 15: ``e = M[idx(j,i)]``, and for ``k`` from 0 to
+   ``j-1``, with ``u = M[idx(k,i)]``:
+   ``e.re = fma(-v.re, u.re, e.re)``, ``e.re = fma(-v.im, u.im, e.re)``,
+   ``e.im = fma(-v.re, u.im, e.im)``, ``e.im = fma(v.im, u.re, e.im)``.
+   Then ``M[idx(j,i)] = (mul(e.re, r[j]), mul(e.im, r[j]))``.
+
+Forward substitution, for ``i`` from 0 to 15: ``z = M[136+i]``, and for ``k``
+from 0 to ``i-1``, with ``u = M[idx(k,i)]`` and ``q = M[136+k]``:
+``z.re = fma(-u.re, q.re, z.re)``, ``z.re = fma(-u.im, q.im, z.re)``,
+``z.im = fma(-u.re, q.im, z.im)``, ``z.im = fma(u.im, q.re, z.im)``. Then
+``M[136+i] = z``.
+
+Diagonal scaling, for ``i`` from 0 to 15: ``M[136+i] = (mul(z.re, r[i]),
+mul(z.im, r[i]))``.
+
+Back substitution, for ``i`` from 15 down to 0: ``w = M[136+i]``, and for
+``k`` from ``i+1`` to 15, with ``u = M[idx(i,k)]`` and ``q = M[136+k]``:
+``w.re = fma(-u.re, q.re, w.re)``, ``w.re = fma(u.im, q.im, w.re)``,
+``w.im = fma(-u.re, q.im, w.im)``, ``w.im = fma(-u.im, q.re, w.im)``. Then
+``M[136+i] = w``.
+
+Coefficient ``i`` is ``w[i]``, sent as beat ``i`` of the coefficient packet
+with ``coef_tlast`` on beat 15. It belongs to order ``2 * (i / 4) + 1`` and
+tap ``i mod 4``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - everything but the ring node
+   * - ``ring_clk``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - ring node, its registers and its side of the crossings
+
+The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
+40 ns with ``scan_en`` high. Uncertainty is 0.26 ns for setup and 0.05 ns for
+hold, with 5% on-chip variation, early and late.
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each
+is taken through a two-flop reset synchronizer in its own clock, for the
+assertion as well as the release, so every register of the domain, port
+registers included, changes only after a clock edge. Both clocks must run
+during reset. ``test_mode`` bypasses the synchronizers for scan test.
+
+Minimum reset lengths:
+
+- ``rst_n``: 4 cycles of ``clk``. The synchronizer needs two edges to assert
+  the domain's reset, and the remaining edges cover a first stage that went
+  metastable.
+- ``ring_rst_n``: 4 cycles of ``ring_clk``, for the same reason.
+
+Neither reset needs the other domain's clock to complete. Every handshake
+between the domains recovers from either reset alone, as set out under
+Crossings.
+
+Crossings
+---------
+
+The ring node talks to the sequencer over four crossings:
+
+- READY (the ``clk`` domain is out of reset and idle) is synchronized into
+  ``ring_clk``.
+- START is a four-phase handshake. The ring side raises its request, waits
+  for the acknowledge, drops the request and waits for the acknowledge to
+  fall. The ``clk`` side's acknowledge is its synchronized request, delayed
+  by one register. The ``clk`` side starts an update on a synchronized
+  request only when it is idle and has seen the request low since its reset
+  ended, so a request left over from before a ``rst_n`` never starts an
+  update.
+- DONE is synchronized into ``ring_clk``. On its rising edge the ring side
+  copies SINGULAR, LAG and BUILD_CYCLES, which are held in ``clk`` registers
+  that are loaded 16 cycles before DONE rises and are not reset by
+  ``rst_n``. A ``rst_n`` between the end of an update and the copy therefore
+  still gives a consistent copy.
+- BUSY is read from the ring side: it is set while the START handshake is
+  under way or the synchronized READY is low. READY rises 16 ``clk`` cycles
+  after DONE, so BUSY falls only after the copy has been taken.
+
+Register ring
+-------------
+
+The ring is an 8-bit link with a valid bit, on ``ring_clk``. Every byte that
+arrives on ``ring_in`` leaves on ``ring_out`` exactly two cycles later
+(registered at both pins). A frame is exactly four consecutive valid bytes
+with an idle cycle before and after them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Contents
+   * - 0
+     - node number
+   * - 1
+     - bit 7 write, bits 6:0 register address
+   * - 2
+     - write data (any value on a read)
+   * - 3
+     - response slot
+
+A frame whose byte 0 equals the node number (the top-level parameter
+``NODE_ID``, 5 by default) is answered by replacing byte 3 on ``ring_out``:
+a read returns the register's value, and a write returns byte 2 and takes
+effect. Every other byte, a frame for another node, a shorter or longer run
+of valid bytes, and a frame with a gap in valid are forwarded unchanged and
+never decoded. After ``ring_rst_n`` the node decodes nothing until it has
+seen an idle cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Holds
+   * - ``u_mem_b1``, ``u_mem_b3``, ``u_mem_b5``, ``u_mem_b7``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - basis of one order each, at the sample's address; B1 takes the
+       feedback capture
+   * - ``u_mem_tx``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - transmit capture
+   * - ``u_mem_mat``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - words 0 to 135 ``R``, 136 to 151 ``p``, 152 to 183 the lag sums, 184
+       to 199 the solver's scratch
+
+Each macro sits in ``dpd_sram_512x32`` or ``dpd_sram_256x64`` with its read
+register, so a word addressed in cycle 0 is in the read register in cycle 2.
+The BIST ports are tied off, ``A_DLY`` is tied high as the macro's datasheet
+asks, and the access enables are held off while ``scan_en`` is high.
+
+Build pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - addresses issued to the five SRAMs
+   * - 1
+     - read registers beside each macro
+   * - 2
+     - register file: tap 0 of each order and the target written, taps 1 to 3
+       shift
+   * - 3
+     - read muxes into each lane's operand registers
+   * - 4
+     - partial products, carry-save
+   * - 5
+     - final add, complex combine, rounding to 30 bits
+   * - 6
+     - 40-bit accumulate
+
+The register file's write to the operands (cycles 2 to 3) and the accumulate
+are single-cycle paths with no timing exception. On the first product of a
+pass a lane loads its accumulator instead of adding, and the finished sum
+moves to a dump register. After the last sample of a phase the sequencer
+issues an explicit dump, so that the last pass is stored too.
+
+BUILD_CYCLES counts ``clk`` cycles from the one in which the first build read
+is issued to the one in which the last term is written, both included.
+
+Throughput
+----------
+
+The workload run of the testbench prints ``FIGURE lanes N``,
+``FIGURE build_cycles N`` (the largest over its updates) and
+``FIGURE update_cycles N``. The goal holds ``build_cycles * lanes / 152`` to
+520 cycles or fewer. Back-to-back passes give ``76 * 512 = 38,912`` cycles
+plus the tail at two lanes, about 512.1 a term.

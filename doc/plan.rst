@@ -187,13 +187,20 @@ of a pass, function ``i`` is
 
 ``phi_i[n] = B(order)[n + lag - tap]``
 
-read as zero where ``n + lag - tap > 511`` or ``n - tap < 0``. The target is
-``x[n] = TX[n]``. The build forms the 136 entries of the upper triangle and
-the 16 cross terms:
+and the target is ``x[n] = TX[n]``. Only the rows whose four taps all lie
+inside the capture are summed, which is ``n`` from 3 to ``511 - lag``. A row
+with a tap outside the capture would pair the target with a regressor that
+was never captured, and at a lag of 7 that alone pulled the memory
+coefficients from about 1 to over 5. The build forms the 136 entries of the
+upper triangle and the 16 cross terms, with the sums over those rows:
 
-- ``R[i][j] = sum over n of conj(phi_i[n]) * phi_j[n]`` for ``i <= j``, at
+- ``R[i][j] = sum of conj(phi_i[n]) * phi_j[n]`` for ``i <= j``, at
   matrix word ``idx(i, j) = 16i - i(i-1)/2 + (j - i)`` (0 to 135),
-- ``p[i] = sum over n of conj(phi_i[n]) * x[n]`` at word ``136 + i``.
+- ``p[i] = sum of conj(phi_i[n]) * x[n]`` at word ``136 + i``.
+
+The pass still streams all 512 samples, and the lanes add only the products
+of the summed rows. The first summed product of a pass loads the
+accumulator.
 
 Term ``t`` (0 to 151) is the word address itself: terms 0 to 135 are the
 ``R`` entries in row order and 136 to 151 are ``p``. Pass ``k`` gives lane
@@ -390,8 +397,8 @@ Build pipeline
      - 40-bit accumulate
 
 The register file's write to the operands (cycles 2 to 3) and the accumulate
-are single-cycle paths with no timing exception. On the first product of a
-pass a lane loads its accumulator instead of adding, and the finished sum
+are single-cycle paths with no timing exception. On the first summed product of
+a pass a lane loads its accumulator instead of adding, and the finished sum
 moves to a dump register. After the last sample of a phase the sequencer
 issues an explicit dump, so that the last pass is stored too.
 

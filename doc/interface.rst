@@ -154,8 +154,9 @@ between. Each beat is sent exactly once. ``coef_tready`` may change in any
 cycle, including single-cycle gaps, and a stall of any length only delays the
 packet. A singular solve sends no packet.
 
-A ``rst_n`` during the packet drops ``coef_tvalid`` at the first clock edge
-of the reset, so the receiver gets fewer than 16 beats and no
+A ``rst_n`` during the packet drops ``coef_tvalid`` at the clock edge on
+which the synchronized reset asserts (the second or third edge after
+``rst_n`` falls), so the receiver gets fewer than 16 beats and no
 ``coef_tlast``. The receiver must discard such a packet. The next update
 sends a whole packet.
 

@@ -35,7 +35,7 @@ def render():
         ");",
         "",
         "  // T[k] - 256, indexed by fraction bits 22:16",
-        "  localparam logic [0:127][7:0] SEED_FRACTION = {",
+        "  localparam logic [7:0] SEED_FRACTION [128] = '{",
         "\n".join(rows),
         "  };",
         "",
@@ -58,7 +58,7 @@ def main():
     ap.add_argument("--check", action="store_true",
                     help="compare with the file instead of writing it; exit 1 if it differs")
     ap.add_argument("out", nargs="?",
-                    default=os.path.join(HERE, "..", "rtl", "dpd_recip_seed.sv"))
+                    default=os.path.normpath(os.path.join(HERE, "..", "rtl", "dpd_recip_seed.sv")))
     args = ap.parse_args()
     text = render()
     if args.check:

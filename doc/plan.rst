@@ -34,7 +34,7 @@ through the phases below and returns to idle with DONE set.
      - The lanes correlate lags 0 to 31, ``LANES`` lags a pass. The sums are
        converted to binary32 and stored. The FMA forms the lag metric, and
        the largest metric gives the lag.
-     - 16 x 513, plus the search
+     - 16 x 513, plus 417 for the search
    * - Basis
      - B1 is read in address order. The orders 3, 5 and 7 are formed and
        written to B3, B5 and B7 at the same address.
@@ -45,7 +45,7 @@ through the phases below and returns to idle with DONE set.
    * - Solve
      - LDL^H factorization in place, forward substitution, diagonal scaling
        and back substitution, on one FMA.
-     - about 10,000 (estimate)
+     - 9,703
    * - Output
      - 16 coefficients as Q2.14 on the coefficient stream.
      - 16 or more

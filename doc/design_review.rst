@@ -1,0 +1,142 @@
+Wheatear-DPD design review
+==========================
+
+The plan was reviewed before design work against the requirements alone, by
+reviewers who had no part in it and worked concrete cases through it. A
+second reading added three cases on resets and the ring crossing (R2-1 to
+R2-3). Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the bench run or flow run that
+covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The sum of a pass moved to the dump register only on the first
+       product of the next pass, so alignment pass 15 (lags 30, 31) and build
+       pass 75 (``p[14]``, ``p[15]``) were never stored.
+     - serious
+     - The first pass of a phase loads without dumping, and an explicit dump
+       follows the phase's last sample.
+     - ``test=lags`` (peak at lag 12, then 30, then 31) and every
+       coefficient check, which includes ``p[14]`` and ``p[15]``
+   * - DR-2
+     - With ``coef_tready`` registered at the pin, ready 1, 0, 1 lost or
+       repeated a beat.
+     - serious
+     - ``coef_tready`` drives the output registers' load enable, with the
+       next beat staged behind them.
+     - ``test=backpressure`` and the bench's hold assertion on valid, data
+       and last
+   * - DR-3
+     - The build-cycle figure could not be measured at the ports.
+     - serious
+     - BUILD_CYCLES counter, readable over the ring.
+     - ``test=workload`` prints the FIGURE lines and checks the count
+   * - DR-4
+     - Counting valid bytes left a node released in mid-frame off by two
+       bytes for good, able to answer payload bytes or run a write never
+       sent.
+     - serious
+     - A frame is exactly four valid bytes between idle cycles, anything else
+       is forwarded and never decoded, and nothing is decoded after reset
+       until an idle cycle.
+     - ``test=ring``
+   * - DR-5
+     - A START written during ``rst_n`` started an update at release, and a
+       short ``rst_n`` after the acknowledge reran the aborted update.
+     - serious
+     - READY crosses to the ring, START is a four-phase handshake accepted
+       only while BUSY is 0, and the ``clk`` side starts only after it has
+       seen the request low since its reset.
+     - ``test=reset_core``, ``test=reset_min``
+   * - DR-6
+     - SINGULAR and DONE crossed through separate synchronizers, so one read
+       could see DONE without SINGULAR.
+     - serious
+     - The results settle 16 ``clk`` cycles before DONE, and the ring copies
+       them on the synchronized DONE. The crossing is listed as qualified.
+     - ``test=singular`` (STATUS polled every ring cycle), sign-off
+       crossings check
+   * - DR-7
+     - Four 416.64 um macros from x = 370 um did not fit a 2,100 um arm with
+       gaps, halo and margin.
+     - serious
+     - The row length is a floor on the south arm, and the first outline is
+       2,300 x 1,160 um.
+     - the first placed floorplan and the floorplan check in CI
+   * - DR-8
+     - The cell ceiling of 64,000 was read as relaxing the 32,000 estimate.
+     - not accepted
+     - The ceiling is twice the estimate because synthesis settings alone
+       move the count by half. ``LANES`` is set to come nearest to the
+       estimate.
+     - run record of the first synthesis
+   * - DR-9
+     - Clearing the window at each alignment pass dropped one product of the
+       lower lags and biased the choice.
+     - minor
+     - In alignment B1 is read ``LANES`` - 1 cycles ahead and the window is
+       not cleared.
+     - ``test=lags`` with the close-lag case, and the model's own test of
+       all 32 sums
+   * - DR-10
+     - Registers at both ring pins give two cycles of latency, not one.
+     - minor
+     - The specification states two cycles.
+     - ``test=ring`` checks every forwarded byte
+   * - DR-11
+     - At three lanes a 33rd lag slot and a 153rd term would be written, and
+       six read ports would need a new floorplan.
+     - minor
+     - Both are masked. Three lanes would get their own floorplan and review.
+     - the model's lane-count test; ``LANES`` = 2 was chosen
+   * - DR-12
+     - 32,000 cells come to about 0.56 mm2 after scan, the tree and repair,
+       not 0.43.
+     - minor
+     - The outline uses 0.56 mm2.
+     - synthesis and placement records
+   * - DR-13
+     - A stalled source or receiver holds BUSY forever, and a ``rst_n`` in
+       mid-output leaves a short packet.
+     - minor
+     - No change in hardware. The interface document states both, with
+       ``rst_n`` as the way out.
+     - ``test=reset_core`` (packet cut by ``rst_n``, then a whole one)
+   * - DR-14
+     - The phase cycles did not add up to the stated total.
+     - minor
+     - About 58,700 cycles an update.
+     - ``test=workload`` prints ``update_cycles``
+   * - R2-1
+     - ``rst_n`` just after DONE cleared SINGULAR and LAG while the ring's
+       synchronizer already held DONE, so the copy showed a clean update
+       with lag 0.
+     - serious
+     - SINGULAR, LAG and BUILD_CYCLES are result registers with no reset,
+       loaded 16 cycles before DONE. Only DONE is reset.
+     - ``test=reset_core`` (``rst_n`` just after DONE and during a LAG read)
+   * - R2-2
+     - BUSY held in ring state stayed 1 for good after ``rst_n`` alone, and
+       read 0 during an update after ``ring_rst_n`` alone.
+     - serious
+     - BUSY is the START handshake under way or the synchronized READY low,
+       and READY rises 16 cycles after DONE.
+     - ``test=reset_core``, ``test=reset_ring``
+   * - R2-3
+     - An asynchronously asserted ``rst_n`` cleared the coefficient
+       registers at different times, so the actuator could take a beat with
+       ``coef_tlast`` high and some data bits cleared.
+     - serious
+     - Both resets are asserted and released through two-flop
+       synchronizers, so every register changes only after a clock edge.
+       The minimum reset length covers the added cycles.
+     - ``test=reset_core`` (reset in mid-output), ``test=reset_min``, and
+       timing of the reset paths as clocked paths

@@ -1,0 +1,24 @@
+# Picture of a stage, drawn from its DEF
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_lef $sram_dir/lef/$sram.lef
+}
+read_def $::env(DEF)
+
+# The display controls need the GUI, so the supply wires are dropped from
+# this session instead, to let the cells show.
+if {[info exists ::env(NO_GRID)] && $::env(NO_GRID)} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      foreach wire [$net getSWires] {
+        odb::dbSWire_destroy $wire
+      }
+    }
+  }
+}
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}] $::env(PNG)

@@ -1,0 +1,66 @@
+# Wheatear-DPD build
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place equiv early bench test signoff FORCE
+
+PYTHON ?= python3
+TOP := wheatear_dpd
+LANES ?= 2
+THREADS ?= 4
+BUILD := build
+FLOW := $(BUILD)/flow
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CONFIG := signoff/$(TOP).toml
+
+# stage results, shared by the make includes
+SYNTH_DIR := $(FLOW)/1_synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := $(SYNTH_DIR)/$(TOP).sdc
+FLOORPLAN_DEF := $(FLOW)/2_floorplan/$(TOP).def
+PLACE_DEF := $(FLOW)/3_place/$(TOP).def
+FINAL_DEF := $(FLOW)/final/$(TOP).def
+FINAL_GDS := $(FLOW)/final/$(TOP).gds
+
+# Content stamps
+# A stage depends on a stamp that holds the hash of its inputs' content and
+# settings. The stamp is rewritten only when the hash changes, so a fresh
+# checkout with new file dates reuses the results already in build/.
+# $(call content_stamp,STAMP,INPUT_FILES,SETTINGS)
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+include $(sort $(wildcard tools/*.mk))
+
+all: synth place equiv early bench
+
+# CI checks, each run on its own so that every one is counted
+TEST_CHECKS ?= model bench synth place equiv early floorplan-check
+
+test:
+	@passed=0; failed=0; \
+	for check in $(TEST_CHECKS); do \
+	  echo "=== $$check"; started=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    passed=$$((passed + 1)); result=passed; \
+	  else \
+	    failed=$$((failed + 1)); result=FAILED; \
+	  fi; \
+	  echo "=== $$check $$result in $$(( $$(date +%s) - started )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: model floorplan-check
+model:
+	$(PYTHON) -m pytest -q tests
+
+floorplan-check: $(PLACE_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF)
+
+FORCE:

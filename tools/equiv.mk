@@ -1,0 +1,87 @@
+# equivalence with eqcheck, against a reference written by gatesyn
+
+KIT_LIBS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_LIBS := $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
+  $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+# The platform's technology LEF has the via rules that the placed DEF uses.
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef \
+  $(KIT_LIBS)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+EQUIV_WALL_S ?= 1800
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = [$(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))]
+
+# $(call equiv_job,DIR,EXTRA_LINES): the job file, run in the real folder with its inputs in DIR/in
+define equiv_job
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: $(call quoted_list,$(EQUIV_LIBS))" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQUIV_WALL_S)" \
+	  "report_json: report.json" \
+	  $(2) > $(1)/job.yaml
+endef
+
+# $(call equiv_run,DIR): exit 0 alone passes
+define equiv_run
+	cd $$(realpath $(1)) && eqcheck --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -5 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status in $(1)"; exit 1; fi
+endef
+
+# synthesized netlist, with the stages of synthesis as hints
+EQUIV_SYNTH_DIR := $(FLOW)/equiv_synth
+$(eval $(call content_stamp,$(EQUIV_SYNTH_DIR)/inputs.sha,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.mk,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
+
+$(EQUIV_SYNTH_DIR)/passed: $(EQUIV_SYNTH_DIR)/inputs.sha
+	rm -rf $(EQUIV_SYNTH_DIR)/in $@
+	mkdir -p $(EQUIV_SYNTH_DIR)/in
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --findings $(EQUIV_SYNTH_DIR)/in/ref.findings -o $(EQUIV_SYNTH_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_SYNTH_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_SYNTH_DIR)/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQUIV_SYNTH_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_SYNTH_DIR)/in/stages
+	$(call equiv_job,$(EQUIV_SYNTH_DIR),"hints: ['in/stages']")
+	$(call equiv_run,$(EQUIV_SYNTH_DIR))
+	touch $@
+
+# placed netlist, written from the placed DEF, with the scan outputs taken off both sides
+EQUIV_PLACE_DIR := $(FLOW)/equiv_place
+$(eval $(call content_stamp,$(EQUIV_PLACE_DIR)/inputs.sha,$(PLACE_DEF) $(RTL_FILES) tools/equiv.mk tools/write_netlist.tcl,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
+
+$(EQUIV_PLACE_DIR)/passed: $(EQUIV_PLACE_DIR)/inputs.sha
+	rm -rf $(EQUIV_PLACE_DIR)/in $@
+	mkdir -p $(EQUIV_PLACE_DIR)/in
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIV_PLACE_DIR)/in/ref.findings -o $(EQUIV_PLACE_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_PLACE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_PLACE_DIR)/ref.log; exit 1; }
+	PLACED_DEF=$(PLACE_DEF) NETLIST=$(EQUIV_PLACE_DIR)/placed.v KIT_LEFS="$(KIT_LEFS)" \
+	  laypnr -exit -no_init tools/write_netlist.tcl \
+	  > $(EQUIV_PLACE_DIR)/write.log 2>&1 || { tail -20 $(EQUIV_PLACE_DIR)/write.log; exit 1; }
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, ports = re.subn(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", text, count=1); \
+	  text, decls = re.subn(r"\boutput\s+(\[7:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text); \
+	  sys.exit("scan_out not found in the placed netlist") if ports != 1 or decls != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(EQUIV_PLACE_DIR)/placed.v $(EQUIV_PLACE_DIR)/in/net.v
+	$(call equiv_job,$(EQUIV_PLACE_DIR),)
+	$(call equiv_run,$(EQUIV_PLACE_DIR))
+	touch $@
+
+.PHONY: equiv-synth equiv-place
+equiv-synth: $(EQUIV_SYNTH_DIR)/passed
+equiv-place: $(EQUIV_PLACE_DIR)/passed
+equiv: equiv-synth equiv-place

@@ -6,7 +6,7 @@
 
 PYTHON ?= python3
 TOP := wheatear_dpd
-LANES ?= 2
+LANES ?= 1
 THREADS ?= 4
 BUILD := build
 FLOW := $(BUILD)/flow

@@ -63,7 +63,6 @@ set regfile [list [expr {$centre - 200}] $datapath_bottom [expr {$centre + 200}]
 guide u_regfile u_regfile. $regfile
 set sparse [create_blockage -region $regfile -max_density 50]
 guide u_lane0 {u_lane[0].} [list $row_left $datapath_bottom [expr {$centre - 200}] [expr {$datapath_bottom + 260}]]
-guide u_lane1 {u_lane[1].} [list [expr {$centre + 200}] $datapath_bottom $tx_left [expr {$tx_bottom - $pin_halo - $read_band}]]
 guide u_basis u_basis. [list $row_left [expr {$datapath_bottom + 260}] [expr {$centre - 200}] $notch_floor]
 
 # First pass, timing-driven. The chains are not stitched yet, and the scan

@@ -1,6 +1,6 @@
 // Wheatear-DPD adaptation engine
 module wheatear_dpd #(
-  parameter int         LANES   = 2,
+  parameter int         LANES   = 1,
   parameter logic [7:0] NODE_ID = 8'd5
 ) (
   input  logic        clk,

@@ -59,7 +59,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=2",
+      "+test=ring +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_ring +seed=5",
+      "+test=reset_min +seed=6",
+      "+test=singular +seed=7",
+      "+test=lags +seed=8",
+      "+test=saturate +seed=9"
     ]
   },
   "spec": "doc/plan.rst",
@@ -70,9 +78,10 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
     ]
   },
   "goal": {

@@ -48,6 +48,8 @@ lane 1, which is gone at one lane.
 
 Placement repair reports -0.454 ns of hold at TX's data inputs at the slow
 corner, which the SRAM needs (about 0.9 ns of hold) and which is left to the
-clock tree stage. The outline is the first one, 2,300 x 1,260 um with a
-1,350 x 540 um notch, so one lane leaves the core at 47.9%. The outline is
+clock tree stage. The outline is
+2,300 x 1,260 um with a 1,350 x 540 um notch, which is the plan's first
+outline with the south arm 100 um taller to hold the two-lane area at 54%,
+so one lane leaves the core at 47.9%. The outline is
 set again at RTL freeze from the frozen netlist's area.

@@ -413,3 +413,146 @@ The workload run of the testbench prints ``FIGURE lanes N``,
 ``FIGURE update_cycles N``. The goal holds ``build_cycles * lanes / 152`` to
 520 cycles or fewer. Back-to-back passes give ``76 * 512 = 38,912`` cycles
 plus the tail at two lanes, about 512.1 a term.
+
+Timing budget
+-------------
+
+Every figure below is at the slow corner (1.08 V, 125 C) with 5% on-chip
+variation on cells and nets, early and late.
+
+Register to register. The period is 8.695 ns. Setup uncertainty takes
+0.26 ns, and a scan flop's clock to output (about 0.41 ns) and setup (about
+0.15 ns) leave about 7.9 ns, of which the late derate takes 5%. We therefore
+pipeline for about 7 ns of logic and wire a stage, which is a 24 x 24
+partial-product tree, a 48-bit add with the addend alignment, or a 16 x 16
+multiply with its final add.
+
+SRAM read path. A 512 x 32 macro gives data 6.38 to 6.69 ns after its clock
+at the slow corner, depending on the clock slew and the load, and the read
+register beside its pins needs its setup. With the derate the read path is
+about 7.0 ns, which leaves about 1.4 ns in the period. The clock tree takes
+the SRAM clock pins from the tree about 0.5 ns ahead of the register leaves,
+which adds that much to the read path and takes it from the paths into the
+SRAM, whose address and data have about 5 ns to spare. The 256 x 64 macro
+gives data after 5.15 to 5.29 ns.
+
+SRAM input hold. The macros ask for 0.85 to 1.07 ns of hold on their data,
+address and enables at the slow corner. A flop's clock to output gives about
+0.4 ns, and the early SRAM clock gives 0.5 ns more, so each input needs a
+delay cell or two, which the hold repair adds after the clock tree.
+
+Ports. Budgets count from the mean clock arrival at the port registers.
+Every input is registered at the pin with at most a little logic ahead of
+the register, and every output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Inside (ns)
+   * - ``tx_*``, ``coef_*``
+     - ``clk``
+     - 3.5
+     - 4.93
+   * - ``fb_*``
+     - ``clk``
+     - 4.3
+     - 4.13
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 18
+     - 21.74
+   * - ``scan_in``, ``scan_out`` in shift
+     - both, 40 ns
+     - 18
+     - 21.74
+   * - ``scan_in``, ``scan_out`` in func (chains 0 to 6)
+     - ``clk``
+     - 3.9
+     - 4.53
+
+The inside figure is the period less the outside delay and the setup
+uncertainty. The scan ports sit beside the ring on the west edge and are
+routed by the chip in the same way, so they get the ring's share of the
+period (45%) in both modes.
+
+Resets and crossings. ``rst_n`` and ``ring_rst_n`` reach only the first flop
+of their synchronizers in func mode, and each path is bounded to 4 ns. In
+shift mode ``test_mode`` hands them to every register's clear pin, and the
+bound is 20 ns. Every path between ``clk`` and ``ring_clk`` is bounded to one
+``clk`` period (8.695 ns) without clock latency, with no hold check, so the
+ring's copy of the results sees a settled word.
+
+Floorplan
+---------
+
+The die is an L around the actuator's coefficient-table block, which holds
+the northeast corner. Its bounding box is 2,300 x 1,260 um with a
+1,350 x 540 um notch, so the west arm is 950 um wide and the south arm
+720 um tall. The core keeps 10.08 um to the die on the east and west and
+7.56 um on the north and south.
+
+The basis row sets the south arm's length. The four 512 x 32 macros
+(416.64 x 191.34 um each) sit along the south edge from x = 349.92 um, flipped
+so that their pins face north, with 10 um between their pinless sides. The
+row ends at 2,046.48 um, which leaves the feedback pins and their input
+registers about 340 um west of it. TX sits at the east end of the south arm
+under the notch with its pins facing south into the datapath, and the
+transmit pins are on the notch's floor just west of it. The matrix SRAM
+(784.48 x 118.78 um) sits on the west arm's north edge with its pins facing
+south. The solver, the converter and the coefficient output fill the west
+arm below it, with the coefficient pins on the notch's wall, and the ring
+node stays by the west edge.
+
+Above the basis row, the read registers sit along each macro's pin edge.
+The register file takes the middle of the row at half density, so that its
+ports and the lane's operand registers have room to route, the lane sits to
+its west and the basis generator above B1 and B3. Rows stop 5 um from every
+macro side, a 20 um placement blockage covers each pin edge, and row pieces
+under 14 um are dropped.
+
+Area. The six macros take 491,780 um2. At one lane synthesis gives
+428,733 um2 of cells, and scan flops and placement repair bring it to
+518,559 um2. The clock tree and hold repair are expected to add 30,000 to
+40,000 um2 more.
+
+Pins, in order along each edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+   * - South, west to east
+     - ``fb_tdata[0..31]``, ``fb_tvalid``, ``fb_tready``
+   * - Notch floor, west to east
+     - ``tx_tdata[0..31]``, ``tx_tvalid``, ``tx_tready``
+   * - Notch wall, south to north
+     - ``coef_tdata[0..31]``, ``coef_tvalid``, ``coef_tlast``, ``coef_tready``
+   * - West, south to north
+     - ``scan_in[0..7]``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``,
+       ``scan_out[0..7]``, ``ring_rst_n``, ``ring_clk``, ``ring_in_valid``,
+       ``ring_in_data[0..7]``, ``ring_out_valid``, ``ring_out_data[0..7]``
+
+Power grid
+----------
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails under the rows and
+TopMetal1 straps 2.2 um wide every 75.6 um, which are also the block's supply
+pins. Each SRAM gets its own Metal5 straps (2 um every 10 um) over its
+Metal4 supply pins, joined to the TopMetal1 straps above. Outside the SRAMs
+Metal5 is left to signals. TopMetal2 belongs to the chip. The static drop
+must stay within 3% on each rail.
+
+Scan and clock gating
+---------------------
+
+Every flop is replaced by its scan twin after the floorplan, and eight chains
+are stitched by location after the first global placement. Chains 0 to 6 run
+on ``clk`` and hold about 525 flops each, and chain 7 holds the 90 flops of
+the ring domain. No chain crosses between the clocks or ends on the first
+flop of a synchronizer. Register banks with an enable sit behind the kit's
+clock gate ``sg13g2_slgcp_1``, whose test enable ``scan_en`` opens it during
+shift. ``scan_en`` also holds every SRAM access off.

@@ -1,5 +1,6 @@
 // Coefficient output. Each binary32 pair from the solver is converted to Q2.14
-// in one register stage, then passes a skid stage into the output registers.
+// across the conversion register (alignment ahead of it, rounding and clamp
+// behind it), then passes a skid stage into the output registers.
 // coef_tready is the output registers' load enable, and the next beat waits in
 // the skid register, so a beat is never dropped or sent twice whatever the
 // receiver does. A 4-bit beat count marks beat 15 with coef_tlast.
@@ -28,16 +29,6 @@ module dpd_coef_out (
   logic [31:0] conv_data;
   logic        conv_last;
 
-  dpd_float_to_q214 u_re (
-    .value  (in_re),
-    .result (re_q214)
-  );
-
-  dpd_float_to_q214 u_im (
-    .value  (in_im),
-    .result (im_q214)
-  );
-
   assign in_take = in_valid && in_ready;
 
   dpd_clock_gate u_conv_gate (
@@ -47,12 +38,26 @@ module dpd_coef_out (
     .gclk    (conv_clk)
   );
 
+  dpd_float_to_q214 u_re (
+    .clk    (conv_clk),
+    .rst_n  (rst_n),
+    .value  (in_re),
+    .result (re_q214)
+  );
+
+  dpd_float_to_q214 u_im (
+    .clk    (conv_clk),
+    .rst_n  (rst_n),
+    .value  (in_im),
+    .result (im_q214)
+  );
+
+  assign conv_data = {im_q214, re_q214};
+
   always_ff @(posedge conv_clk or negedge rst_n) begin
     if (!rst_n) begin
-      conv_data <= '0;
       conv_last <= 1'b0;
     end else begin
-      conv_data <= {im_q214, re_q214};
       conv_last <= beat == 4'd15;
     end
   end

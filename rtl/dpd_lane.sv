@@ -1,9 +1,10 @@
 // One multiply-accumulate lane: conj(a) * b, rounded to 30 bits, summed in 40.
-// The operands are registered from the register file read muxes. Each 16x16
-// product is split into two 16x8 partial products in the first stage and added,
-// combined and rounded in the second. The accumulator loads on the first
-// product of a pass and hands the finished sum to the dump register, and the
-// sequencer flushes the last pass of a phase with an explicit dump.
+// The operands are registered from the register file read muxes, b already
+// recoded as radix-4 Booth digits. Each 16x16 product is split into two 16x8
+// partial products in the first stage, with the rounding half folded in, and
+// added, combined and rounded in the second. The 40-bit accumulator loads on
+// the first product of a pass and hands the finished sum to the dump register,
+// and the sequencer flushes the last pass of a phase with an explicit dump.
 module dpd_lane (
   input  logic        clk,
   input  logic        rst_n,
@@ -35,10 +36,10 @@ module dpd_lane (
   // operands
   logic signed [15:0] a_re;
   logic signed [15:0] a_im;
-  logic signed [15:0] b_re;
-  logic signed [15:0] b_im;
+  logic [7:0][2:0]    b_re_booth;
+  logic [7:0][2:0]    b_im_booth;
 
-  // partial products, high and low byte of the b operand
+  // partial products, upper and lower four Booth digits of b
   logic signed [23:0] rr_high;
   logic signed [23:0] rr_low;
   logic signed [23:0] ii_high;
@@ -47,6 +48,39 @@ module dpd_lane (
   logic signed [23:0] ri_low;
   logic signed [23:0] ir_high;
   logic signed [23:0] ir_low;
+
+  // radix-4 Booth digit of three bits of b, as {negative, two, one}
+  function automatic logic [2:0] booth_encode(input logic [2:0] bits);
+    case (bits)
+      3'b001, 3'b010: booth_encode = 3'b001;
+      3'b011:         booth_encode = 3'b010;
+      3'b100:         booth_encode = 3'b110;
+      3'b101, 3'b110: booth_encode = 3'b101;
+      default:        booth_encode = 3'b000;
+    endcase
+  endfunction
+
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] value);
+    for (int k = 0; k < 8; k++) begin
+      booth_digits[k] = booth_encode({value[2*k+1], value[2*k], (k == 0) ? 1'b0 : value[2*k-1]});
+    end
+  endfunction
+
+  // a times four Booth digits, the rows inverted for negative digits and
+  // their ones added at the foot
+  function automatic logic signed [23:0] booth_product(input logic signed [15:0] a,
+                                                      input logic [3:0][2:0] digits);
+    logic signed [23:0] row;
+    logic        [23:0] ones;
+    booth_product = '0;
+    ones = '0;
+    for (int k = 0; k < 4; k++) begin
+      row = digits[k][1] ? 24'(a) <<< 1 : (digits[k][0] ? 24'(a) : 24'sd0);
+      booth_product = booth_product + ((row ^ {24{digits[k][2]}}) <<< (2 * k));
+      ones[2*k] = digits[k][2];
+    end
+    booth_product = booth_product + $signed(ones);
+  endfunction
 
   logic signed [32:0] sum_re;
   logic signed [32:0] sum_im;
@@ -94,13 +128,13 @@ module dpd_lane (
     if (!rst_n) begin
       a_re <= '0;
       a_im <= '0;
-      b_re <= '0;
-      b_im <= '0;
+      b_re_booth <= '0;
+      b_im_booth <= '0;
     end else begin
       a_re <= a_data[15:0];
       a_im <= a_data[31:16];
-      b_re <= b_data[15:0];
-      b_im <= b_data[31:16];
+      b_re_booth <= booth_digits(b_data[15:0]);
+      b_im_booth <= booth_digits(b_data[31:16]);
     end
   end
 
@@ -116,18 +150,20 @@ module dpd_lane (
       ir_high <= '0;
       ir_low  <= '0;
     end else begin
-      rr_high <= a_re * $signed(b_re[15:8]);
-      rr_low  <= a_re * $signed({1'b0, b_re[7:0]});
-      ii_high <= a_im * $signed(b_im[15:8]);
-      ii_low  <= a_im * $signed({1'b0, b_im[7:0]});
-      ri_high <= a_re * $signed(b_im[15:8]);
-      ri_low  <= a_re * $signed({1'b0, b_im[7:0]});
-      ir_high <= a_im * $signed(b_re[15:8]);
-      ir_low  <= a_im * $signed({1'b0, b_re[7:0]});
+      rr_high <= booth_product(a_re, b_re_booth[7:4]);
+      rr_low  <= booth_product(a_re, b_re_booth[3:0]) + 24'sd4;
+      ii_high <= booth_product(a_im, b_im_booth[7:4]);
+      ii_low  <= booth_product(a_im, b_im_booth[3:0]);
+      ri_high <= booth_product(a_re, b_im_booth[7:4]);
+      ri_low  <= booth_product(a_re, b_im_booth[3:0]) + 24'sd4;
+      ir_high <= booth_product(a_im, b_re_booth[7:4]);
+      ir_low  <= booth_product(a_im, b_re_booth[3:0]);
     end
   end
 
   // final add, complex combine and rounding to 30 bits
+  // The half for the rounding is already in rr_low and ri_low, so the
+  // rounded product is the sum's top 30 bits.
   assign sum_re = (33'(rr_high) <<< 8) + 33'(rr_low) + (33'(ii_high) <<< 8) + 33'(ii_low);
   assign sum_im = (33'(ri_high) <<< 8) + 33'(ri_low) - (33'(ir_high) <<< 8) - 33'(ir_low);
 
@@ -136,8 +172,8 @@ module dpd_lane (
       prod_re <= '0;
       prod_im <= '0;
     end else begin
-      prod_re <= 30'((sum_re + 33'sd4) >>> 3);
-      prod_im <= 30'((sum_im + 33'sd4) >>> 3);
+      prod_re <= sum_re[32:3];
+      prod_im <= sum_im[32:3];
     end
   end
 

@@ -65,9 +65,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",
       "+test=reset_min +seed=6",
-      "+test=singular +seed=7",
-      "+test=lags +seed=8",
-      "+test=saturate +seed=9"
+      "+test=lags,singular +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

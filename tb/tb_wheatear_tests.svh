@@ -1,0 +1,681 @@
+// Runs, selected by +test
+
+  int         poll_gap   = 16;
+  logic [7:0] lag_copy   = 8'h00;
+  int         build_copy = 0;
+
+  // bring-up
+  logic brought_up = 1'b0;
+
+  task automatic bring_up(input int core_length = 20, input int ring_length = 8);
+    logic [7:0] status;
+    if (brought_up) return;
+    brought_up = 1'b1;
+    rst_left = core_length;
+    ring_reset_push(ring_length);
+    ring_idle_rst_n = 1'b1;
+    ring_idle(4);
+    wait (rst_left == 0);
+    wait_not_busy("bring-up", 2000, status);
+    if (status != 8'h00) fail($sformatf("STATUS %02h after reset, expected 00", status));
+    read_lanes();
+  endtask
+
+  task automatic wait_not_busy(input string label, input int limit, output logic [7:0] status);
+    longint start = clk_cycle;
+    do begin
+      read_status(status);
+      if (clk_cycle - start > limit) fatal($sformatf("%s: BUSY still 1 after %0d cycles", label, limit));
+    end while (status[BUSY]);
+  endtask
+
+  function automatic void check_build(input int build, input string label);
+    int least;
+    least = 512 * ((TERMS + lanes - 1) / lanes);
+    if (build < least || build > least + 32)
+      fail($sformatf("%s: BUILD_CYCLES %0d outside %0d to %0d at %0d lanes", label, build, least, least + 32, lanes));
+    if (build * lanes > 520 * TERMS)
+      fail($sformatf("%s: BUILD_CYCLES %0d at %0d lanes is over 520 cycles a term", label, build, lanes));
+  endfunction
+
+  // START write that must be accepted
+  task automatic start_update(input int slot, input string label, output longint t3);
+    logic [7:0] status;
+    int         tag3, opened;
+    opened = updates_started;
+    coef_arm(slot);
+    ring_frame_push(NODE_ID, {1'b1, ADDR_CONTROL}, 8'h01, tag3);
+    ring_wait_tag(tag3);
+    t3 = drive_clk_by_tag[tag3 % TN];
+    wait_update_start(opened, label);
+    read_status(status);
+    if (!status[BUSY] || status[DONE] || status[IGNORED])
+      fail($sformatf("%s: STATUS %02h after an accepted START, expected BUSY without DONE or START_IGNORED",
+                     label, status));
+  endtask
+
+  // poll STATUS until DONE; BUSY may not fall first
+  task automatic poll_done(input string label, input logic ignored, output logic [7:0] status);
+    longint start = clk_cycle;
+    do begin
+      read_status(status);
+      if (status[IGNORED] != ignored)
+        fail($sformatf("%s: START_IGNORED %b during the update, expected %b", label, status[IGNORED], ignored));
+      if (!status[DONE] && !status[BUSY]) fatal($sformatf("%s: BUSY fell without DONE", label));
+      if (clk_cycle - start > 400000) fatal($sformatf("%s: no DONE after 400000 cycles", label));
+      if (!status[DONE]) ring_idle(poll_gap);
+    end while (!status[DONE]);
+  endtask
+
+  // results after DONE
+  task automatic check_done(input int slot, input string label, input logic [7:0] status, input int packets_before,
+                            input logic ignored, output int build);
+    logic [7:0] value, expected;
+    if (status[SINGULAR] != case_singular(slot))
+      fail($sformatf("%s: DONE with SINGULAR %b, model %b", label, status[SINGULAR], case_singular(slot)));
+    if (!case_singular(slot) && packets_done != packets_before + 1)
+      fail($sformatf("%s: DONE before a whole coefficient packet", label));
+    ring_read(ADDR_LAG, value);
+    if (value !== case_lag(slot)) fail($sformatf("%s: LAG %0d, model %0d", label, value, case_lag(slot)));
+    read_build(build);
+    check_build(build, label);
+    lag_copy   = case_lag(slot);
+    build_copy = build;
+    wait_not_busy(label, 2000, status);
+    expected = {4'h0, ignored, case_singular(slot), 1'b1, 1'b0};
+    if (status !== expected) fail($sformatf("%s: STATUS %02h after the update, expected %02h", label, status, expected));
+  endtask
+
+  task automatic run_update(input int slot, input string label, output int build, output longint cycles);
+    logic [7:0] status;
+    longint     t3;
+    int         packets_before;
+    packets_before = packets_done;
+    start_update(slot, label, t3);
+    poll_done(label, 1'b0, status);
+    check_done(slot, label, status, packets_before, 1'b0, build);
+    cycles = case_singular(slot) ? 0 : last_beat_cycle - t3;
+    $display("BENCH %s: %s, LAG %0d, BUILD_CYCLES %0d, %0d cycles from START to the last beat",
+             label, case_names[slot], case_lag(slot), build, cycles);
+  endtask
+
+  task automatic simple_update(input string name);
+    int     slot, build;
+    longint cycles;
+    load_case(name, slot);
+    arm_sources(slot);
+    run_update(slot, name, build, cycles);
+  endtask
+
+  // rst_n cut into an update, then the state it must leave
+  task automatic cut_update(input string label, input int length = 5);
+    logic [7:0] status, value;
+    core_reset(length);
+    read_status(status);
+    wait_not_busy(label, 2000, status);
+    if (status[DONE] || status[IGNORED])
+      fail($sformatf("%s: STATUS %02h after an update cut by rst_n, expected neither DONE nor START_IGNORED",
+                     label, status));
+    ring_read(ADDR_LAG, value);
+    if (value !== lag_copy) fail($sformatf("%s: LAG %0d after rst_n, copy was %0d", label, value, lag_copy));
+  endtask
+
+  // 1: three back-to-back updates, capture ports kept busy
+  task automatic test_workload();
+    string  names[3] = '{"workload_a", "workload_b", "workload_c"};
+    int     slots[3];
+    int     build, build_max = 0;
+    longint cycles, cycles_max = 0;
+    for (int u = 0; u < 3; u++) load_case(names[u], slots[u]);
+    source_gaps = 1'b0;
+    bring_up();
+    arm_sources(slots[0]);
+    for (int u = 0; u < 3; u++) begin
+      if (u < 2) queue_sources(slots[u + 1]);
+      run_update(slots[u], names[u], build, cycles);
+      if (build > build_max) build_max = build;
+      if (cycles > cycles_max) cycles_max = cycles;
+    end
+    if (updates_started != 3) fail($sformatf("%0d updates started, expected 3", updates_started));
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE build_cycles %0d", build_max);
+    $display("FIGURE update_cycles %0d", cycles_max);
+  endtask
+
+  // 2: saturating case under coefficient back-pressure with stalled source and receiver, and START while BUSY
+  task automatic test_backpressure();
+    int         s, a, build, packets_before;
+    longint     t3;
+    logic [7:0] status;
+    load_case("saturate", s);
+    load_case("random_lag7", a);
+    bring_up();
+    coef_ready_random = 1'b1;
+    coef_stall_at   = 6;
+    coef_stall_len  = 3000;
+    arm_sources(s);
+    packets_before = packets_done;
+    start_update(s, "saturate", t3);
+
+    wait (source_index[0] >= 200);
+    source_hold = 1500;
+    repeat (200) @(posedge clk);
+    read_status(status);
+    if (status != 8'h01) fail($sformatf("STATUS %02h with a stalled capture source, expected 01", status));
+
+    wait (in_capture == 2'b00);
+    repeat (1000) @(posedge clk);
+    ring_start_may = 1'b0;
+    ring_write(ADDR_CONTROL, 8'h01);
+    ring_start_may = 1'b1;
+    read_status(status);
+    if (status != 8'h09) fail($sformatf("STATUS %02h after a START while BUSY, expected 09", status));
+
+    wait (coef_stall_left > 0);
+    repeat (1000) @(posedge clk);
+    read_status(status);
+    if (status != 8'h09) fail($sformatf("STATUS %02h with a stalled coefficient receiver, expected 09", status));
+    poll_done("saturate", 1'b1, status);
+    check_done(s, "saturate", status, packets_before, 1'b1, build);
+    repeat (200) @(posedge clk);
+    if (updates_started != 1) fail("the ignored START started an update");
+    if (coef_stall_at >= 0) fail("bench: the long coefficient stall never happened");
+    if (ready_gaps_seen == 0) fail("bench: no single-cycle gap in coef_tready met a valid beat");
+    $display("BENCH backpressure: %0d single-cycle ready gaps met a valid beat", ready_gaps_seen);
+
+    // the next accepted START clears START_IGNORED
+    arm_sources(a);
+    start_update(a, "after START_IGNORED", t3);
+    wait (source_index[0] >= 100);
+    cut_update("after START_IGNORED");
+    repeat (100) @(posedge clk);
+  endtask
+
+  // 3: ring framing, forwarding and registers
+  logic [7:0] run_bytes[$];
+
+  task automatic push_run();
+    if (!ring_tail_idle) void'(ring_push(1'b0, 8'h00));
+    foreach (run_bytes[i]) void'(ring_push(1'b1, run_bytes[i]));
+    void'(ring_push(1'b0, 8'h00));
+  endtask
+
+  task automatic read_all(output logic [7:0] values[8]);
+    for (int a = 0; a < 8; a++) ring_read(7'(a), values[a]);
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] initial_values[8], after[8], value;
+    int         tag, tag3;
+    bring_up();
+    read_all(initial_values);
+    if (initial_values[ADDR_STATUS] !== 8'h00 || initial_values[ADDR_LAG] !== 8'h00 || initial_values[ADDR_BUILD0] !== 8'h00 ||
+        initial_values[ADDR_BUILD1] !== 8'h00 || initial_values[ADDR_BUILD2] !== 8'h00)
+      fail("registers after reset are not 0");
+    for (int a = 8; a < 128; a++) ring_read(7'(a), value);
+
+    // writes to read-only and unused registers, and to CONTROL without START
+    foreach (initial_values[a]) if (a != ADDR_CONTROL) ring_write(7'(a), 8'($urandom) | 8'h01);
+    for (int a = 8; a < 128; a += 7) ring_write(7'(a), 8'($urandom) | 8'h01);
+    ring_write(ADDR_CONTROL, 8'hFE);
+    read_all(after);
+    foreach (after[a])
+      if (after[a] !== initial_values[a]) fail($sformatf("register %02h changed from %02h to %02h", a, initial_values[a], after[a]));
+    for (int a = 8; a < 128; a += 7) ring_read(7'(a), value);
+
+    // frames for other nodes, some carrying this node's START frame as payload
+    for (int n = 0; n < 256; n += 17) begin
+      if (n == NODE_ID) continue;
+      ring_frame_push(8'(n), NODE_ID, 8'h81, tag3, 8'h01);
+      ring_frame_push(8'(n), {1'b1, ADDR_CONTROL}, 8'h01, tag3);
+    end
+
+    // runts
+    run_bytes = '{NODE_ID};                           push_run();
+    run_bytes = '{NODE_ID, 8'h81};                    push_run();
+    run_bytes = '{NODE_ID, 8'h81, 8'h01};             push_run();
+    // longer runs
+    run_bytes = '{NODE_ID, 8'h81, 8'h01, 8'h00, 8'h00};                    push_run();
+    run_bytes = '{NODE_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};             push_run();
+    run_bytes = '{8'h09, NODE_ID, 8'h81, 8'h01, 8'h00};                    push_run();
+    run_bytes = '{NODE_ID, 8'h81, 8'h01, 8'h00, NODE_ID, 8'h81, 8'h01, 8'h00}; push_run();
+    // gaps in valid
+    run_bytes = '{NODE_ID, 8'h81};  push_run();  run_bytes = '{8'h01, 8'h00};          push_run();
+    run_bytes = '{NODE_ID};         push_run();  run_bytes = '{8'h81, 8'h01, 8'h00};   push_run();
+    run_bytes = '{NODE_ID, 8'h81, 8'h01}; push_run(); run_bytes = '{8'h00};           push_run();
+    ring_idle(3);
+
+    // back-to-back frames sharing their idle cycles
+    for (int i = 0; i < 24; i++) begin
+      case (i % 4)
+        0: ring_frame_push(NODE_ID, {1'b0, ADDR_ID}, 8'($urandom), tag3);
+        1: ring_frame_push(8'h09, NODE_ID, 8'h81, tag3);
+        2: ring_frame_push(NODE_ID, {1'b0, ADDR_LANES}, 8'($urandom), tag3);
+        default: ring_frame_push(NODE_ID, {1'b1, 7'h20 + 7'(i)}, 8'($urandom), tag3);
+      endcase
+    end
+    ring_wait_tag(tag3);
+
+    // ring_rst_n released in each byte of a frame, in back-to-back bait traffic
+    for (int position = 0; position < 5; position++) begin
+      int first;
+      first = ring_tag_next;
+      for (int f = 0; f < 6; f++) begin
+        // bait: a node counting bytes instead of idles would take 05 81 01 as a START
+        if (f % 2 == 0) ring_frame_push(8'h09, NODE_ID, 8'h81, tag3, 8'h01);
+        else ring_frame_push(NODE_ID, {1'b0, ADDR_ID}, 8'h01, tag3);
+      end
+      // frame f is tags first + 5f to first + 5f + 3, then its idle; release in byte 0 to 3 or the idle of frame 2
+      for (int i = 0; i < ring_queue.size(); i++)
+        if (ring_queue[i].tag >= first + 5 + position && ring_queue[i].tag < first + 10 + position)
+          ring_queue[i].rst_n = 1'b0;
+      for (int f = 0; f < 4; f++) ring_frame_push(NODE_ID, {1'b0, ADDR_ID}, 8'h00, tag3);
+      ring_wait_tag(tag3);
+    end
+
+    // random traffic, START never written
+    for (int i = 0; i < 400; i++) begin
+      int choice;
+      choice = $urandom % 8;
+      if (choice == 0) ring_frame_push(NODE_ID, {1'b0, 7'($urandom % 10)}, 8'($urandom), tag3);
+      else if (choice == 1) begin
+        value = 8'($urandom);
+        if (value[6:0] == ADDR_CONTROL) value[0] = 1'b0;
+        ring_frame_push(NODE_ID, {1'b1, value[6:0]}, value[6:0] == ADDR_CONTROL ? 8'hFE : 8'($urandom), tag3);
+      end else begin
+        value = ($urandom % 4 == 0) ? NODE_ID : 8'($urandom);
+        if (value == 8'h81) value = 8'h80;
+        tag = ring_push(($urandom % 3) != 0, value);
+      end
+      while (ring_queue.size() > 40) @(posedge ring_clk);
+    end
+    ring_idle(8);
+
+    read_all(after);
+    foreach (after[a])
+      if (after[a] !== initial_values[a]) fail($sformatf("register %02h changed from %02h to %02h", a, initial_values[a], after[a]));
+    repeat (100) @(posedge clk);
+    if (updates_started != 0) fail($sformatf("%0d updates started in the ring run", updates_started));
+    if (starts_written != 0) fail("bench: the ring run wrote a START");
+    $display("BENCH ring: %0d frames answered, %0d ring cycles", frames_answered, ring_cycle);
+  endtask
+
+  // 4: rst_n alone
+  task automatic test_reset_core();
+    int         a, b, build, tag3, cut_before, packets_before, offset, ignored_seen = 0, started_seen = 0;
+    longint     t3, solve_start, first_valid_rel;
+    string      label;
+    logic [7:0] status, value;
+    load_case("random_lag7", a);
+    load_case("peak_elsewhere", b);
+    bring_up();
+
+    // rst_n in each clk cycle of the START handshake
+    for (int m = 0; m <= 40; m++) begin
+      int opened, length;
+      opened = updates_started;
+      arm_sources(a);
+      coef_arm(a);
+      ring_frame_push(NODE_ID, {1'b1, ADDR_CONTROL}, 8'h01, tag3);
+      wait (last_driven_tag >= tag3);
+      t3 = clk_cycle;
+      // the release comes after the write has taken effect
+      length = (m < 9) ? 13 - m : 4;
+      core_reset_at(t3 + m, length);
+      wait (rst_at_cycle < 0 && rst_left == 0);
+      read_status(status);
+      wait_not_busy($sformatf("START handshake, rst_n at +%0d", m), 2000, status);
+      if (status[IGNORED]) begin
+        ignored_seen++;
+        if (m >= 4) fail($sformatf("rst_n at +%0d: a START written while idle was ignored", m));
+      end
+      if (status[DONE]) fail($sformatf("rst_n at +%0d: STATUS %02h shows DONE for a cut update", m, status));
+      if (updates_started > opened) started_seen++;
+      repeat (60) @(posedge clk);
+    end
+    $display("BENCH START handshake: %0d of 41 cut updates had started, %0d STARTs ignored",
+             started_seen, ignored_seen);
+
+    // START written during rst_n
+    core_reset_at(clk_cycle + 1, 500);
+    ring_idle(10);
+    read_status(status);
+    if (!status[BUSY]) fail($sformatf("STATUS %02h during rst_n, expected BUSY", status));
+    ring_start_may = 1'b0;
+    ring_write(ADDR_CONTROL, 8'h01);
+    ring_start_may = 1'b1;
+    read_status(status);
+    if (!status[BUSY] || !status[IGNORED]) fail($sformatf("STATUS %02h after a START in rst_n, expected BUSY and START_IGNORED", status));
+    wait (rst_at_cycle < 0 && rst_left == 0);
+    wait_not_busy("START in rst_n", 2000, status);
+    if (status != 8'h08) fail($sformatf("STATUS %02h after a START in rst_n, expected 08", status));
+    repeat (100) @(posedge clk);
+
+    // rst_n in the middle of each phase; the next update uses the same case
+    arm_sources(b);
+    start_update(b, "mid-capture", t3);
+    wait (source_index[0] >= 200);
+    cut_update("mid-capture");
+
+    start_update(b, "mid-alignment", t3);
+    wait (in_capture == 2'b00);
+    repeat (2000) @(posedge clk);
+    cut_update("mid-alignment");
+    arm_sources(b);
+
+    start_update(b, "mid-build", t3);
+    wait (in_capture == 2'b00);
+    repeat (((32 + lanes - 1) / lanes) * 513 + 1100 + 256 * ((TERMS + lanes - 1) / lanes)) @(posedge clk);
+    cut_update("mid-build");
+    arm_sources(b);
+
+    coef_stall_at  = 5;
+    coef_stall_len = 1000000;
+    cut_before = packets_cut;
+    start_update(b, "mid-output", t3);
+    wait (coef_stall_left > 0);
+    repeat (50) @(posedge clk);
+    cut_update("mid-output");
+    coef_stall_left = 0;
+    if (packets_cut != cut_before + 1 || last_cut_beats != 5)
+      fail($sformatf("mid-output: the cut packet had %0d beats, expected 5", last_cut_beats));
+
+    // whole packet after the cut, then rst_n across LAG reads
+    arm_sources(a);
+    packets_before = packets_done;
+    start_update(a, "after the cut", t3);
+    poll_done("after the cut", 1'b0, status);
+    check_done(a, "after the cut", status, packets_before, 1'b0, build);
+    first_valid_rel = first_valid_cycle - ((capture_end[0] > capture_end[1]) ? capture_end[0] : capture_end[1]);
+    for (int o = 0; o < 8; o++) begin
+      ring_frame_push(NODE_ID, {1'b0, ADDR_LAG}, 8'h00, tag3);
+      wait (last_driven_tag >= tag3 - 3);
+      core_reset_at(clk_cycle + 4 * o, 4);
+      ring_wait_tag(tag3);
+      value = out_data_by_tag[tag3 % TN];
+      if (value !== lag_copy) fail($sformatf("LAG read across rst_n (+%0d): %0d, expected %0d", 4 * o, value, lag_copy));
+      wait (rst_at_cycle < 0 && rst_left == 0);
+      read_status(status);
+      if (!status[DONE] || status[SINGULAR]) fail($sformatf("STATUS %02h after rst_n, the ring's copy of DONE was lost", status));
+    end
+    wait_not_busy("LAG reads", 2000, status);
+    read_build(build);
+    if (build != build_copy) fail($sformatf("BUILD_CYCLES %0d after rst_n, copy was %0d", build, build_copy));
+
+    // the solve lies between the build and the first coefficient of the update above
+    solve_start = ((32 + lanes - 1) / lanes) * 513 + 1030 + build_copy + 200;
+    if (first_valid_rel < solve_start + 400)
+      fatal($sformatf("bench: first coefficient %0d cycles after the capture, no room for a cut in the solve",
+                      first_valid_rel));
+    arm_sources(b);
+    start_update(b, "mid-solve", t3);
+    wait (in_capture == 2'b00);
+    repeat ((solve_start + first_valid_rel) / 2) @(posedge clk);
+    if (first_valid_seen) fail("bench: the cut meant for the solve came after the first coefficient");
+    cut_update("mid-solve");
+
+    // rst_n soon after the last beat; the offset moves with the seed, so that runs land before and after the copy
+    offset = 17 + seed % 8;
+    label  = $sformatf("rst_n %0d cycles after the last beat", offset);
+    arm_sources(b);
+    packets_before = packets_done;
+    start_update(b, label, t3);
+    wait (packets_done > packets_before);
+    core_reset_at(last_beat_cycle + offset, 5);
+    wait (rst_at_cycle < 0 && rst_left == 0);
+    wait_not_busy(label, 2000, status);
+    ring_read(ADDR_LAG, value);
+    read_build(build);
+    if (status[DONE]) begin
+      if (status != 8'h02 || value !== case_lag(b))
+        fail($sformatf("%s: STATUS %02h with LAG %0d, model %0d", label, status, value, case_lag(b)));
+      check_build(build, label);
+      $display("BENCH %s: the copy was taken", label);
+    end else begin
+      if (status != 8'h00 || value !== lag_copy || build != build_copy)
+        fail($sformatf("%s: STATUS %02h, LAG %0d, BUILD_CYCLES %0d without a copy, the old copy was LAG %0d, BUILD_CYCLES %0d",
+                       label, status, value, build, lag_copy, build_copy));
+      $display("BENCH %s: no copy, the old one stands", label);
+    end
+    repeat (100) @(posedge clk);
+  endtask
+
+  // 5: ring_rst_n alone
+  task automatic test_reset_ring();
+    int         a, b, build, tag3, packets_before, started_seen = 0;
+    longint     t3;
+    logic [7:0] status, value;
+    load_case("random_lag7", a);
+    load_case("peak_elsewhere", b);
+    bring_up();
+
+    // ring_rst_n in each ring cycle of the START handshake, from byte 3 on
+    for (int position = 0; position < 10; position++) begin
+      int opened, first;
+      opened = updates_started;
+      arm_sources(a);
+      coef_arm(a);
+      ring_frame_push(NODE_ID, {1'b1, ADDR_CONTROL}, 8'h01, tag3);
+      for (int i = 0; i < position + 2; i++) void'(ring_push(1'b0, 8'h00));
+      for (int i = 0; i < ring_queue.size(); i++)
+        if (ring_queue[i].tag >= tag3 + position && ring_queue[i].tag < tag3 + position + 4)
+          ring_queue[i].rst_n = 1'b0;
+      // access from the first cycle after the reset, then one that must be answered
+      void'(ring_push(1'b0, 8'h00));
+      ring_frame_push(NODE_ID, {1'b0, ADDR_ID}, 8'h00, tag3);
+      ring_read(ADDR_ID, value);
+      repeat (100) @(posedge clk);
+      if (updates_started > opened) begin
+        started_seen++;
+        read_status(status);
+        if (!status[BUSY] || status[DONE])
+          fail($sformatf("ring_rst_n at byte 3 + %0d: STATUS %02h while the update runs", position, status));
+        core_reset(5);
+      end
+      wait_not_busy($sformatf("ring_rst_n at byte 3 + %0d", position), 2000, status);
+      if (status != 8'h00) fail($sformatf("ring_rst_n at byte 3 + %0d: STATUS %02h, expected 00", position, status));
+    end
+    $display("BENCH START handshake: %0d of 10 STARTs cut by ring_rst_n had started an update", started_seen);
+
+    // ring_rst_n during an update
+    arm_sources(b);
+    packets_before = packets_done;
+    start_update(b, "ring_rst_n in an update", t3);
+    wait (in_capture == 2'b00);
+    repeat (10000) @(posedge clk);
+    ring_start_may = 1'b0;
+    ring_write(ADDR_CONTROL, 8'h01);
+    ring_start_may = 1'b1;
+    read_status(status);
+    if (status != 8'h09) fail($sformatf("STATUS %02h after a START while BUSY, expected 09", status));
+    ring_reset_push(5);
+    void'(ring_push(1'b0, 8'h00));
+    ring_frame_push(NODE_ID, {1'b0, ADDR_ID}, 8'h00, tag3);
+    read_status(status);
+    if (status != 8'h01) fail($sformatf("STATUS %02h after ring_rst_n in an update, expected 01", status));
+    ring_read(ADDR_LAG, value);
+    read_build(build);
+    if (value != 0 || build != 0) fail($sformatf("LAG %0d, BUILD_CYCLES %0d after ring_rst_n, expected 0", value, build));
+    poll_done("ring_rst_n in an update", 1'b0, status);
+    check_done(b, "ring_rst_n in an update", status, packets_before, 1'b0, build);
+
+    // ring_rst_n after DONE: the copy is taken again
+    ring_reset_push(4);
+    void'(ring_push(1'b0, 8'h00));
+    ring_frame_push(NODE_ID, {1'b0, ADDR_ID}, 8'h00, tag3);
+    wait_not_busy("ring_rst_n after DONE", 200, status);
+    if (status != 8'h02) fail($sformatf("STATUS %02h after ring_rst_n after DONE, expected 02", status));
+    ring_read(ADDR_LAG, value);
+    read_build(build);
+    if (value !== lag_copy || build != build_copy)
+      fail($sformatf("after ring_rst_n: LAG %0d, BUILD_CYCLES %0d, expected %0d and %0d", value, build, lag_copy, build_copy));
+  endtask
+
+  // 6: both resets at their minimum length, alone, together and overlapping
+  task automatic reset_settle(input string label);
+    logic [7:0] status;
+    for (int i = 0; i < 3; i++) ring_read(ADDR_ID, status);
+    wait_not_busy(label, 2000, status);
+    if (status != 8'h00) fail($sformatf("%s: STATUS %02h, expected 00", label, status));
+  endtask
+
+  task automatic test_reset_min();
+    int tag;
+    bring_up(4, 4);
+
+    core_reset(4);
+    reset_settle("rst_n alone");
+
+    ring_reset_push(4);
+    reset_settle("ring_rst_n alone");
+
+    ring_idle(1);
+    tag = ring_push(1'b0, 8'h00, 1'b0);
+    ring_reset_push(3);
+    wait (last_driven_tag >= tag);
+    core_reset(4);
+    reset_settle("both together");
+
+    // rst_n first: it starts about 14 ns before ring_rst_n and ends about 21 ns into it
+    ring_idle(1);
+    tag = ring_push(1'b0, 8'h00);
+    ring_reset_push(4);
+    wait (last_driven_tag >= tag);
+    repeat (2) @(posedge clk);
+    core_reset(4);
+    reset_settle("rst_n, then ring_rst_n");
+
+    // ring_rst_n first: rst_n starts about 14 ns before its end and outlasts it
+    ring_idle(1);
+    ring_reset_push(3);
+    tag = ring_push(1'b0, 8'h00, 1'b0);
+    wait (last_driven_tag >= tag);
+    repeat (2) @(posedge clk);
+    core_reset(4);
+    reset_settle("ring_rst_n, then rst_n");
+
+    simple_update("random_lag7");
+  endtask
+
+  // 7: all-zero capture, STATUS and LAG polled back to back
+  task automatic test_singular();
+    int          z, build, tag3, reads = 0, done_reads = 0, lags_after_done = 0, packets_before;
+    longint      t3, start;
+    logic [7:0]  status, old_lag, new_lag;
+    logic        done_seen = 1'b0, finished = 1'b0, new_lag_seen = 1'b0;
+    read_record_t record;
+    load_case("zero", z);
+    bring_up();
+    // the old copy must differ from the zero case's in LAG and SINGULAR
+    if (updates_started == 0 || lag_copy == case_lag(z)) simple_update("random_lag7");
+    old_lag = lag_copy;
+    new_lag = case_lag(z);
+
+    arm_sources(z);
+    packets_before = packets_done;
+    start_update(z, "zero", t3);
+    read_log.delete();
+    read_log_on = 1'b1;
+    start = clk_cycle;
+    while (!finished) begin
+      while (ring_queue.size() < 12) begin
+        ring_frame_push(NODE_ID, {1'b0, ADDR_STATUS}, 8'h00, tag3);
+        ring_frame_push(NODE_ID, {1'b0, ADDR_STATUS}, 8'h00, tag3);
+        ring_frame_push(NODE_ID, {1'b0, ADDR_LAG}, 8'h00, tag3);
+      end
+      @(posedge ring_clk);
+      while (read_log.size() > 0) begin
+        record = read_log.pop_front();
+        if (record.addr == ADDR_STATUS) begin
+          reads++;
+          if (!done_seen) begin
+            if (record.value[SINGULAR] && !record.value[DONE])
+              fail($sformatf("STATUS %02h: SINGULAR without DONE", record.value));
+            if (record.value[DONE]) begin
+              done_seen = 1'b1;
+              if (!record.value[SINGULAR]) fail($sformatf("STATUS %02h: DONE with a stale SINGULAR", record.value));
+            end else begin
+              if (!record.value[BUSY]) fatal($sformatf("STATUS %02h: BUSY fell without DONE", record.value));
+              if (new_lag_seen) fail("LAG changed before DONE");
+            end
+          end else begin
+            done_reads++;
+            if (record.value[3:1] != 3'b011) fail($sformatf("STATUS %02h after DONE, expected DONE and SINGULAR", record.value));
+            if (!record.value[BUSY] && lags_after_done >= 2) finished = 1'b1;
+          end
+        end else if (record.addr == ADDR_LAG) begin
+          if (record.value !== old_lag && record.value !== new_lag)
+            fail($sformatf("LAG %0d, neither the old %0d nor the new %0d", record.value, old_lag, new_lag));
+          if (record.value === new_lag) new_lag_seen = 1'b1;
+          else if (done_seen) fail($sformatf("LAG %0d after DONE is stale", record.value));
+          if (done_seen) lags_after_done++;
+        end
+      end
+      if (clk_cycle - start > 200000) fatal("zero: no DONE after 200000 cycles");
+    end
+    read_log_on = 1'b0;
+    ring_idle(20);
+    $display("BENCH singular: %0d STATUS reads, %0d after DONE", reads, done_reads);
+    if (reads < 100) fail("bench: too few STATUS reads in the singular run");
+    if (packets_done != packets_before) fail("a singular solve sent coefficients");
+    check_done(z, "zero", 8'h06, packets_before, 1'b0, build);
+  endtask
+
+  // 8: lag search edges, back to back
+  task automatic test_lags();
+    bring_up();
+    simple_update("peak_elsewhere");
+    simple_update("lag30");
+    simple_update("lag31");
+    simple_update("lag0");
+    simple_update("tie");
+    simple_update("close_lags");
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
+      "workload":     test_workload();
+      "backpressure": test_backpressure();
+      "ring":         test_ring();
+      "reset_core":   test_reset_core();
+      "reset_ring":   test_reset_ring();
+      "reset_min":    test_reset_min();
+      "singular":     test_singular();
+      "lags":         test_lags();
+      default:        fatal($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // +test takes one name or several joined by commas, run in order in one simulation
+  task automatic run_test();
+    int first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        run_one(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    repeat (20) @(posedge clk);
+  endtask
+
+  // run time limits, in clk cycles; an update is about 106,000 at one lane
+  function automatic longint watchdog_limit(input string name);
+    case (name)
+      "workload":   return 500000;
+      "reset_core": return 1200000;
+      "lags":       return 900000;
+      "ring":       return 100000;
+      default:      return 400000;
+    endcase
+  endfunction
+
+  task automatic watchdog();
+    longint limit = 0;
+    int     first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        limit += watchdog_limit(test.substr(first, i - 1));
+        first = i + 1;
+      end
+    repeat (limit) @(posedge clk);
+    fatal($sformatf("watchdog: %s still running after %0d cycles", test, limit));
+  endtask

@@ -1,0 +1,103 @@
+# top-level testbench runs under Verilator and Poppy, one per plusargs entry of design.json
+
+SIM_BUILD := $(BUILD)/tb
+SIM_PERIOD_NS ?= 8.695
+SIM_JOBS ?= 2
+SIM_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_SRAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
+# Verilator drops specify blocks, which the kit's clock gate needs, so it gets its own model
+SIM_VERILATOR_CELLS := tb/cells/sg13g2_slgcp_1.sv
+SIM_POPPY_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SIM_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
+SIM_SOURCES := $(RTL_FILES) $(SIM_BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(SIM_INCLUDES))) design.json
+
+# runs as plusargs with ~ for spaces, e.g. +test=ring~+seed=3
+SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+SIM_VERILATOR := verilator --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+SIM_POPPY := poppy sim --timescale 1ns/1ps --threads 1 +notimingchecks
+
+.PHONY: sim sim-verilator sim-poppy
+
+sim: sim-verilator sim-poppy
+
+$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS)
+	@mkdir -p $(@D)
+	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+$(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDES)) $(SIM_POPPY_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) > $@
+
+# $(call sim_verdict,LOG,RC): a run passes with exit code 0, BENCH PASS last and no BENCH FAIL
+define sim_verdict
+if [ $(2) -eq 0 ] && [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); \
+then echo pass; else echo FAIL; fi
+endef
+
+sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
+	@rm -f $(SIM_BUILD)/verilator/summary.txt
+	@for run in $(SIM_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
+	  log=$(SIM_BUILD)/verilator/$$name.log; started=$$(date +%s.%N); rc=0; \
+	  $< $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$started" | bc); \
+	  printf '%-28s %-5s %6.1f s\n' "$$name" "$$($(call sim_verdict,$$log,$$rc))" $$seconds | tee -a $(SIM_BUILD)/verilator/summary.txt; \
+	done
+	@! grep -q FAIL $(SIM_BUILD)/verilator/summary.txt
+
+sim-poppy: $(SIM_BUILD)/poppy/files.f
+	@rm -f $(SIM_BUILD)/poppy/summary.txt
+	@for run in $(SIM_RUNS); do \
+	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
+	  seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
+	  log=$(SIM_BUILD)/poppy/$$name.log; started=$$(date +%s.%N); rc=0; \
+	  $(SIM_POPPY) -f $< --top $(SIM_TOP) --seed $${seed:-1} --cache $(SIM_BUILD)/poppy/cache \
+	    $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$started" | bc); \
+	  printf '%-28s %-5s %6.1f s\n' "$$name" "$$($(call sim_verdict,$$log,$$rc))" $$seconds | tee -a $(SIM_BUILD)/poppy/summary.txt; \
+	done
+	@! grep -q FAIL $(SIM_BUILD)/poppy/summary.txt
+
+# Fault runs: the top is renamed and wrapped in a shell that injects one fault at
+# its ports, and each fault:run pair must fail. The clean pair must pass.
+SIM_FAULT_DIR := $(SIM_BUILD)/faults
+SIM_FAULTS := none:workload ring_latency:ring ring_byte:ring ring_in_reset:ring spurious_start:ring write_lag:ring \
+  lost_start:workload status_done:workload status_busy:workload lag:workload build_cycles:workload \
+  tready_late:workload tready_apart:workload coef_data:workload coef_last:workload \
+  no_capture:workload capture_stuck:backpressure coef_hold:backpressure coef_stuck:backpressure tready_in_reset:reset_core status_ignored:backpressure \
+  singular_early:singular singular_stale:singular lag_stale:singular missing_cases:workload
+
+.PHONY: sim-faults
+
+$(SIM_FAULT_DIR)/wheatear_dpd_core.sv: rtl/wheatear_dpd.sv
+	@mkdir -p $(@D)
+	sed -E 's/\bwheatear_dpd\b/wheatear_dpd_core/g' $< > $@
+
+$(SIM_FAULT_DIR)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) tb/faults/fault_shell.sv $(SIM_FAULT_DIR)/wheatear_dpd_core.sv
+	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/wheatear_dpd.sv,$(RTL_FILES)) \
+	  $(SIM_FAULT_DIR)/wheatear_dpd_core.sv tb/faults/fault_shell.sv $(SIM_BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  || { tail -30 $(@D)/build.log; exit 1; }
+
+sim-faults: $(SIM_FAULT_DIR)/$(SIM_TOP)
+	@rm -f $(SIM_FAULT_DIR)/summary.txt
+	@for pair in $(SIM_FAULTS); do \
+	  fault=$${pair%%:*}; test=$${pair##*:}; log=$(SIM_FAULT_DIR)/$$fault.log; rc=0; \
+	  extra=; [ $$fault = missing_cases ] && extra=+cases=$(SIM_FAULT_DIR)/no_cases; \
+	  $< +test=$$test +fault=$$fault $$extra +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+	  verdict=$$($(call sim_verdict,$$log,$$rc)); \
+	  if [ $$fault = none ]; then want=pass; else want=FAIL; fi; \
+	  if [ $$verdict = $$want ]; then result=ok; else result=MISSED; fi; \
+	  printf '%-16s %-12s %-7s %s\n' $$fault $$test $$result "$$(grep -m1 -o 'BENCH FAIL.*' $$log | cut -c1-110)" \
+	    | tee -a $(SIM_FAULT_DIR)/summary.txt; \
+	done
+	@! grep -q MISSED $(SIM_FAULT_DIR)/summary.txt

@@ -388,11 +388,14 @@ Build pipeline
      - register file: tap 0 of each order and the target written, taps 1 to 3
        shift
    * - 3
-     - read muxes into each lane's operand registers
+     - read muxes into each lane's operand registers, ``b`` recoded into
+       radix-4 Booth digits on the way
    * - 4
-     - partial products, carry-save
+     - partial products of 16 x 8 bits, with the rounding half added to the
+       low ones
    * - 5
-     - final add, complex combine, rounding to 30 bits
+     - final add and complex combine, whose top 30 bits are the rounded
+       product
    * - 6
      - 40-bit accumulate
 

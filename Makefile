@@ -63,4 +63,18 @@ model:
 floorplan-check: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF)
 
+# Hand-off views of the routed block
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+# Timing and layout checks of the routed block, each sign-off group in a
+# folder of its own
+ROUTE_CHECKS := $(BUILD)/flow_route
+.PHONY: signoff-timing signoff-layout
+signoff-timing: $(SYNTH_NETLIST) $(FINAL_DEF)
+	signoff run $(CONFIG) --only slack,clocks,electrical --out $(ROUTE_CHECKS)/so_timing
+
+signoff-layout: $(FINAL_DEF)
+	signoff run $(CONFIG) --only routing,antenna,placement,grid,macros --out $(ROUTE_CHECKS)/so_layout
+
 FORCE:

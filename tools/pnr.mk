@@ -58,3 +58,83 @@ floorplan: $(GRID_ODB)
 place: $(PLACE_ODB)
 place-report: $(PLACE_SUMMARY)
 layout-picture: doc/layout_placed.png
+
+# Clock tree, routing, ECO and the final layout with laypnr
+CTS_ODB := $(FLOW)/4_cts/$(TOP).odb
+GLOBAL_ODB := $(FLOW)/5_route/global.odb
+ROUTE_ODB := $(FLOW)/5_route/$(TOP).odb
+ECO_ODB := $(FLOW)/6_eco/$(TOP).odb
+FINAL_ODB := $(FLOW)/final/$(TOP).odb
+FINAL_NETLIST := $(FLOW)/final/$(TOP).v
+SRAM_MACROS := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+
+# ECO_SPEF=FOLDER has the ECO read the parasitics of a sign-off run on the
+# routed stage (one SPEF a corner) in place of its own extraction.
+ECO_SPEF ?=
+ECO_SPEF_FILES := $(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef))
+
+$(eval $(call content_stamp,$(FLOW)/4_cts/cts.sha,$(PNR_COMMON) flow/cts.tcl $(FLOW)/3_place/place.sha,))
+$(eval $(call content_stamp,$(FLOW)/5_route/global.sha,$(PNR_COMMON) flow/global_route.tcl $(FLOW)/4_cts/cts.sha,))
+$(eval $(call content_stamp,$(FLOW)/5_route/route.sha,$(PNR_COMMON) flow/route.tcl $(FLOW)/5_route/global.sha,))
+$(eval $(call content_stamp,$(FLOW)/6_eco/eco.sha,$(PNR_COMMON) flow/eco.tcl $(FLOW)/5_route/route.sha $(ECO_SPEF_FILES),ECO_SPEF=$(ECO_SPEF)))
+$(eval $(call content_stamp,$(FLOW)/final/final.sha,$(PNR_COMMON) flow/final.tcl $(FLOW)/6_eco/eco.sha,))
+
+$(CTS_ODB): $(FLOW)/4_cts/cts.sha $(PLACE_ODB)
+	$(call pnr_stage,flow/cts.tcl,4_1_cts)
+
+$(GLOBAL_ODB): $(FLOW)/5_route/global.sha $(CTS_ODB)
+	$(call pnr_stage,flow/global_route.tcl,5_1_global_route)
+
+$(ROUTE_ODB): $(FLOW)/5_route/route.sha $(GLOBAL_ODB)
+	$(call pnr_stage,flow/route.tcl,5_2_route)
+
+$(ECO_ODB): $(FLOW)/6_eco/eco.sha $(ROUTE_ODB)
+	$(call pnr_stage,flow/eco.tcl,6_1_eco)
+
+$(FINAL_ODB) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW)/final/final.sha $(ECO_ODB)
+	$(call pnr_stage,flow/final.tcl,7_1_final)
+	@cat $(FLOW)/final/reports/routed.txt
+
+# The GDS merge and the pictures run with the open tools. KLayout's Python
+# module is in the EDA Python, and in python3 too.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+
+$(FINAL_GDS): flow/gds.py $(FINAL_DEF)
+	@mkdir -p $(PNR_LOGS)
+	$(KLAYOUT_PYTHON) flow/gds.py $(FINAL_DEF) $@ $(SRAM_MACROS) > $(PNR_LOGS)/7_2_gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_LOGS)/7_2_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(PNR_LOGS)/7_2_gds.log
+
+doc/layout_routed.png: flow/picture.tcl $(FINAL_DEF)
+	@mkdir -p $(PNR_LOGS)
+	DEF=$(FINAL_DEF) PNG=$@ NO_GRID=1 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_LOGS)/7_3_picture.log 2>&1
+
+# Hand-off views, each corner in a session of its own. They are timed in
+# functional mode, so scan_en and test_mode stay under case analysis.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+VIEW_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(FLOW) THREADS=$(PNR_THREADS) HANDOFF=$(HANDOFF)
+
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
+	@mkdir -p $(PNR_LOGS)
+	$(VIEW_ENV) VIEW=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_$*.log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/8_views_$*.log; exit 1; }
+
+$(addprefix $(HANDOFF)/$(TOP),.lef .v .sdc) &: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
+	@mkdir -p $(PNR_LOGS)
+	$(VIEW_ENV) VIEW=abstract $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_abstract.log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/8_views_abstract.log; exit 1; }
+
+$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+.PHONY: cts global-route route eco final gds layout-routed-picture
+cts: $(CTS_ODB)
+global-route: $(GLOBAL_ODB)
+route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
+final: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+layout-routed-picture: doc/layout_routed.png

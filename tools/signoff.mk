@@ -10,7 +10,22 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early_synth
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(CONFIG)
+# The whole sign-off, then the project's own checks of the routed block. Every
+# part runs, and any failure fails the target at the end.
+.PHONY: signoff-own
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_VIEWS)
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	exit $$status
+
+signoff-own:
+	@status=0; \
+	for check in scan-shift four-state dft-negative; do \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory layout-figures LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(BUILD)/handoff/$(TOP)_%.spef || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) || status=1; \
+	exit $$status

@@ -78,8 +78,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

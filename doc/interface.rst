@@ -128,7 +128,10 @@ Ports
      - scan chain outputs, low until the chains are stitched
 
 Every output is driven by a register. While its domain is in reset, every
-``tready`` and ``tvalid`` output and ``ring_out_valid`` is low.
+``tready`` and ``tvalid`` output and ``ring_out_valid`` is low. Because both
+resets are synchronized on assertion too, the outputs are defined from
+power-up only once each reset has been held for its minimum length (4 cycles
+of its clock). Before that they may take any value.
 
 Capture ports
 -------------

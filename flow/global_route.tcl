@@ -61,12 +61,17 @@ foreach bterm [$block getBTerms] {
     $driver setDoNotTouch 1
     continue
   }
+  # The port keeps its net, whose name the netlist writer gives the port, and
+  # the logic moves to a new net. Moving the port instead left two nets of
+  # one name in the netlist, a loop through the buffer.
   set buffer [odb::dbInst_create $block $buffer_master ${name}_port_buffer]
-  set port_net [odb::dbNet_create $block ${name}_port]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $port_net
+  set inner_net [odb::dbNet_create $block ${name}_inner]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  [$buffer findITerm A] connect $inner_net
+  [$buffer findITerm X] connect $net
   set box [$bterm getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED

@@ -511,8 +511,11 @@ node stays by the west edge.
 
 Above the basis row, the read registers sit along each macro's pin edge.
 The register file takes the middle of the row at half density, so that its
-ports and the lane's operand registers have room to route, the lane sits to
-its west and the basis generator above B1 and B3. Rows stop 5 um from every
+ports and the lane's operand registers have room to route. The basis
+generator takes the foot of the west arm above B1, between the lane band and
+the matrix SRAM. The lane is left to the timing-driven placer, which puts it
+east of the register file, above B7 and below TX, where its multipliers have
+room. Rows stop 5 um from every
 macro side, a 20 um placement blockage covers each pin edge, and row pieces
 under 14 um are dropped.
 

@@ -9,13 +9,15 @@ source $platform/setRC.tcl
 
 # Outline
 # The die is an L whose notch in the northeast belongs to the actuator's
-# coefficient table, so the notch keeps its size and the arms take up the
-# growth. The south arm is 100 um taller than first planned, for 54% over the
-# L-shaped core once the tree and hold cells are in.
+# coefficient table, so the notch keeps its size. The width is held by the
+# basis row, TX beside its end and the feedback pins ahead of it, and the
+# matrix SRAM needs the west arm's 950 um. The south arm's height sets the
+# starting utilization: 294 rows give 54.1% over the L-shaped core with the
+# frozen netlist's cells after scan (484,033 um2) and the six SRAMs.
 set notch_width 1350.0
 set notch_height 540.0
 set west_arm 950.0
-set south_arm 720.0
+set south_arm 586.44
 set die_width [expr {$west_arm + $notch_width}]
 set die_height [expr {$south_arm + $notch_height}]
 

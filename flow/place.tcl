@@ -62,8 +62,13 @@ guide u_mem_mat_read u_mem_mat. [list $matrix_left [expr {$matrix_bottom - $pin_
 set regfile [list [expr {$centre - 200}] $datapath_bottom [expr {$centre + 200}] [expr {$datapath_bottom + 260}]]
 guide u_regfile u_regfile. $regfile
 set sparse [create_blockage -region $regfile -max_density 50]
-guide u_lane0 {u_lane[0].} [list $row_left $datapath_bottom [expr {$centre - 200}] [expr {$datapath_bottom + 260}]]
-guide u_basis u_basis. [list $row_left [expr {$datapath_bottom + 260}] [expr {$centre - 200}] $notch_floor]
+
+# The lane has no guide. Held west of the register file, its registers stayed
+# there while its multipliers spread east into the free space, and a partial
+# product crossed 1 mm of wire (-0.50 ns at global route).
+# The south arm is too low for the basis generator above the lane band, so it
+# takes the foot of the west arm, above B1 and below the matrix SRAM.
+guide u_basis u_basis. [list $row_left [expr {$datapath_bottom + 260}] $matrix_right [expr {$datapath_bottom + 540}]]
 
 # First pass, timing-driven. The chains are not stitched yet, and the scan
 # inputs that stay open are not timed.

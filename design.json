@@ -65,7 +65,8 @@
       "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",
       "+test=reset_min +seed=6",
-      "+test=lags,singular +seed=8"
+      "+test=lags,singular +seed=8",
+      "+test=handshake +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

@@ -41,6 +41,8 @@
   int     core_low_count  = 0;
   int     core_high_count = 0;
   int     core_last_low   = 0;
+  longint release_cycle   = -1;
+  real    clk_edge_time [4096];
 
   localparam int START_LATENCY_LIMIT = 40;
 
@@ -105,6 +107,7 @@
     logic       zero_window, abort, valid, ready_out;
 
     clk_cycle++;
+    clk_edge_time[clk_cycle % 4096] = $realtime;
     ready   = {fb_tready === 1'b1, tx_tready === 1'b1};
     offered = {fb_tvalid, tx_tvalid};
     taken   = 2'b00;
@@ -244,6 +247,7 @@
       rst_left--;
       if (rst_left == 0) begin
         rst_n <= 1'b1;
+        release_cycle = clk_cycle;
         // A START whose request met the reset may not start an update afterwards.
         if (start_pending && start_pending_time < $realtime - clk_period) start_pending = 1'b0;
       end

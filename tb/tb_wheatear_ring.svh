@@ -43,6 +43,7 @@
   logic [7:0] out_data_by_tag  [TN];
   logic       out_valid_by_tag [TN];
   longint     drive_clk_by_tag [TN];
+  real        ring_edge_time   [TN];
   int         out_done_tag = 0;
 
   // register reads seen on the ring
@@ -50,6 +51,7 @@
     logic [6:0] addr;
     logic [7:0] value;
     longint     cycle;
+    longint     edge_index;
   } read_record_t;
 
   read_record_t read_log[$];
@@ -121,6 +123,7 @@
           record.addr  = dec_addr[j];
           record.value = ring_out_data;
           record.cycle = clk_cycle;
+          record.edge_index = ring_cycle - 1;
           read_log.push_back(record);
         end
       end
@@ -137,6 +140,7 @@
     ring_item_t item;
 
     ring_cycle++;
+    ring_edge_time[ring_cycle % TN] = $realtime;
     k = hidx(0);
 
     // sample ring_in

@@ -632,6 +632,96 @@
     simple_update("close_lags");
   endtask
 
+  // 9: lost starts, BUSY held through the whole four-phase handshake
+  // First edge after time t, searched from edge index first. An edge within 5 ps of t leaves the
+  // order of the two clocks to the simulator, so the caller drops that case.
+  function automatic longint ring_edge_after(real t, longint first, inout logic unclear);
+    for (longint m = first; m <= ring_cycle; m++) begin
+      if (ring_edge_time[m % TN] > t - 0.005 && ring_edge_time[m % TN] < t + 0.005) unclear = 1'b1;
+      if (ring_edge_time[m % TN] > t) return m;
+    end
+    unclear = 1'b1;
+    return ring_cycle;
+  endfunction
+
+  function automatic longint clk_edge_after(real t, longint first, inout logic unclear);
+    for (longint c = first; c <= clk_cycle; c++) begin
+      if (clk_edge_time[c % 4096] > t - 0.005 && clk_edge_time[c % 4096] < t + 0.005) unclear = 1'b1;
+      if (clk_edge_time[c % 4096] > t) return c;
+    end
+    unclear = 1'b1;
+    return clk_cycle;
+  endfunction
+
+  // Last ring edge whose STATUS answer must still show BUSY when rst_n ended at clk edge c0 with the
+  // START request up. The clk domain leaves reset after c0 + 2, the request synchronizer and the
+  // acknowledge register raise the acknowledge after c0 + 5, the ring side sees it two edges after
+  // that and drops the request, and the fall takes the same path back. The answer at edge A reads
+  // BUSY as it was after edge A - 1.
+  function automatic longint busy_until(longint c0, longint ring_first, inout logic unclear);
+    longint seen, fall, back;
+    seen = ring_edge_after(clk_edge_time[(c0 + 5) % 4096], ring_first, unclear) + 1;
+    fall = clk_edge_after(ring_edge_time[(seen + 1) % TN], c0, unclear) + 2;
+    back = ring_edge_after(clk_edge_time[fall % 4096], seen, unclear) + 1;
+    return back + 1;
+  endfunction
+
+  task automatic test_handshake();
+    int          tag3, opened, checked = 0, at_edge = 0, skipped = 0;
+    longint      ring_first, last_busy, limit;
+    logic [7:0]  status;
+    logic        unclear, falling;
+    read_record_t record;
+    bring_up();
+
+    for (int i = 0; i < 185; i++) begin
+      wait_not_busy("lost start", 2000, status);
+      opened = updates_started;
+      ring_first = ring_cycle;
+      ring_frame_push(NODE_ID, {1'b1, ADDR_CONTROL}, 8'h01, tag3);
+      wait (last_driven_tag >= tag3);
+      // The request must already be up when the reset ends, so that the clk side never sees it low.
+      core_reset_at(clk_cycle + 2, 14 + i % 37);
+      for (int k = 0; k < (i / 37) % 5; k++) void'(ring_push(1'b0, 8'h00));
+
+      // STATUS back to back until BUSY has been low for a while
+      read_log.delete();
+      read_log_on = 1'b1;
+      falling = 1'b0;
+      limit   = 0;
+      while (limit == 0 || ring_cycle < limit) begin
+        while (ring_queue.size() < 12) ring_frame_push(NODE_ID, {1'b0, ADDR_STATUS}, 8'h00, tag3);
+        @(posedge ring_clk);
+        if (limit == 0 && rst_at_cycle < 0 && rst_left == 0) limit = ring_cycle + 60;
+      end
+      ring_wait_tag(tag3);
+      read_log_on = 1'b0;
+
+      unclear   = 1'b0;
+      last_busy = busy_until(release_cycle, ring_first, unclear);
+      if (unclear) skipped++;
+      while (read_log.size() > 0) begin
+        record = read_log.pop_front();
+        if (record.addr != ADDR_STATUS) continue;
+        if (record.value[DONE] || record.value[IGNORED])
+          fail($sformatf("lost start %0d: STATUS %02h, expected neither DONE nor START_IGNORED", i, record.value));
+        if (!record.value[BUSY]) falling = 1'b1;
+        else if (falling) fail($sformatf("lost start %0d: BUSY rose again after it fell", i));
+        if (unclear || record.edge_index > last_busy) continue;
+        checked++;
+        if (record.edge_index >= last_busy - 1) at_edge++;
+        if (!record.value[BUSY])
+          fail($sformatf("lost start %0d: BUSY fell at ring edge %0d, %0d edges before the acknowledge can have fallen",
+                         i, record.edge_index, last_busy + 1 - record.edge_index));
+      end
+      if (!falling) fail($sformatf("lost start %0d: BUSY never fell", i));
+      if (updates_started != opened) fail($sformatf("lost start %0d: a request that met rst_n started an update", i));
+    end
+    $display("BENCH handshake: %0d STATUS answers checked, %0d in the last two edges of the handshake, %0d cases dropped",
+             checked, at_edge, skipped);
+    if (at_edge < 40) fail("bench: too few STATUS answers near the end of the handshake");
+  endtask
+
   task automatic run_one(input string name);
     case (name)
       "workload":     test_workload();
@@ -642,6 +732,7 @@
       "reset_min":    test_reset_min();
       "singular":     test_singular();
       "lags":         test_lags();
+      "handshake":    test_handshake();
       default:        fatal($sformatf("unknown test %s", name));
     endcase
   endtask

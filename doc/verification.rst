@@ -1,0 +1,222 @@
+Wheatear-DPD verification
+=========================
+
+``wheatear_dpd`` is verified by one self-checking testbench,
+``tb_wheatear_dpd``, that drives the block only at its ports. The capture
+sources play the model's case files, the coefficient receiver compares every
+beat with the model, and the ring driver reads and writes the registers
+through frames of the specification's form. Everything the testbench checks
+comes from the specification and the interface document. It never looks
+inside the design.
+
+Each run is selected by ``+test`` and ``+seed`` (the seed sets the phase of
+``ring_clk`` against ``clk`` and the random traffic). All runs pass in both
+simulators.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - three updates back to back (lags 3, 19 and 26) with the capture
+       sources never idle, and the throughput figures
+   * - ``backpressure``, seed 2
+     - the saturating case, a capture source stalled for 1,500 cycles, a
+       coefficient receiver stalled for 3,000 cycles and then random, a START
+       while BUSY and the START_IGNORED flag it leaves
+   * - ``ring``, seed 3
+     - framing, forwarding, every register address read and written, frames
+       for other nodes, short and long runs, gaps in valid, and
+       ``ring_rst_n`` released in each byte of a frame
+   * - ``reset_core``, seed 4
+     - ``rst_n`` in each ``clk`` cycle of the START handshake, a START
+       during ``rst_n``, ``rst_n`` in each phase of an update, across LAG
+       reads and soon after the last coefficient
+   * - ``reset_ring``, seed 5
+     - ``ring_rst_n`` in each ring cycle of the START handshake, during an
+       update and after DONE
+   * - ``reset_min``, seed 6
+     - both resets at their 4-cycle minimum, alone, together and overlapping
+   * - ``lags,singular``, seed 8
+     - the lag search at lags 0, 12, 30 and 31, an exact tie and two lags
+       within 1%, then the all-zero capture with STATUS and LAG polled back
+       to back
+   * - ``handshake``, seed 9
+     - 185 lost starts, each a START whose request meets ``rst_n``, with
+       STATUS polled back to back until BUSY falls
+
+Lost starts
+-----------
+
+A START accepted just before ``rst_n`` raises a request that the ``clk``
+side may never act on, since it has not seen the request low since its
+reset. The handshake still runs its four phases once the reset ends, and BUSY
+must stay up until the ring side has seen the acknowledge fall. The
+``handshake`` run checks this edge by edge.
+
+The earliest fall follows from the synchronizers in the specification
+(Crossings, and Clocks, resets and modes). With ``rst_n`` released after
+``clk`` edge c0, the core leaves reset after edge c0 + 2 and the
+acknowledge rises after edge c0 + 5 (the two flops of the request
+synchronizer, then the acknowledge register). The ring side sees it at the second ring edge
+after that, and drops the request on the next one. The acknowledge falls at
+the third ``clk`` edge after the request does, and the ring side sees the
+fall at the second ring edge after that. BUSY clears one ring edge later. A
+STATUS answer sent on ring edge A carries BUSY as it was after edge A - 1,
+so every answer up to one edge past the fall must read BUSY. For example,
+with the acknowledge seen at ring edge k, the request drops at k + 1, the
+fall is seen at k + 3, and answers up to edge k + 4 must still read BUSY.
+
+The run computes these edges from the clock edges it has driven. A case in
+which a ``clk`` edge and a ring edge lie within 5 ps of each other is left out,
+because their order is then up to the simulator. At most two of the 185 cases
+were left out on the seeds we tried. The reset length steps through
+37 values and the polls through five phases, so about 75 answers fall on the
+last two edges that read BUSY. The run fails if fewer than 40 do.
+
+Coverage and mutants
+--------------------
+
+The figures below come from the sign-off's function checks (design, bench,
+coverage and mutants) on the eight runs above, in its Verilator build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench
+     - all 8 runs pass, 25.5 s of simulation together
+   * - coverage
+     - 98.1% of lines (1,193 of 1,216), 96.6% of branches (452 of 468)
+   * - mutants, all modules
+     - 27 of 30 caught (bar 85%), 3 more proved equivalent and 1 set aside
+       and redrawn
+   * - mutants, control logic
+     - 16 of 20 caught (bar 70%)
+
+Before the ``handshake`` run was added, nine mutants survived (26 of 30
+and 15 of 20 caught). The run catches two of them. Of the other seven, five
+cannot be seen at the ports at all, one changes only the spacing of
+coefficient beats, and one still needs a case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 9
+     - first flop of the request synchronizer in ``clk`` never reset
+     - caught by ``handshake``
+   * - 100
+     - ring side leaves the release phase without waiting for the
+       acknowledge to fall
+     - caught by ``handshake``
+   * - 5
+     - ``s1_valid`` of the FMA never reset
+     - no input shows it
+   * - 29
+     - the register file's advance flags never reset
+     - no input shows it
+   * - 90
+     - the solver's FMA issue for LAG_WAIT also used in other states
+     - no input shows it
+   * - 92
+     - ``row_last`` loaded in BASIS_TAIL while ``basis_count`` is not 512
+     - no input shows it
+   * - 102
+     - clock gate of lane 0 held open
+     - no input shows it
+   * - 96
+     - conversion stage of the coefficient output refuses a beat while the
+       skid register is full
+     - beat spacing only, not promised
+   * - 26
+     - bit 5 of the FMA's leading-zero count stuck at 1 for results whose
+       leading one is in bits 0 to 32 of the sum
+     - open, needs a new case
+
+Caught
+~~~~~~
+
+**Mutant 100.** The ring side drops its release phase one edge after it drops
+the request, so BUSY falls while the acknowledge is still high. After a lost
+start BUSY falls two ring edges early, and a START written in those edges
+would be accepted against a stale acknowledge. The ``handshake`` run sees
+BUSY low on an answer that must read BUSY.
+
+**Mutant 9.** During ``rst_n`` the first flop of the request synchronizer
+keeps sampling the request, so after the reset the acknowledge rises one
+``clk`` cycle early. When a ring edge falls in that cycle, the whole
+handshake and the fall of BUSY move one ring edge earlier, which the
+``handshake`` run sees on the last answer that must read BUSY.
+
+No input shows it
+~~~~~~~~~~~~~~~~~
+
+**Mutant 5.** The flag follows the solver's FMA issue, which is low while
+the core is in reset, so it is cleared at the first ``clk`` edge of the
+reset. Stage 2 is held in reset on that edge, and a reset lasts at least
+four edges in the core, so nothing it feeds sees the difference.
+
+**Mutant 29.** The flags are fed by the issue flag, which is low in reset,
+so they are zero two edges into the reset. The register file they clock is
+itself held in reset meanwhile.
+
+**Mutant 90.** The forced match adds FMA operations in HEAD at count 3 and,
+after the last coefficient, in OUT_HOLD and IDLE whenever the count is 3 or 7.
+Their results reach the FMA's result register only in cycles where nothing
+reads it. After HEAD the first operation takes its addend from the
+accumulator, and the genuine result of each chain arrives before the chain
+reads the register. After the last coefficient nothing reads it before the
+next update, whose first operations all take explicit addends.
+
+**Mutant 92.** The sequencer always spends some cycles in BASIS_TAIL waiting
+for the basis generator's pipeline, with ``basis_count`` below 512. In those
+cycles the mutant loads ``511 - lag`` into ``row_last``, the value the design
+loads on the last cycle, and the lag cannot change after the search.
+
+**Mutant 102.** The lane's operand, partial-product and product registers
+are clocked in every cycle instead of only while a sample is in flight.
+Whenever a valid sample is in the pipeline the gate is open anyway, and the
+accumulator and dump register load only on valid flags, so the extra loads
+cost power and nothing else.
+
+Beat spacing only
+~~~~~~~~~~~~~~~~~
+
+**Mutant 96.** The coefficient output does not take a beat into its
+conversion stage while the skid register is full. The design does, which
+lets that beat follow the two buffered ones back to back once the receiver
+takes them again. The mutant leaves a one-cycle gap in ``coef_tvalid`` there
+(seen in the ``backpressure`` run). It would also take a beat with both
+stages full and overwrite one, but the solver offers a beat at most every
+fourth cycle and the conversion stage empties in one, so that never happens.
+No beat is lost, repeated, reordered or changed. The interface document
+promises content, order, hold and completion but no spacing of beats, so no
+check of it can fail. Catching this mutant needs a stated rule for the
+spacing, for example that beats held in the block leave back to back while
+``coef_tready`` is high.
+
+Open
+~~~~
+
+**Mutant 26.** The mutant adds 32 to the leading-zero count when the
+leading one of the sum is in bits 0 to 11 of the 76-bit window (bits 12 to
+32 already have that bit set), so the result comes out about 2^32 too small,
+with a zero fraction. Such a sum needs a cancellation of about 37 bits, where
+the addend equals the rounded product and only the product's low bits are
+left. Replaying the twelve cases through the FMA's datapath finds one such
+operation, in the second Newton step of a reciprocal in the ``tie`` case.
+There the remainder is about 2^-40 of ``x1`` and is rounded away in either
+form, so nothing changes. About 1,800 further power-amplifier captures, with
+random seeds and lags, gave no such sum at all. A case that shows the mutant
+needs a solve in which such a remainder reaches a coefficient without being
+rounded away, or clamped to the same rail in both forms. That takes a badly
+conditioned system whose sums are exact in binary32, and we have not found
+one yet.

@@ -10,6 +10,10 @@ the actuator's coefficients. It is hardened as one flat IHP SG13G2 macro,
 ``wheatear_dpd``, clocked at 115 MHz. There is one level and no partition, so
 there is no hierarchy to time flat.
 
+The RTL is frozen at commit ``8fef429``. From then on an RTL change needs a
+reason from a report, a review or a failing test, named in its commit
+message.
+
 The Python reference model (``model/``) follows this document bit for bit.
 Ports, registers and what is seen at them are given in the interface
 document.
@@ -492,10 +496,10 @@ Floorplan
 ---------
 
 The die is an L around the actuator's coefficient-table block, which holds
-the northeast corner. Its bounding box is 2,300 x 1,260 um with a
-1,350 x 540 um notch, so the west arm is 950 um wide and the south arm
-720 um tall. The core keeps 10.08 um to the die on the east and west and
-7.56 um on the north and south.
+the northeast corner. Its bounding box is 2,300 x 1,126.44 um
+(2,590,812 um2) with a 1,350 x 540 um notch, so the west arm is 950 um wide
+and the south arm 586.44 um tall. The core keeps 10.08 um to the die on the
+east and west and 7.56 um on the north and south, and holds 294 rows.
 
 The basis row sets the south arm's length. The four 512 x 32 macros
 (416.64 x 191.34 um each) sit along the south edge from x = 349.92 um, flipped
@@ -519,10 +523,14 @@ room. Rows stop 5 um from every
 macro side, a 20 um placement blockage covers each pin edge, and row pieces
 under 14 um are dropped.
 
-Area. The six macros take 491,780 um2. At one lane synthesis gives
-428,733 um2 of cells, and scan flops and placement repair bring it to
-518,559 um2. The clock tree and hold repair are expected to add 30,000 to
-40,000 um2 more.
+Area. The six macros take 491,780 um2. The frozen netlist has 428,781 um2
+of cells, and the scan flops bring it to 484,033 um2. The outline was set
+from these figures at RTL freeze: 54% over the L-shaped core needs
+1,807,000 um2, and the width is held by the basis row, TX and the feedback
+pins, so the south arm's height takes up the difference. A south arm of 294
+rows gives a core of 1,804,276 um2 and a starting utilization of 54.1%.
+Placement repair, the clock tree and hold repair then bring the cells to
+528,957 um2, or 56.6% (routed layout at commit ``0d05b05``).
 
 Pins, in order along each edge:
 

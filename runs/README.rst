@@ -56,8 +56,47 @@ of each run follows the table.
      - n/a
      - 518,559
 
+   * - ``route-1``
+     - ``c86de2d``
+     - routed, GDS, first outline
+     - +0.143 (sign-off)
+     - 0
+     - +0.117 (sign-off, fast)
+     - none
+     - 0 router markers
+     - 538,510
+   * - ``signoff-1``
+     - ``c86de2d``
+     - whole sign-off of ``route-1``
+     - +0.143
+     - 0
+     - +0.117
+     - none
+     - drc and lvs pass
+     - 538,510
+   * - ``place-2``
+     - ``0d05b05``
+     - placement at the outline of 54%, lane unguided
+     - +0.646
+     - 0
+     - not reported
+     - none predicted
+     - n/a
+     - 510,982
+   * - ``route-2``
+     - ``0d05b05``
+     - routed, GDS, outline of 54%
+     - +0.502 (flow's extraction)
+     - 0
+     - +0.130 (fast)
+     - none
+     - 0 router markers by sign-off's check
+     - 528,957
+
 Records:
 
 - `First synthesis and the lane count <synth_lanes.rst>`_ (``synth-l2``,
   ``synth-l1``)
 - `First placement <place_first.rst>`_ (``place-l2``, ``place-l1``)
+- `First whole sign-off <signoff_first.rst>`_ (``route-1``, ``signoff-1``)
+- `Outline at RTL freeze <outline_freeze.rst>`_ (``place-2``, ``route-2``)

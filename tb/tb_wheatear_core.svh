@@ -44,6 +44,10 @@
   longint release_cycle   = -1;
   real    clk_edge_time [4096];
 
+  // power-up guard
+  int     core_power_up_low = 0;
+  logic   core_judged       = 1'b0;
+
   localparam int START_LATENCY_LIMIT = 40;
 
   function automatic void arm_sources(int slot);
@@ -124,8 +128,17 @@
     end
     zero_window = (!rst_n && core_low_count >= 3) || (rst_n && core_last_low >= 3 && core_high_count <= 3);
 
-    if (zero_window) begin
-      if (tx_tready !== 1'b0 || fb_tready !== 1'b0 || coef_tvalid !== 1'b0)
+    // The flops start at any value, so nothing is judged before the power-up reset has been held
+    // for its minimum length. Releasing it sooner leaves the outputs undefined, so the run stops.
+    if (!core_judged) begin
+      if (core_power_up_low >= POWER_UP_EDGES) core_judged = 1'b1;
+      else if (rst_n !== 1'b0) fatal($sformatf("bench: rst_n released after %0d of %0d clk edges from power-up",
+                                               core_power_up_low, POWER_UP_EDGES));
+      else core_power_up_low++;
+    end
+
+    if (!core_judged || zero_window) begin
+      if (core_judged && (tx_tready !== 1'b0 || fb_tready !== 1'b0 || coef_tvalid !== 1'b0))
         fail($sformatf("in rst_n: tx_tready %b, fb_tready %b, coef_tvalid %b, all must be low",
                        tx_tready, fb_tready, coef_tvalid));
       if (core_low_count == 3) begin

@@ -38,6 +38,10 @@ module tb_wheatear_dpd;
   string test        = "workload";
   string case_dir    = "tests/cases";
 
+  // Outputs start at any value and are left unjudged until each reset has been low for this many
+  // edges of its clock from power-up.
+  localparam int POWER_UP_EDGES = 4;
+
   logic clk        = 1'b0;
   logic ring_clk   = 1'b0;
   logic rst_n      = 1'b0;
@@ -168,7 +172,7 @@ module tb_wheatear_dpd;
 
   // coefficient stream holds under back-pressure
   property coef_held;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !core_judged)
       (coef_tvalid && !coef_tready) |=> (coef_tvalid && $stable(coef_tdata) && $stable(coef_tlast));
   endproperty
   assert property (coef_held)

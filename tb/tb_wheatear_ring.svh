@@ -39,6 +39,10 @@
   int         ring_last_low   = 0;
   logic [1:0] ring_armed      = NO;
 
+  // power-up guard, as on the clk side
+  int         ring_power_up_low = 0;
+  logic       ring_judged       = 1'b0;
+
   // what left ring_out for each byte sent
   logic [7:0] out_data_by_tag  [TN];
   logic       out_valid_by_tag [TN];
@@ -177,6 +181,14 @@
       if (eligible != NO) decode_frame(hidx(-1), eligible, hist_data[hidx(-3)], hist_data[hidx(-2)]);
     end
 
+    // power-up reset
+    if (!ring_judged) begin
+      if (ring_power_up_low >= POWER_UP_EDGES) ring_judged = 1'b1;
+      else if (ring_rst_n !== 1'b0) fatal($sformatf("bench: ring_rst_n released after %0d of %0d ring_clk edges from power-up",
+                                                    ring_power_up_low, POWER_UP_EDGES));
+      else ring_power_up_low++;
+    end
+
     // ring_out carries the byte sampled two cycles ago
     if (ring_cycle > 3) begin
       j = hidx(-2);
@@ -184,10 +196,12 @@
       else if (ring_last_low >= 3 && ring_high_count <= 2) mode = NO;
       else if (ring_last_low > 0 && ring_high_count <= 4) mode = MAYBE;
       else mode = YES;
-      if (mode == NO) begin
-        if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring is in reset");
-      end else if (!(mode == MAYBE && ring_out_valid !== 1'b1)) begin
-        check_forward(j);
+      if (ring_judged) begin
+        if (mode == NO) begin
+          if (ring_out_valid !== 1'b0) fail("ring_out_valid high while the ring is in reset");
+        end else if (!(mode == MAYBE && ring_out_valid !== 1'b1)) begin
+          check_forward(j);
+        end
       end
       if (hist_tag[j] > 0) begin
         out_data_by_tag[hist_tag[j] % TN]  = ring_out_data;

@@ -93,6 +93,19 @@ of each run follows the table.
      - 0 router markers by sign-off's check
      - 528,957
 
+   * - ``signoff-2``
+     - ``efb47f2``
+     - whole sign-off of ``route-2``, ``SIGNOFF PASS``
+     - +0.550
+     - 0
+     - +0.131 (fast)
+     - none
+     - drc and lvs pass, 0 router markers
+     - 528,957
+
+``signoff.csv`` holds the figures of ``signoff-2``, written by the sign-off
+command's ``--record``, which later runs compare against.
+
 Records:
 
 - `First synthesis and the lane count <synth_lanes.rst>`_ (``synth-l2``,
@@ -100,3 +113,4 @@ Records:
 - `First placement <place_first.rst>`_ (``place-l2``, ``place-l1``)
 - `First whole sign-off <signoff_first.rst>`_ (``route-1``, ``signoff-1``)
 - `Outline at RTL freeze <outline_freeze.rst>`_ (``place-2``, ``route-2``)
+- `Second whole sign-off <signoff_second.rst>`_ (``signoff-2``)

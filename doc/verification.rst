@@ -81,8 +81,9 @@ last two edges that read BUSY. The run fails if fewer than 40 do.
 Coverage and mutants
 --------------------
 
-The figures below come from the sign-off's function checks (design, bench,
-coverage and mutants) on the eight runs above, in its Verilator build.
+The figures below come from the sign-off's function checks on the eight
+runs above, in its Verilator build, in the whole sign-off ``signoff-2`` at
+commit ``efb47f2`` (see the run records).
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +99,9 @@ coverage and mutants) on the eight runs above, in its Verilator build.
        and redrawn
    * - mutants, control logic
      - 16 of 20 caught (bar 70%)
+   * - gate simulation
+     - all 8 runs pass on the synthesized and the final netlist, from three
+       random starts and from all ones (16 items)
 
 Before the ``handshake`` run was added, nine mutants survived (26 of 30
 and 15 of 20 caught). The run catches two of them. Of the other seven, five

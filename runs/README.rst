@@ -103,6 +103,16 @@ of each run follows the table.
      - drc and lvs pass, 0 router markers
      - 528,957
 
+   * - ``signoff-3``
+     - ``fb7a24e``
+     - ``make signoff`` from a clean clone, ``SIGNOFF PASS``
+     - +0.550
+     - 0
+     - +0.131 (fast)
+     - none
+     - drc and lvs pass, 0 router markers
+     - 528,957
+
 ``signoff.csv`` holds the figures of ``signoff-2``, written by the sign-off
 command's ``--record``, which later runs compare against.
 

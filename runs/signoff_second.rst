@@ -102,3 +102,14 @@ What these runs did not check, as the notes say:
 - Seven mutants survive, each with its reason in the verification
   document. Mutant 26, deep cancellation in the FMA's leading-zero count, is
   reachable in principle and no case reaches it yet.
+
+Clean rebuild
+-------------
+
+``make signoff`` then ran on a fresh clone of commit ``fb7a24e`` with an
+empty ``build/`` and an empty home folder (run ``signoff-3``). It rebuilt
+synthesis, the whole layout, the GDS and the views in about 3 minutes, gave
+a final DEF and a synthesized netlist identical to those of ``signoff-2``,
+and ended ``SIGNOFF PASS`` with 30 checks passed, the record check among
+them (every figure within 2% of ``runs/signoff.csv``). The project's own
+checks passed after it, and the whole target exited 0 after 26 minutes.

@@ -1,4 +1,4 @@
-# Floorplan and placement with laypnr, one run a stage
+# Layout stages with laypnr, from the floorplan to the hand-off views, one run a stage
 
 LAYPNR ?= laypnr
 OPENROAD ?= openroad

@@ -22,7 +22,9 @@ Views
    * - ``wheatear_dpd.gds``
      - layout with the SRAMs merged
    * - ``wheatear_dpd.lef``
-     - abstract of the L-shaped macro, pins and obstructions
+     - abstract of the L-shaped macro (2,300 x 1,126.44 um bounding box),
+       143 signal pins and the two supplies, obstructions cut to the L,
+       TopMetal2 free
    * - ``wheatear_dpd_slow.lib``, ``wheatear_dpd_fast.lib``
      - timing at 1.08 V, 125 C and at 1.32 V, -40 C, each written with only
        its corner loaded and without a driving cell on the clock ports
@@ -30,8 +32,10 @@ Views
      - netlist, without fill and tap cells
    * - ``wheatear_dpd_slow.spef``, ``wheatear_dpd_fast.spef``
      - parasitics at the maximum and minimum RC
-   * - ``wheatear_dpd_func.sdc``, ``wheatear_dpd_shift.sdc``
-     - the block's constraints by mode
+   * - ``wheatear_dpd.sdc``
+     - the functional constraints as the routed block was timed, with case
+       analysis on the test inputs (the shift mode's are in
+       ``constraints/shift.sdc``)
 
 Pins
 ----

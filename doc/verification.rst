@@ -43,8 +43,8 @@ Runs
      - both resets at their 4-cycle minimum, alone, together and overlapping
    * - ``lags,singular``, seed 8
      - the lag search at lags 0, 12, 30 and 31, an exact tie and two lags
-       within 1%, then the all-zero capture with STATUS and LAG polled back
-       to back
+       within 1%, the ``cancel`` case, then the all-zero capture with STATUS
+       and LAG polled back to back
    * - ``handshake``, seed 9
      - 185 lost starts, each a START whose request meets ``rst_n``, with
        STATUS polled back to back until BUSY falls
@@ -106,7 +106,8 @@ commit ``efb47f2`` (see the run records).
 Before the ``handshake`` run was added, nine mutants survived (26 of 30
 and 15 of 20 caught). The run catches two of them. Of the other seven, five
 cannot be seen at the ports at all, one changes only the spacing of
-coefficient beats, and one still needs a case.
+coefficient beats, and one is caught by the ``cancel`` case that was added
+to the ``lags,singular`` run afterwards.
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +144,7 @@ coefficient beats, and one still needs a case.
    * - 26
      - bit 5 of the FMA's leading-zero count stuck at 1 for results whose
        leading one is in bits 0 to 32 of the sum
-     - open, needs a new case
+     - caught by ``lags,singular`` (``cancel`` case)
 
 Caught
 ~~~~~~
@@ -153,6 +154,30 @@ the request, so BUSY falls while the acknowledge is still high. After a lost
 start BUSY falls two ring edges early, and a START written in those edges
 would be accepted against a stale acknowledge. The ``handshake`` run sees
 BUSY low on an answer that must read BUSY.
+
+**Mutant 26.** The mutant adds 32 to the leading-zero count when the
+leading one of the sum is in bits 0 to 11 of the 76-bit window (bits 12 to
+32 already have that bit set), so the result comes out about 2^32 too small,
+with a zero fraction. Such a sum needs a cancellation of about 37 bits, and
+none of the power-amplifier cases has one. Only one operation of the ``tie``
+case gets there, and its remainder is rounded away in either form.
+
+The ``cancel`` case was built for it. Its feedback is zero except for four
+samples, 8 apart, and its TX is the same four samples scaled by 2566/4096.
+Three of the samples have abs(y)^2 within 2^14 of 2^30, where orders 3, 5
+and 7 equal order 1 exactly. The fourth (32516 + 5496j) is 1.3% stronger,
+so the higher orders differ from order 1 at that sample alone. Since the
+samples are further apart than the taps, the system splits into four
+identical blocks of four orders, each badly conditioned. One step
+of the forward substitution, ``fma(0xBF804401, 0x4DA0E348, 0x4DA138C2)`` =
+``0xBB520000``, cancels 38 bits and leaves its leading one at bit 10. The
+remainder reaches coefficients 4, 8 and 12 and moves them by up to 3.5
+units of Q2.14 (the real part of coefficient 8 is ``0x5523`` and becomes
+``0x5526``), which the coefficient receiver sees. We found the case by
+replaying every FMA of an update through a copy of the datapath and
+searching over sparse captures of this kind. Only a few captures in a
+thousand reached bit 11 or lower, and most of those were singular or lost
+the change in the Q2.14 rounding.
 
 **Mutant 9.** During ``rst_n`` the first flop of the request synchronizer
 keeps sampling the request, so after the reset the acknowledge rises one
@@ -206,21 +231,3 @@ promises content, order, hold and completion but no spacing of beats, so no
 check of it can fail. Catching this mutant needs a stated rule for the
 spacing, for example that beats held in the block leave back to back while
 ``coef_tready`` is high.
-
-Open
-~~~~
-
-**Mutant 26.** The mutant adds 32 to the leading-zero count when the
-leading one of the sum is in bits 0 to 11 of the 76-bit window (bits 12 to
-32 already have that bit set), so the result comes out about 2^32 too small,
-with a zero fraction. Such a sum needs a cancellation of about 37 bits, where
-the addend equals the rounded product and only the product's low bits are
-left. Replaying the twelve cases through the FMA's datapath finds one such
-operation, in the second Newton step of a reciprocal in the ``tie`` case.
-There the remainder is about 2^-40 of ``x1`` and is rounded away in either
-form, so nothing changes. About 1,800 further power-amplifier captures, with
-random seeds and lags, gave no such sum at all. A case that shows the mutant
-needs a solve in which such a remainder reaches a coefficient without being
-rounded away, or clamped to the same rail in both forms. That takes a badly
-conditioned system whose sums are exact in binary32, and we have not found
-one yet.

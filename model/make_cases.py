@@ -246,6 +246,17 @@ def zero_case():
     return [0] * N, [0] * N
 
 
+def cancel_case():
+    """FB four spikes, three of them with abs(y)**2 near 2**30, TX the same spikes
+    scaled by 2566/4096."""
+    fb_iq = [(0, 0)] * N
+    for a, v in ((16, (15256, 29000)), (24, (-9608, -31328)),
+                 (32, (26680, -19024)), (40, (32516, 5496))):
+        fb_iq[a] = v
+    tx_iq = [(int(round(i * 2566 / 4096)), int(round(q * 2566 / 4096))) for i, q in fb_iq]
+    return [wm.pack_iq(*v) for v in tx_iq], [wm.pack_iq(*v) for v in fb_iq]
+
+
 # ---------------------------------------------------------------------------
 # Case list: (name, description, maker, checks, search)
 #
@@ -313,6 +324,9 @@ def case_list():
         ("saturate", "full-scale and most-negative samples, every basis order saturates, lag 5",
          saturate_case, {"lag": 5}),
         ("zero", "all-zero captures", zero_case, {"lag": 0, "singular": 1}),
+        # a forward-substitution sum with its leading one at bit 10, carried into coef 4, 8 and 12
+        ("cancel", "FB four spikes of nearly equal power, TX a scaled copy: one FMA sum leads at bit 10",
+         cancel_case, {"lag": 0, "singular": 0, "no_clamp": True}),
         _pa_entry("workload_a"),
         _pa_entry("workload_b"),
         _pa_entry("workload_c"),

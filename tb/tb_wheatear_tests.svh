@@ -630,6 +630,7 @@
     simple_update("lag0");
     simple_update("tie");
     simple_update("close_lags");
+    simple_update("cancel");
   endtask
 
   // 9: lost starts, BUSY held through the whole four-phase handshake
@@ -753,7 +754,7 @@
     case (name)
       "workload":   return 500000;
       "reset_core": return 1200000;
-      "lags":       return 900000;
+      "lags":       return 1000000;
       "ring":       return 100000;
       default:      return 400000;
     endcase

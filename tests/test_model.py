@@ -87,6 +87,8 @@ FMA_CASES = [
     (THREE, 0x33800000, ONE, 0x3F800002, "1 + 3*2**-24 ties to even"),
     # huge cancellation: (1+2**-23)*(1-2**-23) - 1 = -2**-46 exactly
     (0x3F800001, 0x3F7FFFFE, 0xBF800000, 0xA8800000, "fused cancellation -2**-46"),
+    # a forward-substitution step of the cancel case, 38 bits cancel
+    (0xBF804401, 0x4DA0E348, 0x4DA138C2, 0xBB520000, "fused cancellation in the cancel case"),
 ]
 
 

@@ -82,8 +82,8 @@ Coverage and mutants
 --------------------
 
 The figures below come from the sign-off's function checks on the eight
-runs above, in its Verilator build, in the whole sign-off ``signoff-2`` at
-commit ``efb47f2`` (see the run records).
+runs above, in its Verilator build, in the whole sign-off ``signoff-4`` at
+commit ``b5f174a`` (see the run records).
 
 .. list-table::
    :header-rows: 1
@@ -91,11 +91,12 @@ commit ``efb47f2`` (see the run records).
    * - Check
      - Result
    * - bench
-     - all 8 runs pass, 25.5 s of simulation together
+     - all 8 runs pass, 34.9 s of simulation together on an idle machine,
+       close to the limit of 40 s (``lags,singular`` alone takes 13.5 s)
    * - coverage
-     - 98.1% of lines (1,193 of 1,216), 96.6% of branches (452 of 468)
+     - 98.1% of lines (1,193 of 1,216), 96.8% of branches (453 of 468)
    * - mutants, all modules
-     - 27 of 30 caught (bar 85%), 3 more proved equivalent and 1 set aside
+     - 28 of 30 caught (bar 85%), 3 more proved equivalent and 1 set aside
        and redrawn
    * - mutants, control logic
      - 16 of 20 caught (bar 70%)

@@ -113,6 +113,16 @@ of each run follows the table.
      - drc and lvs pass, 0 router markers
      - 528,957
 
+   * - ``signoff-4``
+     - ``b5f174a``
+     - whole sign-off with the cancellation case, ``SIGNOFF PASS``
+     - +0.550
+     - 0
+     - +0.131 (fast)
+     - none
+     - drc and lvs pass, 0 router markers
+     - 528,957
+
 ``signoff.csv`` holds the figures of ``signoff-2``, written by the sign-off
 command's ``--record``, which later runs compare against.
 

@@ -113,3 +113,14 @@ a final DEF and a synthesized netlist identical to those of ``signoff-2``,
 and ended ``SIGNOFF PASS`` with 30 checks passed, the record check among
 them (every figure within 2% of ``runs/signoff.csv``). The project's own
 checks passed after it, and the whole target exited 0 after 26 minutes.
+
+Last run
+--------
+
+After the cancellation case joined the bench, the whole sign-off ran again
+on commit ``b5f174a`` (run ``signoff-4``, same layout). It ended
+``SIGNOFF PASS`` with 30 checks passed, record among them, and mutants at
+28 of 30 and 16 of 20, since the new case catches mutant 26. Six survivors
+remain, each with its reason in the verification document: five cannot be
+seen at the ports, and one changes only the spacing of coefficient beats,
+which the interface does not promise.

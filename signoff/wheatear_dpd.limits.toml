@@ -80,3 +80,8 @@ load_ff = 10
 figure = "build_cycles_per_term"
 value = "bench_build_cycles * bench_lanes / 152"
 max = 520
+
+# outline fixed at RTL freeze from the 54% starting utilization: the L around the coefficient table, bounding box 2,300 x 1,126.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 2591000

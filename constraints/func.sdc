@@ -73,6 +73,26 @@ set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 18.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
+# scan enable in the flow
+# Shift mode gives scan_en 18 ns of the 40 ns period outside, for both clocks
+# (constraints/shift.sdc). The flow times it here at the same 45% of the clk
+# period (3.9 ns), so that its buffer tree is built and repaired for setup and
+# hold with a margin over shift, and at 18 ns for chain 7 on ring_clk.
+if {[info exists ::env(FLOW_SCAN_FREE)] && $::env(FLOW_SCAN_FREE)} {
+  set scan_enable [get_ports scan_en]
+  set_input_delay {*}$outside -max 3.9 $scan_enable
+  set_input_delay {*}$outside -min 0.0 $scan_enable
+  set_input_delay {*}$ring_outside -max 18.0 -add_delay $scan_enable
+  set_input_delay {*}$ring_outside -min 0.0 -add_delay $scan_enable
+  # the other clock's registers get the shift period, as in shift mode
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+  # asynchronous to the capturing clock, no hold relation
+  set_false_path -hold -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+  set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+  # asynchronous to the capturing clock, no hold relation
+  set_false_path -hold -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+}
+
 # resets
 # rst_n and ring_rst_n are asynchronous and reach only the first flop of their
 # two-flop synchronizers. The bound keeps each synchronizer by its pin.

@@ -1,4 +1,4 @@
-# Wheatear-DPD scan shift mode
+# Wheatear-DPD scan mode, shift and capture at the tester's 25 MHz
 
 # clocks
 # The tester shifts both domains at 25 MHz.
@@ -8,8 +8,6 @@ set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # test inputs
-# scan shift on, and every register is on a chain
-set_case_analysis 1 [get_ports scan_en]
 # test_mode hands rst_n and ring_rst_n straight to the registers
 set_case_analysis 1 [get_ports test_mode]
 
@@ -49,6 +47,29 @@ set_input_delay {*}$ring_outside -max 18.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 18.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
+
+# scan enable
+# The tester switches scan_en between shift and capture at the shift rate,
+# from the west edge beside the scan pins, so it gets their share of the
+# period: 18 ns outside, with a minimum of 0. The remaining 21.74 ns must
+# carry it through its buffer tree to every scan mux select, every clock
+# gate's test enable and every SRAM access hold, in both directions.
+# Chain 7's registers run on ring_clk, so the delay is given for both clocks.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$outside -max 18.0 $scan_enable
+set_input_delay {*}$outside -min 0.0 $scan_enable
+set_input_delay {*}$ring_outside -max 18.0 -add_delay $scan_enable
+set_input_delay {*}$ring_outside -min 0.0 -add_delay $scan_enable
+# Each copy of the delay is timed in full at its own clock's registers. At the
+# other clock's registers it would fall under the functional crossing bound
+# below, so it is bounded by the shift period instead, which the tester holds
+# scan_en for.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+# asynchronous to the capturing clock, no hold relation
+set_false_path -hold -from [get_clocks clk] -through $scan_enable -to [get_clocks ring_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
+# asynchronous to the capturing clock, no hold relation
+set_false_path -hold -from [get_clocks ring_clk] -through $scan_enable -to [get_clocks clk]
 
 # functional ports
 # They carry nothing during shift, but keep their functional budgets so that

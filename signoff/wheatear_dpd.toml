@@ -68,6 +68,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 18.0]
 
+# scan_en switches between shift and capture with the scan pins' share, for both clocks
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
 # functional ports keep their budgets in shift, at least those of the actuator ports
 [[timing.port]]
 name = "*"

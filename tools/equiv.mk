@@ -59,6 +59,22 @@ $(EQUIV_SYNTH_DIR)/passed: $(EQUIV_SYNTH_DIR)/inputs.sha
 	$(call equiv_run,$(EQUIV_SYNTH_DIR))
 	touch $@
 
+# $(call strip_scan_out,NETLIST,OUT): the netlist with scan_out turned into a wire
+define strip_scan_out
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, ports = re.subn(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", text, count=1); \
+	  text, decls = re.subn(r"\boutput\s+(\[7:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text); \
+	  sys.exit("scan_out not found in " + sys.argv[1]) if ports != 1 or decls != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(1) $(2)
+endef
+
+# $(call scan_out_ref,DIR): the reference without scan_out
+define scan_out_ref
+	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
+endef
+
 # placed netlist, written from the placed DEF, with the scan outputs taken off both sides
 EQUIV_PLACE_DIR := $(FLOW)/equiv_place
 $(eval $(call content_stamp,$(EQUIV_PLACE_DIR)/inputs.sha,$(PLACE_DEF) $(RTL_FILES) tools/equiv.mk tools/write_netlist.tcl,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
@@ -66,22 +82,54 @@ $(eval $(call content_stamp,$(EQUIV_PLACE_DIR)/inputs.sha,$(PLACE_DEF) $(RTL_FIL
 $(EQUIV_PLACE_DIR)/passed: $(EQUIV_PLACE_DIR)/inputs.sha
 	rm -rf $(EQUIV_PLACE_DIR)/in $@
 	mkdir -p $(EQUIV_PLACE_DIR)/in
-	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_PLACE_DIR)/in/ref.findings -o $(EQUIV_PLACE_DIR)/in/ref.v $(RTL_FILES) \
-	  > $(EQUIV_PLACE_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_PLACE_DIR)/ref.log; exit 1; }
+	$(call scan_out_ref,$(EQUIV_PLACE_DIR))
 	PLACED_DEF=$(PLACE_DEF) NETLIST=$(EQUIV_PLACE_DIR)/placed.v KIT_LEFS="$(KIT_LEFS)" \
 	  laypnr -exit -no_init tools/write_netlist.tcl \
 	  > $(EQUIV_PLACE_DIR)/write.log 2>&1 || { tail -20 $(EQUIV_PLACE_DIR)/write.log; exit 1; }
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text, ports = re.subn(r"\bscan_out\s*,\s*|,\s*scan_out\b", "", text, count=1); \
-	  text, decls = re.subn(r"\boutput\s+(\[7:0\]\s+)?scan_out\s*;", r"wire \1scan_out;", text); \
-	  sys.exit("scan_out not found in the placed netlist") if ports != 1 or decls != 1 else open(sys.argv[2], "w").write(text)' \
-	  $(EQUIV_PLACE_DIR)/placed.v $(EQUIV_PLACE_DIR)/in/net.v
+	$(call strip_scan_out,$(EQUIV_PLACE_DIR)/placed.v,$(EQUIV_PLACE_DIR)/in/net.v)
 	$(call equiv_job,$(EQUIV_PLACE_DIR),)
 	$(call equiv_run,$(EQUIV_PLACE_DIR))
 	touch $@
 
-.PHONY: equiv-synth equiv-place
+# Final netlist, as the hand-off view gives it: clock tree, repair, routing,
+# antenna diodes and the ECO all in, fill left out
+EQUIV_FINAL_NETLIST := $(BUILD)/handoff/$(TOP).v
+EQUIV_FINAL_DIR := $(FLOW)/equiv_final
+$(eval $(call content_stamp,$(EQUIV_FINAL_DIR)/inputs.sha,$(EQUIV_FINAL_NETLIST) $(RTL_FILES) tools/equiv.mk,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
+
+$(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_DIR)/inputs.sha
+	rm -rf $(EQUIV_FINAL_DIR)/in $@
+	mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(call scan_out_ref,$(EQUIV_FINAL_DIR))
+	$(call strip_scan_out,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR)/in/net.v)
+	$(call equiv_job,$(EQUIV_FINAL_DIR),)
+	$(call equiv_run,$(EQUIV_FINAL_DIR))
+	touch $@
+
+# The same proof on a copy of the final netlist with one gate changed must
+# end not equivalent: the port buffer of coef_tvalid becomes an inverter.
+EQUIV_BAD_DIR := $(FLOW)/equiv_final_bad
+
+$(EQUIV_BAD_DIR)/failed: $(EQUIV_FINAL_DIR)/passed
+	rm -rf $(EQUIV_BAD_DIR)/in $@
+	mkdir -p $(EQUIV_BAD_DIR)/in
+	cp $(EQUIV_FINAL_DIR)/in/ref.v $(EQUIV_FINAL_DIR)/in/ref.v.boxes $(EQUIV_FINAL_DIR)/in/ref.findings $(EQUIV_BAD_DIR)/in/
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"\bsg13g2_buf_(\d+)(\s+\S+\s*\(\s*)\.X\(coef_tvalid\)", r"sg13g2_inv_\1\2.Y(coef_tvalid)", text); \
+	  sys.exit("no port buffer on coef_tvalid") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(EQUIV_FINAL_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net.v
+	$(call equiv_job,$(EQUIV_BAD_DIR),)
+	@cd $$(realpath $(EQUIV_BAD_DIR)) || exit 1; \
+	  status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	  tail -3 eqcheck.log; \
+	  if [ $$status -eq 0 ]; then echo "FAIL: the changed netlist passed"; exit 1; fi; \
+	  if [ $$status -ne 1 ]; then echo "FAIL: no verdict on the changed netlist (exit $$status)"; exit 1; fi; \
+	  echo "pass: the changed netlist fails (exit $$status)"
+	touch $@
+
+.PHONY: equiv-synth equiv-place equiv-final equiv-final-negative
 equiv-synth: $(EQUIV_SYNTH_DIR)/passed
 equiv-place: $(EQUIV_PLACE_DIR)/passed
+equiv-final: $(EQUIV_FINAL_DIR)/passed
+equiv-final-negative: $(EQUIV_BAD_DIR)/failed
 equiv: equiv-synth equiv-place

@@ -105,6 +105,13 @@ $(FINAL_GDS): flow/gds.py $(FINAL_DEF)
 	  || { tail -n 20 $(PNR_LOGS)/7_2_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(PNR_LOGS)/7_2_gds.log
 
+# scan_en's buffer tree and its arrival at the selects, in shift mode
+SCAN_ENABLE_REPORT := $(FLOW)/final/reports/scan_enable.rpt
+
+$(SCAN_ENABLE_REPORT): flow/scan_enable.tcl constraints/shift.sdc $(PNR_COMMON) $(FINAL_ODB)
+	$(call pnr_stage,flow/scan_enable.tcl,7_4_scan_enable)
+	@sed -n '/^latest/,/^earliest/p' $@
+
 doc/layout_routed.png: flow/picture.tcl $(FINAL_DEF)
 	@mkdir -p $(PNR_LOGS)
 	DEF=$(FINAL_DEF) PNG=$@ NO_GRID=1 QT_QPA_PLATFORM=offscreen \
@@ -130,7 +137,7 @@ $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-.PHONY: cts global-route route eco final gds layout-routed-picture
+.PHONY: cts global-route route eco final gds layout-routed-picture scan-enable-report
 cts: $(CTS_ODB)
 global-route: $(GLOBAL_ODB)
 route: $(ROUTE_ODB)
@@ -138,3 +145,4 @@ eco: $(ECO_ODB)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 layout-routed-picture: doc/layout_routed.png
+scan-enable-report: $(SCAN_ENABLE_REPORT)

@@ -15,7 +15,7 @@ bench:
 # The whole sign-off, then the project's own checks of the routed block. Every
 # part runs, and any failure fails the target at the end.
 .PHONY: signoff-own
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_VIEWS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_VIEWS) $(SCAN_ENABLE_REPORT)
 	@status=0; \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
@@ -23,7 +23,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_VIEWS)
 
 signoff-own:
 	@status=0; \
-	for check in scan-shift four-state dft-negative; do \
+	for check in scan-shift four-state dft-negative equiv-final equiv-final-negative; do \
 	  $(MAKE) --no-print-directory $$check NETLIST=$(FINAL_NETLIST) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory layout-figures LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(BUILD)/handoff/$(TOP)_%.spef || status=1; \

@@ -157,6 +157,15 @@ between. Each beat is sent exactly once. ``coef_tready`` may change in any
 cycle, including single-cycle gaps, and a stall of any length only delays the
 packet. A singular solve sends no packet.
 
+Beats that wait in the block leave back to back. While ``coef_tready`` is
+low, the block goes on taking coefficients from the solver until three beats
+wait at the port: the one on ``coef_tdata`` and two behind it (fewer at the
+end of a packet). From the edge on which ``coef_tready`` is high again,
+``coef_tvalid`` stays high, and one waiting beat is taken on every edge with
+``coef_tready`` high, until all that waited have left. So a receiver that
+stalls for long enough and then takes beats in every cycle receives the next
+three beats on three consecutive edges.
+
 A ``rst_n`` during the packet drops ``coef_tvalid`` at the clock edge on
 which the synchronized reset asserts (the second or third edge after
 ``rst_n`` falls), so the receiver gets fewer than 16 beats and no

@@ -161,6 +161,15 @@ Each binary32 component ``x`` leaves as ``round(x * 2^14)``, rounded to
 nearest even and clamped to -32768..32767. An exponent field of 255
 (infinity or NaN) clamps by its sign bit.
 
+A coefficient passes three stages on its way out: a conversion register, a
+skid register and the output registers that drive the port. The conversion
+stage takes a coefficient from the solver whenever it is empty, or when the
+skid register is empty, so that it empties on the next cycle. Up to three
+beats therefore wait while ``coef_tready`` is low, one in each stage, and
+they leave back to back once it is high again: ``coef_tvalid`` does not fall
+while a beat waits in the skid or the conversion stage and ``coef_tready`` is
+high. The solver offers a coefficient at most every fourth cycle.
+
 Alignment
 ---------
 
@@ -570,3 +579,13 @@ the ring domain. No chain crosses between the clocks or ends on the first
 flop of a synchronizer. Register banks with an enable sit behind the kit's
 clock gate ``sg13g2_slgcp_1``, whose test enable ``scan_en`` opens it during
 shift. ``scan_en`` also holds every SRAM access off.
+
+The gates save the power of registers that hold. Each lane's operand,
+partial-product and product registers sit behind one gate (``u_gate`` of the
+lane), whose enable is high only while a sample is in flight in the lane: in
+the cycle in which the sequencer hands the lane a sample, and while a sample
+is in the operand, partial-product or product stage. Samples enter the lanes
+only in the alignment and build phases. So the enable is low from the end of
+a reset until both capture ports have taken their 512th beat, and from the
+start of the solve until the next update's captures have ended, in
+particular while the coefficient packet leaves and while the engine is idle.

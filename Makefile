@@ -56,12 +56,26 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: model floorplan-check
+.PHONY: model floorplan-check pin-order-doc pin-order-check
 model:
 	$(PYTHON) -m pytest -q tests
 
 floorplan-check: $(PLACE_DEF)
 	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF)
+
+# The pin order table of the integration notes is generated from the final
+# DEF. The check fails when the table is stale, and is seen to fail on a copy
+# of the notes with one position changed.
+pin-order-doc: $(FINAL_DEF)
+	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst
+
+pin-order-check: $(FINAL_DEF)
+	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst --check
+	@mkdir -p $(BUILD)/pin_order
+	@sed '0,/^     - 0\.36$$/s//     - 0.48/' doc/integration.rst > $(BUILD)/pin_order/integration_bad.rst
+	@if $(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc $(BUILD)/pin_order/integration_bad.rst --check; then \
+	  echo "FAIL pin_order: a changed table passed"; exit 1; \
+	else echo "pass pin_order: a changed table fails"; fi
 
 # Hand-off views of the routed block
 .PHONY: handoff

@@ -1,7 +1,7 @@
-# Hand-off views of the final layout, one VIEW a session: slow, fast or abstract
+# Hand-off views of the final layout, one VIEW a session: slow, fast, abstract or shift
 
 set view $::env(VIEW)
-set corners [expr {$view eq "abstract" ? "slow" : $view}]
+set corners [expr {$view in {abstract shift} ? "slow" : $view}]
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 
@@ -88,10 +88,18 @@ proc shape_abstract {lef} {
   close $handle
 }
 
+# Shift mode's constraints, written as the functional ones are
+if {$view eq "shift"} {
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc $handoff/${design}_shift.sdc
+  exit
+}
+
 if {$view eq "abstract"} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  write_sdc $handoff/$design.sdc
+  write_sdc $handoff/${design}_func.sdc
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
   shape_abstract $handoff/$design.lef
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $handoff/$design.v

@@ -120,7 +120,7 @@ doc/layout_routed.png: flow/picture.tcl $(FINAL_DEF)
 # Hand-off views, each corner in a session of its own. They are timed in
 # functional mode, so scan_en and test_mode stay under case analysis.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .sdc _slow.lib _fast.lib _slow.spef _fast.spef)
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _pins.csv _slow.lib _fast.lib _slow.spef _fast.spef)
 VIEW_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(FLOW) THREADS=$(PNR_THREADS) HANDOFF=$(HANDOFF)
 
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
@@ -128,10 +128,20 @@ $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: flow/views.tcl $(PNR_COMMON) $
 	$(VIEW_ENV) VIEW=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_$*.log 2>&1 \
 	  || { tail -n 30 $(PNR_LOGS)/8_views_$*.log; exit 1; }
 
-$(addprefix $(HANDOFF)/$(TOP),.lef .v .sdc) &: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
+$(addprefix $(HANDOFF)/$(TOP),.lef .v _func.sdc) &: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
 	@mkdir -p $(PNR_LOGS)
 	$(VIEW_ENV) VIEW=abstract $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_abstract.log 2>&1 \
 	  || { tail -n 30 $(PNR_LOGS)/8_views_abstract.log; exit 1; }
+
+$(HANDOFF)/$(TOP)_shift.sdc: flow/views.tcl constraints/shift.sdc $(PNR_COMMON) $(FINAL_ODB)
+	@mkdir -p $(PNR_LOGS)
+	$(VIEW_ENV) VIEW=shift SHIFT_SDC=constraints/shift.sdc $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_shift.log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/8_views_shift.log; exit 1; }
+
+# pin order, from the final DEF
+$(HANDOFF)/$(TOP)_pins.csv: scripts/pin_order.py $(FINAL_DEF)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --csv $@
 
 $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)

@@ -143,6 +143,21 @@ $(HANDOFF)/$(TOP)_pins.csv: scripts/pin_order.py $(FINAL_DEF)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --csv $@
 
+# The block as the chip sees it through the views, one corner a session, and
+# the clock insertion of the routed block, for the integration notes
+CHIP_VIEW := $(BUILD)/chip_view
+.PHONY: chip-view
+chip-view: $(HANDOFF_VIEWS)
+	@mkdir -p $(CHIP_VIEW)
+	@for corner in slow fast; do \
+	  CORNER=$$corner HANDOFF=$(HANDOFF) REPORTS=$(CHIP_VIEW) THREADS=$(PNR_THREADS) \
+	    $(LAYPNR) -exit flow/chip_view.tcl > $(CHIP_VIEW)/chip_view_$$corner.log 2>&1 \
+	    || { tail -n 30 $(CHIP_VIEW)/chip_view_$$corner.log; exit 1; }; \
+	done
+	$(VIEW_ENV) REPORTS=$(CHIP_VIEW) $(LAYPNR) -exit flow/clock_insertion.tcl > $(CHIP_VIEW)/clock_insertion.log 2>&1 \
+	  || { tail -n 30 $(CHIP_VIEW)/clock_insertion.log; exit 1; }
+	@cat $(CHIP_VIEW)/chip_view_slow.txt $(CHIP_VIEW)/chip_view_fast.txt $(CHIP_VIEW)/clock_insertion.txt
+
 $(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@

@@ -40,7 +40,7 @@ include $(sort $(wildcard tools/*.mk))
 all: synth place equiv early bench
 
 # CI checks, each run on its own so that every one is counted
-TEST_CHECKS ?= model bench synth place equiv early floorplan-check scan-shift four-state
+TEST_CHECKS ?= model bench lane-gate synth place equiv early floorplan-check scan-shift four-state
 
 test:
 	@passed=0; failed=0; \

@@ -1,12 +1,13 @@
 Wheatear-DPD design review
 ==========================
 
-The plan was reviewed before design work against the requirements alone, by
-reviewers who had no part in it and worked concrete cases through it. A
-second reading added three cases on resets and the ring crossing (R2-1 to
-R2-3). Each row gives the failing case, its severity, the fix now in the
-specification (or the reason for none) and the bench run or flow run that
-covers it. Bench runs are named by their plusargs.
+The plan was reviewed before design work against the requirements alone,
+with concrete cases worked through it. A second reading added three cases on
+resets and the ring crossing (R2-1 to R2-3), and a reading of the signed-off
+block's constraints, flow and records before hand-off added four more (R3-1
+to R3-4). Each row gives the failing case, its severity, the fix now in the
+specification or the flow (or the reason for none) and the run that covers
+it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,39 @@ covers it. Bench runs are named by their plusargs.
        The minimum reset length covers the added cycles.
      - ``test=reset_core`` (reset in mid-output), ``test=reset_min``, and
        timing of the reset paths as clocked paths
+   * - R3-1
+     - ``scan_en`` was held by case analysis in both modes, so its paths to
+       the scan mux selects, the clock gates' test enables and the SRAM
+       access holds were timed nowhere. The flow built its tree by fanout
+       repair alone, 19 levels and 6.7 ns deep.
+     - serious
+     - Shift mode times ``scan_en`` as an input with 18 ns outside on both
+       clocks, and the flow times it at 3.9 ns, so that the tree is repaired
+       for setup and hold.
+     - the shift-mode slack items of sign-off, and the ``scan_en`` report of
+       the final database (``make scan-enable-report``)
+   * - R3-2
+     - The netlist after the clock tree, repair, routing and the ECO, from
+       which the hand-off netlist is written, was proved by no step.
+     - serious
+     - ``make signoff`` proves the hand-off netlist against the RTL with
+       ``scan_en`` at 0, and the proof is seen to fail on a copy with one
+       gate changed.
+     - ``make equiv-final``, ``make equiv-final-negative``
+   * - R3-3
+     - Beats waiting in the coefficient output could leave with gaps, and
+       the lane's clock gate could stay open while idle, and no stated rule
+       forbade either (mutants 96 and 102 survived).
+     - minor
+     - The specification states both rules, and the interface document the
+       first.
+     - ``test=reset_min`` (coef_tready low for 2,000 cycles, then three
+       beats on consecutive edges), and the lane gate checker of
+       ``make lane-gate``
+   * - R3-4
+     - The hand-off lacked the shift-mode SDC and the pin order, and the
+       integration notes lacked the chip's view of the block's timing.
+     - minor
+     - Both are written with the views, and the notes give the pin figures
+       and insertion delays with their run.
+     - ``make handoff``, ``make chip-view``

@@ -34,6 +34,20 @@
   longint      first_valid_cycle = 0;
   logic        first_valid_seen  = 1'b0;
 
+  // After a stall of LONG_STALL edges or more with a beat on the port, the beats that wait
+  // (three, or fewer at the end of the packet) must be taken on the next edges with coef_tready
+  // high. The stall is far longer than the solver needs to fill the three places.
+  localparam int LONG_STALL = 2000;
+  logic        coef_hold_first  = 1'b0;
+  int          coef_wait        = 0;
+  int          burst_due        = 0;
+  int          burst_edge       = 0;
+  int          burst_stall      = 0;
+  int          bursts_seen      = 0;
+
+  // STATUS answers with DONE, as far as the clk side has taken them
+  int          done_answers_seen = 0;
+
   // rst_n driver and its synchronizer as seen from outside
   longint rst_at_cycle    = -1;
   int     rst_at_length   = 0;
@@ -86,6 +100,8 @@
     end
     coef_beat   = 0;
     coef_expect = 1'b0;
+    coef_wait   = 0;
+    burst_due   = 0;
   endfunction
 
   function automatic void coef_arm(int slot);
@@ -108,7 +124,8 @@
 
   always @(posedge clk) begin
     logic [1:0] ready, offered, taken;
-    logic       zero_window, abort, valid, ready_out;
+    logic       zero_window, abort, valid, ready_out, beat_taken;
+    int         beat_before;
 
     clk_cycle++;
     clk_edge_time[clk_cycle % 4096] = $realtime;
@@ -116,6 +133,8 @@
     offered = {fb_tvalid, tx_tvalid};
     taken   = 2'b00;
     abort   = 1'b0;
+    beat_taken  = 1'b0;
+    beat_before = coef_beat;
 
     // reset window: outputs are low from the third edge of rst_n to the third edge after it
     if (!rst_n) begin
@@ -127,6 +146,15 @@
       core_high_count++;
     end
     zero_window = (!rst_n && core_low_count >= 3) || (rst_n && core_last_low >= 3 && core_high_count <= 3);
+
+    // No sample can be in a lane from the end of a reset, or from the solve (seen as the first
+    // coefficient or a DONE), until both captures have ended.
+    if (lanes_quiet && lane_gates > 0) quiet_cycles++;
+    if (core_judged && rst_n && core_high_count == 1 && core_last_low >= 3) lanes_quiet = 1'b1;
+    if (done_answers != done_answers_seen) begin
+      done_answers_seen = done_answers;
+      lanes_quiet = 1'b1;
+    end
 
     // The flops start at any value, so nothing is judged before the power-up reset has been held
     // for its minimum length. Releasing it sooner leaves the outputs undefined, so the run stops.
@@ -176,10 +204,12 @@
             in_capture[p] = 1'b0;
             capture_end[p] = clk_cycle;
             source_advance(p);
+            if (in_capture == 2'b00) lanes_quiet = 1'b0;
           end
         end
 
       // coefficient beats
+      if (coef_tvalid === 1'b1) lanes_quiet = 1'b1;
       if (coef_tvalid === 1'b1 && !first_valid_seen) begin
         first_valid_seen  = 1'b1;
         first_valid_cycle = clk_cycle;
@@ -188,6 +218,7 @@
         if (!coef_expect)
           fail($sformatf("coefficient beat %0h with no packet due (beat %0d)", coef_tdata, coef_beat));
         else begin
+          beat_taken = 1'b1;
           if (coef_tdata !== case_word(coef_slot, WORD_COEF + coef_beat))
             fail($sformatf("%s coefficient %0d: coef_tdata %08h, model %08h", case_names[coef_slot],
                            coef_beat, coef_tdata, case_word(coef_slot, WORD_COEF + coef_beat)));
@@ -202,6 +233,27 @@
           end
         end
       end
+
+      // release after a long stall: one waiting beat on every edge with coef_tready high
+      if (coef_tready) begin
+        if (coef_wait >= LONG_STALL) begin
+          burst_due   = (16 - beat_before < 3) ? 16 - beat_before : 3;
+          burst_edge  = 0;
+          burst_stall = coef_wait;
+          bursts_seen++;
+        end
+        if (burst_due > 0) begin
+          burst_edge++;
+          if (beat_taken) burst_due--;
+          else begin
+            fail($sformatf("coefficient beat %0d not taken on edge %0d with coef_tready high after a stall of %0d cycles",
+                           coef_beat, burst_edge, burst_stall));
+            burst_due = 0;
+          end
+        end
+        coef_wait = 0;
+      end else if (coef_tvalid === 1'b1) coef_wait++;
+
       if (prev_valid && !prev_ready &&
           (coef_tvalid !== 1'b1 || coef_tdata !== prev_data || coef_tlast !== prev_last))
         fail($sformatf("coefficient beat %0d: valid, data or last changed before the handshake", coef_beat));
@@ -239,7 +291,10 @@
     end
 
     // coefficient receiver
-    if (coef_stall_left > 0) begin
+    if (coef_hold_first) begin
+      ready_out = 1'b0;
+      if (first_valid_seen && clk_cycle - first_valid_cycle >= LONG_STALL) coef_hold_first = 1'b0;
+    end else if (coef_stall_left > 0) begin
       coef_stall_left--;
       ready_out = 1'b0;
     end else if (coef_stall_at >= 0 && coef_beat == coef_stall_at && coef_tvalid === 1'b1) begin

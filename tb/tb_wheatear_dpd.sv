@@ -1,7 +1,11 @@
 // Top-level testbench of wheatear_dpd, self-checking against the model's case files
 `timescale 1ns/1ps
 
+`include "tb_wheatear_pkg.svh"
+
 module tb_wheatear_dpd;
+
+  import tb_wheatear_pkg::*;
 
   // register map
   localparam logic [6:0] ADDR_ID      = 7'h00;
@@ -89,18 +93,18 @@ module tb_wheatear_dpd;
     .scan_out       (scan_out)
   );
 
-  // mismatch reporting
-  int    errors = 0;
-  string first_error = "";
-
-  function automatic void fail(string msg);
-    errors++;
-    if (errors == 1) first_error = msg;
-    $display("BENCH FAIL at %0.1f ns: %s", $realtime, msg);
-    $error("%s", msg);
-  endfunction
-
+  // run verdict
   task automatic finish_run();
+    // The lane gate checker is bound in by the project's own simulator runs
+    // only, which ask for it with +lane_gate_check.
+    if ($test$plusargs("lane_gate_check")) begin
+      if (lane_gates == 0) fail("bench: no lane clock gate found in the design");
+      else if (quiet_cycles == 0) fail("bench: the lane clock gates were never checked");
+      $display("BENCH lane clock gates: %0d found, enable held low over %0d checked clk cycles",
+               lane_gates, quiet_cycles);
+    end else begin
+      $display("BENCH lane clock gates: not checked in this run (no +lane_gate_check)");
+    end
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d mismatches, first: %s", errors, first_error);
     $finish;

@@ -63,6 +63,7 @@
   logic [7:0]   lanes       = 8'd0;
   logic         lanes_known = 1'b0;
   int           frames_answered = 0;
+  int           done_answers    = 0;
 
   function automatic int ring_push(logic valid, logic [7:0] data, logic level = 1'b1);
     ring_item_t item;
@@ -120,6 +121,7 @@
                          dec_write[j] ? "write" : "read", dec_addr[j], ring_out_data, dec_resp[j]));
         if (!dec_write[j] && dec_addr[j] == ADDR_STATUS && ring_out_data[7:4] != 4'h0)
           fail($sformatf("STATUS %02h has bits 7:4 set", ring_out_data));
+        if (!dec_write[j] && dec_addr[j] == ADDR_STATUS && ring_out_data[DONE] === 1'b1) done_answers++;
         if (!dec_write[j] && dec_addr[j] == ADDR_LAG && ring_out_data[7:5] != 3'h0)
           fail($sformatf("LAG %02h has bits 7:5 set", ring_out_data));
         if (!dec_write[j] && read_log_on) begin

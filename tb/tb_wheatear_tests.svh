@@ -181,7 +181,9 @@
     if (updates_started != 1) fail("the ignored START started an update");
     if (coef_stall_at >= 0) fail("bench: the long coefficient stall never happened");
     if (ready_gaps_seen == 0) fail("bench: no single-cycle gap in coef_tready met a valid beat");
-    $display("BENCH backpressure: %0d single-cycle ready gaps met a valid beat", ready_gaps_seen);
+    if (bursts_seen != 1) fail($sformatf("bench: %0d releases after a long coefficient stall, expected 1", bursts_seen));
+    $display("BENCH backpressure: %0d single-cycle ready gaps met a valid beat, %0d releases after a long stall",
+             ready_gaps_seen, bursts_seen);
 
     // the next accepted START clears START_IGNORED
     arm_sources(a);
@@ -554,7 +556,10 @@
     core_reset(4);
     reset_settle("ring_rst_n, then rst_n");
 
+    // coef_tready low from before the packet, then three beats back to back
+    coef_hold_first = 1'b1;
     simple_update("random_lag7");
+    if (bursts_seen != 1) fail($sformatf("bench: %0d releases after a long coefficient stall, expected 1", bursts_seen));
   endtask
 
   // 7: all-zero capture, STATUS and LAG polled back to back

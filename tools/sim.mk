@@ -16,6 +16,8 @@ SIM_POPPY_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)
 SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 SIM_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
 SIM_SOURCES := $(RTL_FILES) $(SIM_BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(SIM_INCLUDES))) design.json
+# the lane gate checker, bound into the clock gate cells by these runs only
+SIM_GATE_CHECK := tb/tb_lane_gate_check.sv
 
 # runs as plusargs with ~ for spaces, e.g. +test=ring~+seed=3
 SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
@@ -27,15 +29,15 @@ SIM_POPPY := poppy sim --timescale 1ns/1ps --threads 1 +notimingchecks
 
 sim: sim-verilator sim-poppy
 
-$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS)
+$(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK)
 	@mkdir -p $(@D)
 	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
-	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) > $(@D)/build.log 2>&1 \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
-$(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES)
+$(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES) $(SIM_GATE_CHECK)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDES)) $(SIM_POPPY_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) > $@
+	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDES)) $(SIM_POPPY_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $@
 
 # $(call sim_verdict,LOG,RC): a run passes with exit code 0, BENCH PASS last and no BENCH FAIL
 define sim_verdict
@@ -48,7 +50,7 @@ sim-verilator: $(SIM_BUILD)/verilator/$(SIM_TOP)
 	@for run in $(SIM_RUNS); do \
 	  args=$$(echo $$run | tr '~' ' '); name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
 	  log=$(SIM_BUILD)/verilator/$$name.log; started=$$(date +%s.%N); rc=0; \
-	  $< $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+	  $< $$args +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$started" | bc); \
 	  printf '%-28s %-5s %6.1f s\n' "$$name" "$$($(call sim_verdict,$$log,$$rc))" $$seconds | tee -a $(SIM_BUILD)/verilator/summary.txt; \
 	done
@@ -61,11 +63,35 @@ sim-poppy: $(SIM_BUILD)/poppy/files.f
 	  seed=$$(echo $$run | sed -n 's/.*seed=\([0-9]*\).*/\1/p'); \
 	  log=$(SIM_BUILD)/poppy/$$name.log; started=$$(date +%s.%N); rc=0; \
 	  $(SIM_POPPY) -f $< --top $(SIM_TOP) --seed $${seed:-1} --cache $(SIM_BUILD)/poppy/cache \
-	    $$args +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+	    $$args +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$started" | bc); \
 	  printf '%-28s %-5s %6.1f s\n' "$$name" "$$($(call sim_verdict,$$log,$$rc))" $$seconds | tee -a $(SIM_BUILD)/poppy/summary.txt; \
 	done
 	@! grep -q FAIL $(SIM_BUILD)/poppy/summary.txt
+
+# The lane gate checker must fail on a lane whose gate is held open, the
+# change of mutant 102 made by hand in a copy of the lane.
+SIM_GATE_BAD := $(SIM_BUILD)/lane_gate_bad
+.PHONY: lane-gate lane-gate-negative
+
+$(SIM_GATE_BAD)/dpd_lane.sv: rtl/dpd_lane.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  assign busy = \)sample_valid |/\11'"'"'b1 |/' $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 1 || { echo "FAIL: the gate change did not apply"; exit 1; }
+
+$(SIM_GATE_BAD)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK) $(SIM_GATE_BAD)/dpd_lane.sv
+	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/dpd_lane.sv,$(RTL_FILES)) $(SIM_GATE_BAD)/dpd_lane.sv \
+	  $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+lane-gate-negative: $(SIM_GATE_BAD)/$(SIM_TOP)
+	@rc=0; $< +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BAD)/ring.log 2>&1 || rc=$$?; \
+	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD)/ring.log,$$rc))" = FAIL ] && grep -q 'lane clock gate enable' $(SIM_GATE_BAD)/ring.log; \
+	  then echo "pass: the held-open lane gate fails: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD)/ring.log | cut -c1-80)"; \
+	  else echo "FAIL: the held-open lane gate was not caught"; exit 1; fi
+
+# every run of the bench with the gate checker, then the checker's own failure
+lane-gate: sim-verilator lane-gate-negative
 
 # Fault runs: the top is renamed and wrapped in a shell that injects one fault at
 # its ports, and each fault:run pair must fail. The clean pair must pass.

@@ -40,7 +40,9 @@ Runs
      - ``ring_rst_n`` in each ring cycle of the START handshake, during an
        update and after DONE
    * - ``reset_min``, seed 6
-     - both resets at their 4-cycle minimum, alone, together and overlapping
+     - both resets at their 4-cycle minimum, alone, together and
+       overlapping, then a packet held for 2,000 cycles before its first
+       beat is taken, whose waiting beats must leave back to back
    * - ``lags,singular``, seed 8
      - the lag search at lags 0, 12, 30 and 31, an exact tie and two lags
        within 1%, the ``cancel`` case, then the all-zero capture with STATUS
@@ -48,6 +50,10 @@ Runs
    * - ``handshake``, seed 9
      - 185 lost starts, each a START whose request meets ``rst_n``, with
        STATUS polled back to back until BUSY falls
+   * - every run, in the project's own simulator runs
+     - the lane's clock gate enable low from each reset to the end of the
+       captures and from the first coefficient or DONE to the next
+       captures' end, checked in the gate cell
 
 Lost starts
 -----------
@@ -82,8 +88,8 @@ Coverage and mutants
 --------------------
 
 The figures below come from the sign-off's function checks on the eight
-runs above, in its Verilator build, in the whole sign-off ``signoff-4`` at
-commit ``b5f174a`` (see the run records).
+runs above, in its Verilator build, in the whole sign-off ``signoff-5`` at
+commit ``f567346`` (see the run records).
 
 .. list-table::
    :header-rows: 1
@@ -91,24 +97,34 @@ commit ``b5f174a`` (see the run records).
    * - Check
      - Result
    * - bench
-     - all 8 runs pass, 34.9 s of simulation together on an idle machine,
-       close to the limit of 40 s (``lags,singular`` alone takes 13.5 s)
+     - all 8 runs pass, 34.5 s of simulation together when the bench ran
+       alone (48 s on the loaded machine during the whole sign-off), close
+       to the limit of 40 s
    * - coverage
-     - 98.1% of lines (1,193 of 1,216), 96.8% of branches (453 of 468)
+     - 98.1% of lines, 96.8% of branches
    * - mutants, all modules
-     - 28 of 30 caught (bar 85%), 3 more proved equivalent and 1 set aside
-       and redrawn
+     - 28 of 30 caught (bar 85%), 22 set aside by rule and redrawn
    * - mutants, control logic
-     - 16 of 20 caught (bar 70%)
+     - 17 of 20 caught (bar 70%)
    * - gate simulation
      - all 8 runs pass on the synthesized and the final netlist, from three
        random starts and from all ones (16 items)
+   * - lane gate checker (``make lane-gate``, not part of sign-off)
+     - all 8 runs pass with the checker bound in, and the held-open gate
+       fails
 
 Before the ``handshake`` run was added, nine mutants survived (26 of 30
-and 15 of 20 caught). The run catches two of them. Of the other seven, five
-cannot be seen at the ports at all, one changes only the spacing of
-coefficient beats, and one is caught by the ``cancel`` case that was added
-to the ``lags,singular`` run afterwards.
+and 15 of 20 caught). The run catches two of them. The ``cancel`` case of
+the ``lags,singular`` run catches a third. Two more survived because the
+specification stated no rule that they break. It now states both (the
+coefficient output's waiting beats, and when the lane's clock gate may be
+open), and the testbench checks them, which catches mutant 96 at the ports.
+Mutant 102 can only be seen at the gate's enable inside the block. The
+sign-off bench may not reach inside the design, and the mutated designs that
+sign-off simulates carry no RTL assertions, so our checker of that enable is
+bound into the gate cell by the project's own simulator runs alone. It
+catches the mutant there (``make lane-gate-negative``), and the mutant stays a
+survivor of sign-off's draw. Four survivors remain that no input can show.
 
 .. list-table::
    :header-rows: 1
@@ -135,13 +151,14 @@ to the ``lags,singular`` run afterwards.
    * - 92
      - ``row_last`` loaded in BASIS_TAIL while ``basis_count`` is not 512
      - no input shows it
-   * - 102
-     - clock gate of lane 0 held open
-     - no input shows it
    * - 96
      - conversion stage of the coefficient output refuses a beat while the
        skid register is full
-     - beat spacing only, not promised
+     - caught by ``reset_min`` (long stall, then three beats back to back)
+   * - 102
+     - clock gate of lane 0 held open
+     - caught by the lane gate checker of ``make lane-gate``, which
+       sign-off's runs cannot include, so it survives there
    * - 26
      - bit 5 of the FMA's leading-zero count stuck at 1 for results whose
        leading one is in bits 0 to 32 of the sum
@@ -214,21 +231,29 @@ loads on the last cycle, and the lag cannot change after the search.
 **Mutant 102.** The lane's operand, partial-product and product registers
 are clocked in every cycle instead of only while a sample is in flight.
 Whenever a valid sample is in the pipeline the gate is open anyway, and the
-accumulator and dump register load only on valid flags, so the extra loads
-cost power and nothing else.
+accumulator and dump register load only on valid flags, so at the ports the
+extra loads cost power and nothing else. The specification's clock gating
+rule forbids them, and the lane gate checker sees the enable high in the
+first cycle after reset in every run. Sign-off's runs do not include the
+checker, as described above.
 
-Beat spacing only
-~~~~~~~~~~~~~~~~~
+Beats that wait
+~~~~~~~~~~~~~~~
 
 **Mutant 96.** The coefficient output does not take a beat into its
 conversion stage while the skid register is full. The design does, which
 lets that beat follow the two buffered ones back to back once the receiver
-takes them again. The mutant leaves a one-cycle gap in ``coef_tvalid`` there
-(seen in the ``backpressure`` run). It would also take a beat with both
-stages full and overwrite one, but the solver offers a beat at most every
-fourth cycle and the conversion stage empties in one, so that never happens.
-No beat is lost, repeated, reordered or changed. The interface document
-promises content, order, hold and completion but no spacing of beats, so no
-check of it can fail. Catching this mutant needs a stated rule for the
-spacing, for example that beats held in the block leave back to back while
-``coef_tready`` is high.
+takes them again. The mutant leaves a one-cycle gap in ``coef_tvalid`` there.
+No beat is lost, repeated, reordered or changed, so the old checks of
+content, order, hold and completion all passed. The specification now states
+that three beats wait while ``coef_tready`` is low and leave on consecutive
+edges. The bench counts edges with a beat on the port and ``coef_tready``
+low, and after 2,000 of them requires each waiting beat to be taken on the
+next edges with ``coef_tready`` high. ``reset_min`` holds ``coef_tready`` low
+from before its last packet until 2,000 edges after ``coef_tvalid`` rises,
+and the mutant fails there (beat 2 not taken on edge 3). The 3,000-cycle
+stall of ``backpressure`` is judged the same way, but there the receiver's
+ready stays random after the stall and the mutant's gap falls on an edge
+with ``coef_tready`` low. The 2,000 edges rest on the solver filling the
+three places in that time, which the specification bounds only from below
+(a coefficient at most every fourth cycle).

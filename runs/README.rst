@@ -123,7 +123,17 @@ of each run follows the table.
      - drc and lvs pass, 0 router markers
      - 528,957
 
-``signoff.csv`` holds the figures of ``signoff-2``, written by the sign-off
+   * - ``signoff-5``
+     - ``f567346``
+     - whole sign-off with ``scan_en`` timed in shift mode, ``SIGNOFF PASS``
+     - +0.697
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass, 0 router markers
+     - 527,709
+
+``signoff.csv`` holds the figures of ``signoff-5``, written by the sign-off
 command's ``--record``, which later runs compare against.
 
 Records:
@@ -134,3 +144,4 @@ Records:
 - `First whole sign-off <signoff_first.rst>`_ (``route-1``, ``signoff-1``)
 - `Outline at RTL freeze <outline_freeze.rst>`_ (``place-2``, ``route-2``)
 - `Second whole sign-off <signoff_second.rst>`_ (``signoff-2``)
+- `Closure at the frozen outline <closure.rst>`_ (``signoff-5``)

@@ -100,7 +100,7 @@ of each run follows the table.
      - 0
      - +0.131 (fast)
      - none
-     - drc and lvs pass, 0 router markers
+     - drc and lvs pass, 0 router markers by sign-off's check
      - 528,957
 
    * - ``signoff-3``
@@ -110,7 +110,7 @@ of each run follows the table.
      - 0
      - +0.131 (fast)
      - none
-     - drc and lvs pass, 0 router markers
+     - drc and lvs pass, 0 router markers by sign-off's check
      - 528,957
 
    * - ``signoff-4``
@@ -120,7 +120,7 @@ of each run follows the table.
      - 0
      - +0.131 (fast)
      - none
-     - drc and lvs pass, 0 router markers
+     - drc and lvs pass, 0 router markers by sign-off's check
      - 528,957
 
    * - ``signoff-5``
@@ -130,7 +130,28 @@ of each run follows the table.
      - 0
      - +0.109 (fast)
      - none
-     - drc and lvs pass, 0 router markers
+     - drc and lvs pass, 0 router markers by sign-off's check
+     - 527,709
+
+   * - ``signoff-6``
+     - ``60e0a6b``
+     - ``make signoff`` from a clean clone of release 1.0, ``SIGNOFF PASS``,
+       own checks passed, same DEF as ``signoff-5``
+     - +0.697
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass, 0 router markers by sign-off's check
+     - 527,709
+
+   * - ``release-1``
+     - ``60e0a6b``
+     - ``signoff run --release`` on ``signoff-6``'s build, ``SIGNOFF PASS``
+     - +0.697
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
      - 527,709
 
 ``signoff.csv`` holds the figures of ``signoff-5``, written by the sign-off
@@ -145,3 +166,5 @@ Records:
 - `Outline at RTL freeze <outline_freeze.rst>`_ (``place-2``, ``route-2``)
 - `Second whole sign-off <signoff_second.rst>`_ (``signoff-2``)
 - `Closure at the frozen outline <closure.rst>`_ (``signoff-5``)
+- `Release 1.0 <release.rst>`_ (``signoff-6``, ``release-1``,
+  ``chip-view-2``)

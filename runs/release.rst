@@ -1,0 +1,136 @@
+Release 1.0
+===========
+
+Release 1.0 of ``wheatear_dpd`` is commit
+``60e0a6bbecbea0112bfd403541b2dbeff3ed8ee0`` (``60e0a6b``). It holds the
+design of ``f567346``, which ``signoff-5`` signed off, and adds that run's
+record, the closure record and the documents. It changes no RTL,
+constraint, flow script or setting, so it builds the same layout.
+
+This record gives three runs, all on a clean clone of ``60e0a6b`` with
+``build/`` empty and ``HOME`` set to an empty folder:
+
+- ``signoff-6``: ``make signoff`` and then ``make handoff``.
+- ``release-1``: ``signoff run signoff/wheatear_dpd.toml --release`` on what
+  ``signoff-6`` had built.
+- ``chip-view-2``: ``make chip-view`` on the same views.
+
+signoff-6: make signoff from a clean clone
+------------------------------------------
+
+``make signoff`` built everything from the committed files (synthesis,
+layout stages, GDS, hand-off views, the ``scan_en`` report), ran the whole
+sign-off and then the project's own checks. It took 20 minutes 2 seconds
+and exited 0. ``make handoff`` afterwards found every view up to date and
+exited 0.
+
+The final DEF is byte for byte the one that ``signoff-5`` signed off (MD5
+``1dbf459aadbc180d575b48cd4e849ff0``), and every figure of the run equals
+``runs/signoff.csv``: the record check passed 19 of 19 items. Excerpt of the
+sign-off's output:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  bench        12 of 12 items passed, 52 s
+   PASS  slack        39 of 39 items passed, 52 s
+   PASS  gatesim      16 of 16 items passed, 178 s
+   PASS  mutants      2 of 2 items passed, 301 s
+   PASS  lvs          11 of 11 items passed, 352 s
+   PASS  rtl          7 of 7 items passed, 424 s
+           note: not a full proof: 357 of 12471 compare points rest on 20000 random cycles ...
+   PASS  drc          3 of 3 items passed, 855 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wheatear_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The bench's runs took 28.1 s together, under the 40 s budget. During
+``signoff-5``, on a loaded machine, they took 48 s.
+
+The project's own checks of the routed block, in the same target:
+
+.. code-block:: text
+
+   scan-shift            17 passed, 0 failed (8 chains, 3788 of 3788 scan flops)
+   four-state            26 passed, 0 failed
+   dft-negative           5 passed, 0 failed
+   equiv-final           Verdict: EQUIVALENT (exit 0), scan_en=0
+   equiv-final-negative  Verdict: NOT-EQUIVALENT (exit 1), as required
+   layout-figures         5 passed, 0 failed (utilization 56.5%)
+   floorplan check       PASSED: 0 problems
+   pin-order-check       the table in doc/integration.rst matches the final DEF;
+                         a changed table fails
+
+release-1: the release bars
+---------------------------
+
+``signoff run --release`` took 6 minutes 50 seconds and exited 0. Its report
+gives ``release: true`` and an empty list of checks not run. Excerpt:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 340 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 407 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: ... die_area_um2=2.5908e+06 ... power_mw=30.64 period_ns=8.695 setup_slack_ns=0.69661 hold_slack_ns=0.10869 ...
+   SIGNOFF PASS wheatear_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+chip-view-2: the views as the chip sees them
+--------------------------------------------
+
+``make chip-view`` on the views of ``signoff-6`` reproduced every figure
+that the integration notes quote from ``chip-view-1``: for example, at the
+slow corner, setup 1.064 ns and hold 0.730 ns at the transmit inputs, a
+``clk`` pin capacitance of 0.1247 pF, and a mean ``clk`` insertion delay of
+1.348 ns (0.554 ns fast).
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff/``; none is
+committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - GDS with the SRAMs merged
+     - ``wheatear_dpd.gds``
+   * - LEF abstract of the L, obstructions cut to the L, TopMetal2 free
+     - ``wheatear_dpd.lef``
+   * - Netlist without fill, the one that ``equiv-final`` proves
+     - ``wheatear_dpd.v``
+   * - Liberty, slow and fast, each written in a session of its own
+     - ``wheatear_dpd_slow.lib``, ``wheatear_dpd_fast.lib``
+   * - SPEF per corner
+     - ``wheatear_dpd_slow.spef``, ``wheatear_dpd_fast.spef``
+   * - SDC, func and shift modes, written the same way
+     - ``wheatear_dpd_func.sdc``, ``wheatear_dpd_shift.sdc``
+   * - Pin order, written from the final DEF by ``scripts/pin_order.py``
+     - ``wheatear_dpd_pins.csv``
+
+What the release leaves open
+----------------------------
+
+- Mutant 102 (the lane's clock gate held open) survives sign-off's draw.
+  Only the gate's enable inside the block shows it, and sign-off's bench may
+  not reach inside the design. The project's own lane gate checker catches
+  it (``make lane-gate``). Mutants 5, 29, 90 and 92 survive as well, with
+  the reasons given in the verification document. Both mutant bars are met.
+- At a release of over 10,000 cells, sign-off does not run the kit's extra
+  DRC rules, and no run checked density. ``signoff-6``'s whole sign-off ran
+  the DRC check without that limit and passed.
+- The flow's own router check marks the 69 pins on the notch's two edges,
+  where each pin shape meets the outline (a zero-width contact with the
+  notch, which the router counts as an obstruction). Sign-off's routing
+  check counts no violation there, and the kit's deck passes them. The
+  integration notes ask for the deck to run on the chip's GDS along the
+  notch.
+- The SRAMs are the kit's black boxes in DRC and LVS, the static drop is fed
+  ideally at the TopMetal1 straps, glitch power is left out, and the
+  stricter antenna deck was not run.

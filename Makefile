@@ -5,13 +5,21 @@
 .PHONY: all synth floorplan place equiv early bench test signoff FORCE
 
 PYTHON ?= python3
-TOP := wheatear_dpd
-LANES ?= 1
 THREADS ?= 4
+
+# The design to build. Release 1.0, wheatear_dpd, is the default. A
+# derivative brings its own settings in designs/NAME.mk.
+DESIGN ?= wheatear_dpd
+TOP := $(DESIGN)
+LANES ?= 1
 BUILD := build
+DESIGN_JSON := design.json
+SYNTH_PARAMETERS = LANES=$(LANES)
+FLOW_SETTINGS :=
+-include designs/$(DESIGN).mk
 FLOW := $(BUILD)/flow
 
-RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 CONFIG := signoff/$(TOP).toml
 
 # stage results, shared by the make includes

@@ -1,6 +1,11 @@
 // Top-level testbench of wheatear_dpd, self-checking against the model's case files
 `timescale 1ns/1ps
 
+// design under test, the one-lane macro unless the run names another
+`ifndef DUT
+`define DUT wheatear_dpd
+`endif
+
 `include "tb_wheatear_pkg.svh"
 
 module tb_wheatear_dpd;
@@ -68,7 +73,7 @@ module tb_wheatear_dpd;
   wire         ring_out_valid;
   wire  [7:0]  scan_out;
 
-  wheatear_dpd dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),

@@ -1,6 +1,11 @@
 // Control outputs from an unknown start: none may be X or Z once reset has acted
 `timescale 1ns / 1ps
 
+// design under test, the one-lane macro unless the run names another
+`ifndef DUT
+`define DUT wheatear_dpd
+`endif
+
 module four_state_tb;
 
   localparam real CLK_NS = 8.695;
@@ -21,7 +26,7 @@ module four_state_tb;
   initial forever #(CLK_NS / 2) clk = ~clk;
   initial forever #(RING_NS / 2) ring_clk = ~ring_clk;
 
-  wheatear_dpd dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),

@@ -1,6 +1,11 @@
 // Scan shift through every chain of a netlist, at the tester's 40 ns on both clocks
 `timescale 1ns / 1ps
 
+// design under test, the one-lane macro unless the run names another
+`ifndef DUT
+`define DUT wheatear_dpd
+`endif
+
 module scan_shift_tb;
 
   localparam int CHAINS = 8;
@@ -21,7 +26,7 @@ module scan_shift_tb;
     forever #(PERIOD_NS / 2) ring_clk = ~ring_clk;
   end
 
-  wheatear_dpd dut (
+  `DUT dut (
     .clk            (clk),
     .rst_n          (1'b1),
     .ring_clk       (ring_clk),

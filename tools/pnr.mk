@@ -9,7 +9,7 @@ PNR_LOGS := $(FLOW)/logs
 # FLOW_SCAN_FREE leaves scan_en and test_mode free in the functional SDC, so
 # that the scan paths are buffered and repaired with the rest.
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(FLOW) \
-  THREADS=$(PNR_THREADS) FLOW_SCAN_FREE=1
+  THREADS=$(PNR_THREADS) FLOW_SCAN_FREE=1 DESIGN=$(TOP) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 # $(call pnr_stage,SCRIPT,LOG)
 define pnr_stage
@@ -19,7 +19,7 @@ define pnr_stage
 endef
 
 # Each stage reruns when its scripts or the stage before it change content.
-PNR_COMMON := flow/setup.tcl $(PNR_SDC) tools/pnr.mk
+PNR_COMMON := flow/setup.tcl $(PNR_SDC) tools/pnr.mk $(FLOW_SETTINGS)
 FLOORPLAN_ODB := $(FLOW)/2_floorplan/floorplan.odb
 SCAN_ODB := $(FLOW)/2_floorplan/scan.odb
 GRID_ODB := $(FLOW)/2_floorplan/$(TOP).odb
@@ -121,7 +121,8 @@ doc/layout_routed.png: flow/picture.tcl $(FINAL_DEF)
 # functional mode, so scan_en and test_mode stay under case analysis.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _pins.csv _slow.lib _fast.lib _slow.spef _fast.spef)
-VIEW_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(FLOW) THREADS=$(PNR_THREADS) HANDOFF=$(HANDOFF)
+VIEW_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(FLOW) THREADS=$(PNR_THREADS) HANDOFF=$(HANDOFF) \
+  DESIGN=$(TOP) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
 $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
 	@mkdir -p $(PNR_LOGS)

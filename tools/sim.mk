@@ -3,7 +3,7 @@
 SIM_BUILD := $(BUILD)/tb
 SIM_PERIOD_NS ?= 8.695
 SIM_JOBS ?= 2
-SIM_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+SIM_TOP := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
 
 SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SIM_SRAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -13,14 +13,14 @@ SIM_SRAM := $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist
 SIM_VERILATOR_CELLS := tb/cells/sg13g2_slgcp_1.sv
 SIM_POPPY_CELLS := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 
-SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-SIM_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["inc"]))')
-SIM_SOURCES := $(RTL_FILES) $(SIM_BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(SIM_INCLUDES))) design.json
+SIM_BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+SIM_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["inc"]))')
+SIM_SOURCES := $(RTL_FILES) $(SIM_BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(SIM_INCLUDES))) $(DESIGN_JSON)
 # the lane gate checker, bound into the clock gate cells by these runs only
 SIM_GATE_CHECK := tb/tb_lane_gate_check.sv
 
 # runs as plusargs with ~ for spaces, e.g. +test=ring~+seed=3
-SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 SIM_VERILATOR := verilator --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 SIM_POPPY := poppy sim --timescale 1ns/1ps --threads 1 +notimingchecks

@@ -1,9 +1,11 @@
-# Synthesis of wheatear_dpd with gatesyn.
-# gatesyn tools/synth.tcl OUT_DIR LANES SDC RTL_FILES..
+# Synthesis with gatesyn.
+# SYNTH_TOP=TOP SYNTH_PARAMETERS="NAME=VALUE.." gatesyn tools/synth.tcl OUT_DIR LANES SDC RTL_FILES..
 
 lassign $argv out lanes sdc
 set sources [lrange $argv 3 end]
 file mkdir $out
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "wheatear_dpd"}]
+set parameters [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : "LANES=$lanes"}]
 
 # slow corner
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -39,7 +41,7 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top wheatear_dpd -parameter LANES=$lanes {*}$sources
+read_rtl -top $top {*}[concat {*}[lmap parameter $parameters { list -parameter $parameter }]] {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
@@ -48,7 +50,7 @@ report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate -path_count 20 > $out/estimate.txt
 report_checks -path_count 20 -group_path_count 20 > $out/paths.txt
-write_netlist $out/wheatear_dpd.v
+write_netlist $out/$top.v
 
 # summary
 set cells [get_cells *]
@@ -62,7 +64,7 @@ set registers [llength [all_registers -cells]]
 set macros [llength [get_cells -filter "is_memory == true || is_macro == true" *]]
 
 set summary [open $out/report.txt w]
-puts $summary "wheatear_dpd synthesis, LANES = $lanes, [file tail $sdc]"
+puts $summary "$top synthesis, LANES = $lanes, [file tail $sdc]"
 puts $summary ""
 puts $summary [format "%-34s %12d" "cells" [llength $cells]]
 puts $summary [format "%-34s %12d" "cells without buffers and inverters" [expr {[llength $cells] - $buffers}]]

@@ -32,6 +32,9 @@ puts "cts: [llength $sram_clocks] SRAM clock pins held back from the tree"
 # no cluster is larger. The skew bound keeps the port registers near the
 # mean arrival, which the port budgets count from.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2
+if {[llength [info procs clock_root]]} {
+  clock_root
+}
 
 # Clock nets by depth, following buffers and inverters from the port. Nets
 # behind a clock gate are left out, since an SRAM must not be gated.

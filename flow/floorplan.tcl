@@ -17,7 +17,9 @@ source $platform/setRC.tcl
 set notch_width 1350.0
 set notch_height 540.0
 set west_arm 950.0
-set south_arm 586.44
+if {![info exists south_arm]} {
+  set south_arm 586.44
+}
 set die_width [expr {$west_arm + $notch_width}]
 set die_height [expr {$south_arm + $notch_height}]
 

@@ -12,10 +12,13 @@ set density 0.62
 # so that its nine ports and the lanes' operand registers have room to route.
 set block [odb::get_block]
 set dbu [$block getDbUnitsPerMicron]
+if {![info exists instance_prefix]} {
+  set instance_prefix ""
+}
 
 proc sram_box {name} {
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock] && [string match "${name}.*" [$inst getName]]} {
+    if {[[$inst getMaster] isBlock] && [string match "$::instance_prefix${name}.*" [$inst getName]]} {
       set box [$inst getBBox]
       return [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($edge) / $::dbu} }]
     }
@@ -33,7 +36,7 @@ proc guide {name prefix box} {
   set count 0
   foreach inst [$::block getInsts] {
     set plain [string map {\\ {}} [$inst getName]]
-    if {[string first $prefix $plain] == 0 && [[$inst getMaster] isSequential]} {
+    if {[string first $::instance_prefix$prefix $plain] == 0 && [[$inst getMaster] isSequential]} {
       $group addInst $inst
       incr count
     }
@@ -69,6 +72,10 @@ set sparse [create_blockage -region $regfile -max_density 50]
 # The south arm is too low for the basis generator above the lane band, so it
 # takes the foot of the west arm, above B1 and below the matrix SRAM.
 guide u_basis u_basis. [list $row_left [expr {$datapath_bottom + 260}] $matrix_right [expr {$datapath_bottom + 540}]]
+
+if {[llength [info procs lane_guides]]} {
+  lane_guides
+}
 
 # First pass, timing-driven. The chains are not stitched yet, and the scan
 # inputs that stay open are not timed.

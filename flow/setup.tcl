@@ -3,13 +3,19 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set srams {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
-set design wheatear_dpd
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "wheatear_dpd"}]
 
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/flow/1_synth/$design.v"}]
 set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/func.sdc"}]
 set results [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "build/flow"}]
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+
+# A derivative's own outline, names, guides and clock root. Release 1.0 names
+# no settings file and keeps the values written in the stages.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}
 
 # technology and cells
 read_lef $platform/lef/sg13g2_tech.lef

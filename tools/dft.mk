@@ -10,6 +10,8 @@ DFT_SRAM := $(addprefix $(DFT_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behav
 DFT_CHAIN_FILE := $(FLOW)/3_place/scan_chains.txt
 DFT_PLACED := $(DFT)/placed.v
 FINAL_NETLIST ?= $(FLOW)/final/$(TOP).v
+# a derivative's top is named to the benches, which default to release 1.0's
+DFT_DEFINES := $(if $(filter-out wheatear_dpd,$(TOP)),+define+DUT=$(TOP))
 
 # The routed netlist and layout are checked once they exist, the placed ones
 # before. NETLIST=FILE or LAYOUT_DEF=FILE on the command line picks another.
@@ -68,7 +70,7 @@ scan-shift: $(DFT_NETLIST_STEP)
 	if [ ! -x $(DFT_SHIFT)/scan_shift ] || [ "$$sources" != "$$(cat $(DFT_SHIFT)/sources.sha 2>/dev/null)" ]; then \
 	  rm -f $(DFT_SHIFT)/sources.sha; \
 	  $(PYTHON) scripts/liberty_models.py $(DFT_LIBERTY) $(NETLIST) -o $(DFT_SHIFT)/cells.v && \
-	  verilator --binary --timing -j $(DFT_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  verilator --binary --timing -j $(DFT_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style $(DFT_DEFINES) \
 	    --top-module scan_shift_tb -Mdir $(DFT_SHIFT)/obj -o ../scan_shift \
 	    $(DFT_SHIFT)/cells.v $(DFT_SRAM) $(NETLIST) tests/dft/scan_shift_tb.sv \
 	    > $(DFT_SHIFT)/build.log 2>&1 || { tail -20 $(DFT_SHIFT)/build.log; echo "0 passed, 1 failed"; exit 1; }; \
@@ -84,7 +86,7 @@ scan-shift: $(DFT_NETLIST_STEP)
 # Reset from X
 # Four-state runs of the netlist and the RTL, with the kit's cell models
 DFT_FOUR := $(DFT)/four_state_$(DFT_NAME)
-DFT_POPPY := poppy sim --timescale 1ns/1ps --threads 1 -nospecify +notimingchecks --top four_state_tb --seed 1
+DFT_POPPY := poppy sim --timescale 1ns/1ps --threads 1 -nospecify +notimingchecks --top four_state_tb --seed 1 $(DFT_DEFINES)
 
 four-state: $(DFT_NETLIST_STEP)
 	$(call dft_need,$(NETLIST))

@@ -50,7 +50,7 @@ $(eval $(call content_stamp,$(EQUIV_SYNTH_DIR)/inputs.sha,$(SYNTH_NETLIST) $(RTL
 $(EQUIV_SYNTH_DIR)/passed: $(EQUIV_SYNTH_DIR)/inputs.sha
 	rm -rf $(EQUIV_SYNTH_DIR)/in $@
 	mkdir -p $(EQUIV_SYNTH_DIR)/in
-	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	gatesyn ref --top $(TOP) $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --lib ,$(EQUIV_LIBS)) \
 	  --findings $(EQUIV_SYNTH_DIR)/in/ref.findings -o $(EQUIV_SYNTH_DIR)/in/ref.v $(RTL_FILES) \
 	  > $(EQUIV_SYNTH_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_SYNTH_DIR)/ref.log; exit 1; }
 	cp $(SYNTH_NETLIST) $(EQUIV_SYNTH_DIR)/in/net.v
@@ -70,7 +70,7 @@ endef
 
 # $(call scan_out_ref,DIR): the reference without scan_out
 define scan_out_ref
-	gatesyn ref --top $(TOP) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	gatesyn ref --top $(TOP) $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 endef

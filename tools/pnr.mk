@@ -172,3 +172,14 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 layout-routed-picture: doc/layout_routed.png
 scan-enable-report: $(SCAN_ENABLE_REPORT)
+
+# Worst path of each class on the final database. PATH_SPEF=FOLDER reads the
+# parasitics of a sign-off run (one SPEF a corner) in place of extraction.
+PATH_SPEF ?=
+PATH_CLASSES := $(FLOW)/final/reports/path_classes.txt
+.PHONY: path-classes
+path-classes: flow/path_classes.tcl $(PNR_COMMON) $(FINAL_ODB)
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_ENV) SPEF_DIR=$(PATH_SPEF) $(LAYPNR) -exit flow/path_classes.tcl > $(PNR_LOGS)/7_5_path_classes.log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/7_5_path_classes.log; exit 1; }
+	@cat $(PATH_CLASSES)

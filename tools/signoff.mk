@@ -15,8 +15,10 @@ bench:
 # The whole sign-off, then the project's own checks of the routed block. Every
 # part runs, and any failure fails the target at the end.
 .PHONY: signoff-own
+# A derivative's run first rebuilds release 1.0 and compares its final DEF.
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_VIEWS) $(SCAN_ENABLE_REPORT)
 	@status=0; \
+	$(if $(filter-out wheatear_dpd,$(TOP)),$(MAKE) --no-print-directory release-def-check || status=1;) \
 	signoff run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status

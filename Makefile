@@ -16,6 +16,7 @@ BUILD := build
 DESIGN_JSON := design.json
 SYNTH_PARAMETERS = LANES=$(LANES)
 FLOW_SETTINGS :=
+PIN_TABLE := pin order
 -include designs/$(DESIGN).mk
 FLOW := $(BUILD)/flow
 
@@ -47,8 +48,14 @@ include $(sort $(wildcard tools/*.mk))
 
 all: synth place equiv early bench
 
-# CI checks, each run on its own so that every one is counted
-TEST_CHECKS ?= model bench lane-gate synth place equiv early floorplan-check scan-shift four-state
+# CI checks, each run on its own so that every one is counted. The
+# derivative's checks run the same targets with DESIGN set.
+DERIVATIVE := wheatear_dpd_2lane
+TEST_CHECKS ?= model bench lane-gate synth place equiv early floorplan-check scan-shift four-state \
+  $(addprefix $(DERIVATIVE)-,synth place equiv early floorplan-check)
+
+$(DERIVATIVE)-%: FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) $*
 
 test:
 	@passed=0; failed=0; \
@@ -75,15 +82,39 @@ floorplan-check: $(PLACE_DEF)
 # DEF. The check fails when the table is stale, and is seen to fail on a copy
 # of the notes with one position changed.
 pin-order-doc: $(FINAL_DEF)
-	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst
+	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst --table "$(PIN_TABLE)"
 
+# The changed copy moves the first position of this design's table by 0.12 um.
 pin-order-check: $(FINAL_DEF)
-	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst --check
+	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst --table "$(PIN_TABLE)" --check
 	@mkdir -p $(BUILD)/pin_order
-	@sed '0,/^     - 0\.36$$/s//     - 0.48/' doc/integration.rst > $(BUILD)/pin_order/integration_bad.rst
-	@if $(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc $(BUILD)/pin_order/integration_bad.rst --check; then \
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index(".. " + sys.argv[3] + " begin\n"); \
+	  found = re.compile(r"^     - (\d+\.\d+)$$", re.M).search(text, start); \
+	  open(sys.argv[2], "w").write(text[:found.start(1)] + "%.2f" % (float(found.group(1)) + 0.12) + text[found.end(1):])' \
+	  doc/integration.rst $(BUILD)/pin_order/integration_bad.rst "$(PIN_TABLE)"
+	@if $(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc $(BUILD)/pin_order/integration_bad.rst --table "$(PIN_TABLE)" --check; then \
 	  echo "FAIL pin_order: a changed table passed"; exit 1; \
 	else echo "pass pin_order: a changed table fails"; fi
+
+# Release 1.0 must rebuild to its final DEF byte for byte, whatever a
+# derivative changed in the shared scripts. The check is also run on a copy
+# with one line added, which must fail.
+RELEASE_DEF := build/flow/final/wheatear_dpd.def
+RELEASE_DEF_MD5 := 1dbf459aadbc180d575b48cd4e849ff0
+.PHONY: release-def-check
+release-def-check:
+	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd final
+	@mkdir -p $(BUILD)/release_def
+	@{ cat $(RELEASE_DEF); echo "# changed"; } > $(BUILD)/release_def/changed.def
+	@for def in $(RELEASE_DEF) $(BUILD)/release_def/changed.def; do \
+	  sum=$$(md5sum $$def | cut -d' ' -f1); \
+	  if [ "$$sum" = "$(RELEASE_DEF_MD5)" ]; then echo "$$def: MD5 $$sum, release 1.0's"; \
+	  else echo "$$def: MD5 $$sum differs from release 1.0's $(RELEASE_DEF_MD5)"; fi; \
+	done | tee $(BUILD)/release_def/results.txt
+	@test "$$(grep -c "release 1.0's$$" $(BUILD)/release_def/results.txt)" -eq 1 \
+	  && head -1 $(BUILD)/release_def/results.txt | grep -q "release 1.0's$$" \
+	  && echo "pass release-def: 1.0 rebuilds to its DEF, and the changed copy fails" \
+	  || { echo "FAIL release-def"; exit 1; }
 
 # Hand-off views of the routed block
 .PHONY: handoff

@@ -5,3 +5,4 @@ BUILD := build/wheatear_dpd_2lane
 DESIGN_JSON := designs/wheatear_dpd_2lane.json
 SYNTH_PARAMETERS :=
 FLOW_SETTINGS := flow/wheatear_dpd_2lane.tcl
+PIN_TABLE := two-lane pin order

@@ -107,7 +107,7 @@ $(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_DIR)/inputs.sha
 	touch $@
 
 # The same proof on a copy of the final netlist with one gate changed must
-# end not equivalent: the port buffer of coef_tvalid becomes an inverter.
+# end not equivalent: the buffer that drives coef_tvalid becomes an inverter.
 EQUIV_BAD_DIR := $(FLOW)/equiv_final_bad
 
 $(EQUIV_BAD_DIR)/failed: $(EQUIV_FINAL_DIR)/passed
@@ -115,8 +115,8 @@ $(EQUIV_BAD_DIR)/failed: $(EQUIV_FINAL_DIR)/passed
 	mkdir -p $(EQUIV_BAD_DIR)/in
 	cp $(EQUIV_FINAL_DIR)/in/ref.v $(EQUIV_FINAL_DIR)/in/ref.v.boxes $(EQUIV_FINAL_DIR)/in/ref.findings $(EQUIV_BAD_DIR)/in/
 	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text, count = re.subn(r"\bsg13g2_buf_(\d+)(\s+\S+\s*\(\s*)\.X\(coef_tvalid\)", r"sg13g2_inv_\1\2.Y(coef_tvalid)", text); \
-	  sys.exit("no port buffer on coef_tvalid") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  text, count = re.subn(r"\bsg13g2_buf_(\d+)(\s+\S+\s*\([^;]*?)\.X\(coef_tvalid\)", r"sg13g2_inv_\1\2.Y(coef_tvalid)", text); \
+	  sys.exit("no buffer drives coef_tvalid") if count != 1 else open(sys.argv[2], "w").write(text)' \
 	  $(EQUIV_FINAL_DIR)/in/net.v $(EQUIV_BAD_DIR)/in/net.v
 	$(call equiv_job,$(EQUIV_BAD_DIR),)
 	@cd $$(realpath $(EQUIV_BAD_DIR)) || exit 1; \

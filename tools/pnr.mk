@@ -48,7 +48,7 @@ $(PLACE_SUMMARY): $(FLOW)/3_place/report.sha $(PLACE_ODB)
 	$(call pnr_stage,flow/place_report.tcl,3_2_place_report)
 	@cat $@
 
-doc/layout_placed.png: flow/picture.tcl $(PLACE_DEF)
+doc/$(PICTURE)_placed.png: flow/picture.tcl $(PLACE_DEF)
 	@mkdir -p $(PNR_LOGS)
 	DEF=$(PLACE_DEF) PNG=$@ NO_GRID=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_LOGS)/3_3_picture.log 2>&1
@@ -57,7 +57,7 @@ doc/layout_placed.png: flow/picture.tcl $(PLACE_DEF)
 floorplan: $(GRID_ODB)
 place: $(PLACE_ODB)
 place-report: $(PLACE_SUMMARY)
-layout-picture: doc/layout_placed.png
+layout-picture: doc/$(PICTURE)_placed.png
 
 # Clock tree, routing, ECO and the final layout with laypnr
 CTS_ODB := $(FLOW)/4_cts/$(TOP).odb
@@ -112,7 +112,7 @@ $(SCAN_ENABLE_REPORT): flow/scan_enable.tcl constraints/shift.sdc $(PNR_COMMON) 
 	$(call pnr_stage,flow/scan_enable.tcl,7_4_scan_enable)
 	@sed -n '/^latest/,/^earliest/p' $@
 
-doc/layout_routed.png: flow/picture.tcl $(FINAL_DEF)
+doc/$(PICTURE)_routed.png: flow/picture.tcl $(FINAL_DEF)
 	@mkdir -p $(PNR_LOGS)
 	DEF=$(FINAL_DEF) PNG=$@ NO_GRID=1 QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_LOGS)/7_3_picture.log 2>&1
@@ -170,7 +170,7 @@ route: $(ROUTE_ODB)
 eco: $(ECO_ODB)
 final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
-layout-routed-picture: doc/layout_routed.png
+layout-routed-picture: doc/$(PICTURE)_routed.png
 scan-enable-report: $(SCAN_ENABLE_REPORT)
 
 # Worst path of each class on the final database. PATH_SPEF=FOLDER reads the

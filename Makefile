@@ -17,6 +17,7 @@ DESIGN_JSON := design.json
 SYNTH_PARAMETERS = LANES=$(LANES)
 FLOW_SETTINGS :=
 PIN_TABLE := pin order
+PICTURE := layout
 -include designs/$(DESIGN).mk
 FLOW := $(BUILD)/flow
 

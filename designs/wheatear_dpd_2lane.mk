@@ -6,3 +6,4 @@ DESIGN_JSON := designs/wheatear_dpd_2lane.json
 SYNTH_PARAMETERS :=
 FLOW_SETTINGS := flow/wheatear_dpd_2lane.tcl
 PIN_TABLE := two-lane pin order
+PICTURE := layout_2lane

@@ -55,7 +55,9 @@ if {$lanes == 0} {
 set classes {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
   dict set classes "write to operand, lane $lane" \
-    [list -from [cells_named u_regfile.*] -to [cells_named [format {u_lane\[%d\].*} $lane]]]
+    [list -from [cells_named u_regfile.entry*] -to [cells_named [format {u_lane\[%d\].*} $lane]]]
+  dict set classes "multiply, lane $lane" \
+    [list -from [cells_named [format {u_lane\[%d\].*} $lane]] -to [cells_named [format {u_lane\[%d\].u_lane.*_high*} $lane]]]
   dict set classes "accumulate, lane $lane" \
     [list -from [cells_named [format {u_lane\[%d\].*} $lane]] -to [cells_named [format {u_lane\[%d\].u_lane.acc_*} $lane]]]
 }

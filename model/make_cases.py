@@ -205,6 +205,79 @@ def close_lags_case():
     return tx, fb
 
 
+# Near tie: the winner's metric is ahead of the runner-up's by less than one
+# product, so that a lag sum with a product too many or too few flips LAG.
+# The winner, lag 13, is lane 1 of its pass at two lanes and the runner-up,
+# lag 14, lane 0 of the next pass.
+NEAR_TIE_LAGS = (13, 14)
+NEAR_TIE_SEED = 1319   # the first seed from 1313 on that meets the case's checks
+
+
+def near_tie_case(seed=NEAR_TIE_SEED):
+    """Two equal paths at lags 13 and 14. The strength of the second path is
+    set by bisection on the model's own metrics, to the largest value at which
+    lag 13 still wins."""
+    win, run = NEAR_TIE_LAGS
+    base = 0.45 * complex(math.cos(0.7), math.sin(0.7))
+
+    def make(rho):
+        return pa_case(seed, win, PA_A, cutoff=0.45, peak_dbfs=-4.0,
+                       paths=[(win, base), (run, base * rho)])
+
+    def ahead(rho):
+        tx, fb = make(rho)
+        sums = wm.alignment([wm.unpack_iq(w) for w in tx], [wm.unpack_iq(w) for w in fb], 1)
+        return wm.lag_metric(wm.convert(sums[win])) > wm.lag_metric(wm.convert(sums[run]))
+
+    lo, hi = 0.8, 1.25
+    for _ in range(40):
+        mid = (lo + hi) / 2.0
+        if ahead(mid):
+            lo = mid
+        else:
+            hi = mid
+    return make(lo)
+
+
+def one_product_changes(tx, fb, win, run):
+    """LAG after one product more or less in one of two lag sums.
+
+    Each change is the lag search over the model's 32 words with one sum
+    changed by the product of its first row (n = 0) or of its last row whose
+    B1 address lies in the capture (n = 511 - lag): taken out of the winner's
+    sum, or counted twice in the runner-up's.
+
+    A winner in lane 1 at two lanes (an odd lag) also gets the product that a
+    lane would take in the first cycle of a pass, in which B1 leads TX: the
+    window is not cleared between passes, so the target entry still holds
+    TX[511] while tap 0, lane 1's, takes B1[L]. It is added once with the
+    winner's own L (the lane loads in that cycle), and once with the next
+    pass's L (the lane adds in that cycle before its sum is dumped).
+
+    Returns {name: (changed lag, LAG, metric of the changed lag)}."""
+    tx_iq = [wm.unpack_iq(w) for w in tx]
+    b1_iq = [wm.unpack_iq(w) for w in fb]
+    sums = wm.alignment(tx_iq, b1_iq, 1)
+    words = [wm.convert(s) for s in sums]
+    out = {}
+    for lag, sign, what in ((win, -1, "fewer"), (run, 1, "more")):
+        for row, n in (("first", 0), ("last", wm.NSAMP - 1 - lag)):
+            pr, pi = wm.lane_product(tx_iq[n], b1_iq[n + lag])
+            changed = list(words)
+            changed[lag] = wm.convert((sums[lag][0] + sign * pr, sums[lag][1] + sign * pi))
+            metrics, found = wm.lag_search(changed)
+            out["lag %d, one product %s (%s row)" % (lag, what, row)] = (lag, found, metrics[lag])
+    if win % 2 == 1:
+        for which, base in (("its own", win - 1), ("the next", win + 1)):
+            pr, pi = wm.lane_product(tx_iq[wm.NSAMP - 1], b1_iq[base])
+            changed = list(words)
+            changed[win] = wm.convert((sums[win][0] + pr, sums[win][1] + pi))
+            metrics, found = wm.lag_search(changed)
+            out["lag %d, one product more (TX[511] with B1[%d], first cycle of %s pass)"
+                % (win, base, which)] = (win, found, metrics[win])
+    return out
+
+
 def tie_case():
     """TX zero except sample 100; FB random, with equal samples at 103 and 117,
     the largest of the capture, so lags 3 and 17 tie exactly and 3 wins."""
@@ -319,6 +392,9 @@ def case_list():
         _pa_entry("peak_elsewhere"),
         ("close_lags", "two paths at lags 9 and 10, metrics within 1%, lag 10 slightly stronger",
          close_lags_case, {"lag": 10}),
+        ("near_tie", "two paths at lags 13 and 14, lag 13 ahead by less than one product, "
+         "seed %d: one product more or less in either sum flips LAG" % NEAR_TIE_SEED,
+         near_tie_case, {"lag": 13, "singular": 0}),
         ("tie", "TX one sample, FB equal peaks at lags 3 and 17: exact metric tie, lag 3 wins",
          tie_case, {"lag": 3}),
         ("saturate", "full-scale and most-negative samples, every basis order saturates, lag 5",
@@ -367,6 +443,14 @@ def check_case(name, tx, fb, res, checks):
             problems.append("metrics 9 and 10 not within 1%%: %g %g" % (m9, m10))
         if max(met) != met[10]:
             problems.append("lag 10 is not the largest metric")
+    if name == "near_tie":
+        win, run = NEAR_TIE_LAGS
+        ranked = sorted(range(wm.NLAGS), key=lambda k: met[k], reverse=True)
+        if ranked[:2] != [win, run] or not met[win] > met[run]:
+            problems.append("lags %d and %d are not the two top metrics, in that order" % (win, run))
+        for change, (_, found, _) in one_product_changes(tx, fb, win, run).items():
+            if found != run:
+                problems.append("%s leaves LAG at %d" % (change, found))
     if name == "tie":
         if not (met[3] == met[17] == max(met)) or met.count(max(met)) != 2:
             problems.append("no exact two-way tie at 3 and 17")
@@ -389,8 +473,8 @@ def check_case(name, tx, fb, res, checks):
 
 def case_text(name, description, tx, fb, res):
     lines = [HEADER]
-    if name in ("close_lags", "tie"):
-        ks = (9, 10) if name == "close_lags" else (3, 17)
+    if name in ("close_lags", "tie", "near_tie"):
+        ks = {"close_lags": (9, 10), "tie": (3, 17), "near_tie": NEAR_TIE_LAGS}[name]
         lines.append("// metrics %d: %s %d: %s" % (ks[0], metric_str(res["metrics"][ks[0]]),
                                                    ks[1], metric_str(res["metrics"][ks[1]])))
     lines.append("// case %s: %s" % (name, description))

@@ -15,6 +15,8 @@
 
   // coefficient receiver
   logic        coef_expect     = 1'b0;
+  logic [31:0] coef_received [16];
+  int          coef_received_count = 0;
   int          coef_slot       = 0;
   int          coef_beat       = 0;
   int          packets_done    = 0;
@@ -109,6 +111,7 @@
     coef_beat   = 0;
     coef_expect = !case_singular(slot);
     first_valid_seen = 1'b0;
+    coef_received_count = 0;
   endfunction
 
   // rst_n low for a number of cycles from a given clk cycle
@@ -219,6 +222,8 @@
           fail($sformatf("coefficient beat %0h with no packet due (beat %0d)", coef_tdata, coef_beat));
         else begin
           beat_taken = 1'b1;
+          coef_received[coef_beat] = coef_tdata;
+          coef_received_count = coef_beat + 1;
           if (coef_tdata !== case_word(coef_slot, WORD_COEF + coef_beat))
             fail($sformatf("%s coefficient %0d: coef_tdata %08h, model %08h", case_names[coef_slot],
                            coef_beat, coef_tdata, case_word(coef_slot, WORD_COEF + coef_beat)));

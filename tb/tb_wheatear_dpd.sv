@@ -105,6 +105,7 @@ module tb_wheatear_dpd;
     if ($test$plusargs("lane_gate_check")) begin
       if (lane_gates == 0) fail("bench: no lane clock gate found in the design");
       else if (quiet_cycles == 0) fail("bench: the lane clock gates were never checked");
+      check_lane_gate_count();
       $display("BENCH lane clock gates: %0d found, enable held low over %0d checked clk cycles",
                lane_gates, quiet_cycles);
     end else begin

@@ -29,11 +29,31 @@
     end while (status[BUSY]);
   endtask
 
+  // one lane clock gate a lane, as many as LANES reads over the ring
+  function automatic void check_lane_gate_count();
+    if (lanes_known && lane_gates != lanes)
+      fail($sformatf("bench: %0d lane clock gates found, LANES reads %0d", lane_gates, lanes));
+  endfunction
+
+  // The build's tail after its back-to-back passes, as the specification gives it
+  function automatic int build_tail(input int lane_count);
+    case (lane_count)
+      1:       return 13;
+      2:       return 15;
+      default: return -1;
+    endcase
+  endfunction
+
+  // BUILD_CYCLES is exactly the passes of 512 cycles plus the tail, at the LANES read over the ring
   function automatic void check_build(input int build, input string label);
-    int least;
-    least = 512 * ((TERMS + lanes - 1) / lanes);
-    if (build < least || build > least + 32)
-      fail($sformatf("%s: BUILD_CYCLES %0d outside %0d to %0d at %0d lanes", label, build, least, least + 32, lanes));
+    int passes, tail;
+    passes = (TERMS + lanes - 1) / lanes;
+    tail   = build_tail(lanes);
+    if (tail < 0)
+      fail($sformatf("%s: bench: the specification gives no build tail at %0d lanes", label, lanes));
+    else if (build != 512 * passes + tail)
+      fail($sformatf("%s: BUILD_CYCLES %0d, expected %0d x 512 + %0d = %0d at %0d lanes", label, build, passes, tail,
+                     512 * passes + tail, lanes));
     if (build * lanes > 520 * TERMS)
       fail($sformatf("%s: BUILD_CYCLES %0d at %0d lanes is over 520 cycles a term", label, build, lanes));
   endfunction
@@ -67,6 +87,16 @@
     end while (!status[DONE]);
   endtask
 
+  // One line a completed update, with the results as the ports gave them: the case, LAG and SINGULAR
+  // read over the ring and the coefficient words taken. make lane-equality compares these lines
+  // between the one-lane and the two-lane macro.
+  function automatic void report_update(input int slot, input logic [7:0] lag_read, input logic singular_read);
+    string words = "";
+    for (int i = 0; i < coef_received_count; i++) words = {words, $sformatf(" %08h", coef_received[i])};
+    if (coef_received_count == 0) words = " none";
+    $display("BENCH UPDATE %s LAG %0d SINGULAR %0d COEF%s", case_names[slot], lag_read, singular_read, words);
+  endfunction
+
   // results after DONE
   task automatic check_done(input int slot, input string label, input logic [7:0] status, input int packets_before,
                             input logic ignored, output int build);
@@ -79,6 +109,7 @@
     if (value !== case_lag(slot)) fail($sformatf("%s: LAG %0d, model %0d", label, value, case_lag(slot)));
     read_build(build);
     check_build(build, label);
+    report_update(slot, value, status[SINGULAR]);
     lag_copy   = case_lag(slot);
     build_copy = build;
     wait_not_busy(label, 2000, status);
@@ -626,7 +657,8 @@
     check_done(z, "zero", 8'h06, packets_before, 1'b0, build);
   endtask
 
-  // 8: lag search edges, back to back
+  // 8: lag search edges, back to back. near_tie comes last, so that the singular run that follows
+  // finds a LAG copy (13) other than the zero case's and needs no update of its own first.
   task automatic test_lags();
     bring_up();
     simple_update("peak_elsewhere");
@@ -636,6 +668,7 @@
     simple_update("tie");
     simple_update("close_lags");
     simple_update("cancel");
+    simple_update("near_tie");
   endtask
 
   // 9: lost starts, BUSY held through the whole four-phase handshake
@@ -759,7 +792,7 @@
     case (name)
       "workload":   return 500000;
       "reset_core": return 1200000;
-      "lags":       return 1000000;
+      "lags":       return 1200000;
       "ring":       return 100000;
       default:      return 400000;
     endcase

@@ -323,6 +323,71 @@ def test_lanes_do_not_change_results():
     assert r2 == r3
 
 
+def _case_names():
+    return sorted(f[:-4] for f in os.listdir(CASES_DIR) if f.endswith(".hex"))
+
+
+@pytest.mark.parametrize("name", _case_names())
+def test_one_and_two_lanes_give_the_same_outputs(name):
+    """Every case: the coefficient words, LAG and SINGULAR of the one-lane
+    macro equal the two-lane macro's, and both equal the case file's."""
+    tx, fb, exp = _case(name)
+    r1 = wm.run_update(tx, fb, lanes=1)
+    r2 = wm.run_update(tx, fb, lanes=2)
+    assert (r1["lag"], r1["singular"], r1["coef"]) == (r2["lag"], r2["singular"], r2["coef"])
+    assert wm.expected_words(r1) == wm.expected_words(r2) == exp
+    assert len(r1["coef"]) == (0 if r1["singular"] else 16)
+
+
+def test_near_tie_one_product_flips_lag():
+    """near_tie: lags 13 and 14 hold the two top metrics, and they differ by
+    less than one product changes either: the first or the last product of
+    the capture (n = 0, or n = 511 - lag) taken out of lag 13's sum, or
+    counted twice in lag 14's, moves the metric by more than the difference
+    and makes lag 14 the lag found. So a lag sum with a product too many or
+    too few shows at LAG."""
+    tx, fb, exp = _case("near_tie")
+    res = wm.run_update(tx, fb, lanes=2)
+    met, sums = res["metrics"], res["lag_sums"]
+    assert res["lag"] == exp[0] == 13
+    ranked = sorted(range(32), key=lambda k: met[k], reverse=True)
+    assert ranked[:2] == [13, 14]
+    gap = fp32.to_fraction(met[13]) - fp32.to_fraction(met[14])
+    assert gap > 0
+    tx_iq = [wm.unpack_iq(w) for w in tx]
+    b1_iq = [wm.unpack_iq(w) for w in fb]
+    effects = []
+    for lag, sign in ((13, -1), (14, 1)):
+        for n in (0, 511 - lag):
+            pr, pi = wm.lane_product(tx_iq[n], b1_iq[n + lag])
+            assert (pr, pi) != (0, 0)
+            words = list(res["lag_words"])
+            words[lag] = wm.convert((sums[lag][0] + sign * pr, sums[lag][1] + sign * pi))
+            metrics, found = wm.lag_search(words)
+            effect = abs(fp32.to_fraction(metrics[lag]) - fp32.to_fraction(met[lag]))
+            effects.append(effect)
+            assert effect > gap, (lag, n)
+            assert found == 14, (lag, n)
+    # the product of the first cycle of a pass at two lanes, in which B1 leads
+    # TX: TX[511] is still in the target entry and lane 1's tap holds B1[L],
+    # for lag 13's own pass (L = 12) and the next (L = 14)
+    for base in (12, 14):
+        pr, pi = wm.lane_product(tx_iq[511], b1_iq[base])
+        words = list(res["lag_words"])
+        words[13] = wm.convert((sums[13][0] + pr, sums[13][1] + pi))
+        metrics, found = wm.lag_search(words)
+        assert abs(fp32.to_fraction(metrics[13]) - fp32.to_fraction(met[13])) > gap, base
+        assert found == 14, base
+    # the generator's own account of the same six changes agrees
+    changes = mc.one_product_changes(tx, fb, 13, 14)
+    assert sorted(found for _, found, _ in changes.values()) == [14] * 6
+    # close_lags, the older close case, is not one: its first product of lag 10 is
+    # smaller than its gap, so that sum missing it still wins
+    tx, fb, _ = _case("close_lags")
+    changes = mc.one_product_changes(tx, fb, 10, 9)
+    assert changes["lag 10, one product fewer (first row)"][1] == 10
+
+
 def _int_sums_numpy(a, b):
     """Independent exact check: sum of ((conj(a)*b) parts + 4) >> 3 in int64."""
     import numpy as np

@@ -133,6 +133,8 @@ module wheatear_dpd #(
                             ring_out_data = core_ring_out_data | 8'h04;
       "singular_stale":   if (answering(8'h02)) ring_out_data = core_ring_out_data & 8'hFB;
       "build_cycles":     if (answering(8'h05)) ring_out_data = core_ring_out_data ^ 8'h40;
+      // one cycle off, inside the range the bench once allowed
+      "build_cycles_tail": if (answering(8'h05)) ring_out_data = core_ring_out_data ^ 8'h01;
       "tready_late":      tx_tready = core_tx_tready | tx_ready_q;
       "tready_apart":     fb_tready = fb_ready_q;
       "no_capture": begin

@@ -19,6 +19,9 @@ SIM_SOURCES := $(RTL_FILES) $(SIM_BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(S
 # the lane gate checker, bound into the clock gate cells by these runs only
 SIM_GATE_CHECK := tb/tb_lane_gate_check.sv
 
+# the bench's defines of the design description, e.g. DUT=wheatear_dpd_2lane, as +define+K=V for both simulators
+SIM_DEFINES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN_JSON)"))["bench"].get("defines", {}); print(" ".join("+define+" + k + ("" if v in (None, "") else "=" + str(v)) for k, v in sorted(d.items())))')
+
 # runs as plusargs with ~ for spaces, e.g. +test=ring~+seed=3
 SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", "~") for p in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
@@ -31,13 +34,13 @@ sim: sim-verilator sim-poppy
 
 $(SIM_BUILD)/verilator/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK)
 	@mkdir -p $(@D)
-	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) $(SIM_DEFINES) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
 	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
 $(SIM_BUILD)/poppy/files.f: $(SIM_SOURCES) $(SIM_GATE_CHECK)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDES)) $(SIM_POPPY_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $@
+	@printf '%s\n' $(addprefix +incdir+,$(SIM_INCLUDES)) $(SIM_DEFINES) $(SIM_POPPY_CELLS) $(SIM_SRAM) $(RTL_FILES) $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $@
 
 # $(call sim_verdict,LOG,RC): a run passes with exit code 0, BENCH PASS last and no BENCH FAIL
 define sim_verdict
@@ -70,8 +73,14 @@ sim-poppy: $(SIM_BUILD)/poppy/files.f
 	@! grep -q FAIL $(SIM_BUILD)/poppy/summary.txt
 
 # The lane gate checker must fail on a lane whose gate is held open, the
-# change of mutant 102 made by hand in a copy of the lane.
+# change of mutant 102 made by hand in a copy of the lane. The change holds
+# every lane's gate open, and the run stops at the first failure, which names
+# lane 0. With more than one lane, a second copy holds lane 1's gate alone
+# open, and its failures must name lane 1 and no other, so that each lane is
+# seen caught.
 SIM_GATE_BAD := $(SIM_BUILD)/lane_gate_bad
+SIM_GATE_BAD1 := $(SIM_BUILD)/lane_gate_bad_lane1
+SIM_GATE_LANE1 := tb/faults/lane_gate_open_lane1.sed
 .PHONY: lane-gate lane-gate-negative
 
 $(SIM_GATE_BAD)/dpd_lane.sv: rtl/dpd_lane.sv
@@ -79,25 +88,96 @@ $(SIM_GATE_BAD)/dpd_lane.sv: rtl/dpd_lane.sv
 	sed 's/^\(  assign busy = \)sample_valid |/\11'"'"'b1 |/' $< > $@
 	@test $$(diff $< $@ | grep -c '^>') -eq 1 || { echo "FAIL: the gate change did not apply"; exit 1; }
 
-$(SIM_GATE_BAD)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK) $(SIM_GATE_BAD)/dpd_lane.sv
-	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
-	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/dpd_lane.sv,$(RTL_FILES)) $(SIM_GATE_BAD)/dpd_lane.sv \
-	  $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+$(SIM_GATE_BAD1)/dpd_lane.sv: rtl/dpd_lane.sv $(SIM_GATE_LANE1)
+	@mkdir -p $(@D)
+	sed -f $(SIM_GATE_LANE1) $< > $@
+	@test $$(diff $< $@ | grep -c 'hold_open_lane1 | sample_valid |') -eq 1 || { echo "FAIL: the lane 1 gate change did not apply"; exit 1; }
 
-lane-gate-negative: $(SIM_GATE_BAD)/$(SIM_TOP)
+# $(call sim_gate_bad_build,DIR)
+define sim_gate_bad_build
+$(1)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK) $(1)/dpd_lane.sv
+	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) $(SIM_DEFINES) --top-module $(SIM_TOP) -Mdir $$(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/dpd_lane.sv,$(RTL_FILES)) $(1)/dpd_lane.sv \
+	  $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $$(@D)/build.log 2>&1 || { tail -30 $$(@D)/build.log; exit 1; }
+endef
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD)))
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD1)))
+
+# $(call sim_gate_lanes,LOG): the lanes named by the checker's failures, e.g. "0 1"
+sim_gate_lanes = $$(grep 'lane clock gate enable' $(1) | grep -o 'u_lane\[[0-9]*\]' | tr -dc '0-9\n' | sort -nu | tr '\n' ' ' | sed 's/ $$//')
+
+lane-gate-negative: $(SIM_GATE_BAD)/$(SIM_TOP) $(if $(filter-out 1,$(LANES)),$(SIM_GATE_BAD1)/$(SIM_TOP))
 	@rc=0; $< +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BAD)/ring.log 2>&1 || rc=$$?; \
-	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD)/ring.log,$$rc))" = FAIL ] && grep -q 'lane clock gate enable' $(SIM_GATE_BAD)/ring.log; \
-	  then echo "pass: the held-open lane gate fails: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD)/ring.log | cut -c1-80)"; \
-	  else echo "FAIL: the held-open lane gate was not caught"; exit 1; fi
+	  named="$(call sim_gate_lanes,$(SIM_GATE_BAD)/ring.log)"; \
+	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD)/ring.log,$$rc))" = FAIL ] && [ "$$named" = 0 ]; \
+	  then echo "pass: the gates held open in every lane fail, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD)/ring.log | cut -c1-80)"; \
+	  else echo "FAIL: the held-open lane gates were not caught in lane 0 (failures name lanes '$$named')"; exit 1; fi
+ifneq ($(LANES),1)
+	@rc=0; $(SIM_GATE_BAD1)/$(SIM_TOP) +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BAD1)/ring.log 2>&1 || rc=$$?; \
+	  named="$(call sim_gate_lanes,$(SIM_GATE_BAD1)/ring.log)"; \
+	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD1)/ring.log,$$rc))" = FAIL ] && [ "$$named" = 1 ]; \
+	  then echo "pass: the gate held open in lane 1 alone fails, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD1)/ring.log | cut -c1-80)"; \
+	  else echo "FAIL: the held-open gate of lane 1 was not caught there alone (failures name lanes '$$named', expected '1')"; exit 1; fi
+endif
 
 # every run of the bench with the gate checker, then the checker's own failure
 lane-gate: sim-verilator lane-gate-negative
+
+# Lane equality: every run of the bench under Verilator on the one-lane and
+# the two-lane top, each in its own $(BUILD)/tb, then the lines that the bench
+# prints for each completed update (case, LAG, SINGULAR and the coefficient
+# words taken at the ports) must be the same, run by run. No lines fail too.
+# The comparison is then made once more with one line of the two-lane side
+# changed, and must fail there.
+LANE_EQ_DIR := build/lane_equality
+LANE_EQ_DESIGNS := wheatear_dpd wheatear_dpd_2lane
+.PHONY: lane-equality sim-print-build
+
+sim-print-build:
+	@echo $(SIM_BUILD)
+
+# $(call lane_eq_compare,FILE_A,FILE_B): "same", "differ" or "empty"
+define lane_eq_compare
+if [ ! -s $(1) ] || [ ! -s $(2) ]; then echo empty; elif cmp -s $(1) $(2); then echo same; else echo differ; fi
+endef
+
+lane-equality:
+	@mkdir -p $(LANE_EQ_DIR)
+	@status=0; \
+	for design in $(LANE_EQ_DESIGNS); do \
+	  echo "=== $$design"; \
+	  $(MAKE) --no-print-directory sim-verilator DESIGN=$$design || status=1; \
+	  dir=$$($(MAKE) --no-print-directory -s sim-print-build DESIGN=$$design)/verilator; \
+	  rm -f $(LANE_EQ_DIR)/$$design.txt; \
+	  for run in $(SIM_RUNS); do \
+	    name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
+	    if [ -f $$dir/$$name.log ]; then \
+	      grep '^BENCH UPDATE ' $$dir/$$name.log | sed "s/^BENCH UPDATE /$$name /" >> $(LANE_EQ_DIR)/$$design.txt; \
+	    else echo "$$name no log" >> $(LANE_EQ_DIR)/$$design.txt; fi; \
+	  done; \
+	done; \
+	a=$(LANE_EQ_DIR)/$(word 1,$(LANE_EQ_DESIGNS)).txt; b=$(LANE_EQ_DIR)/$(word 2,$(LANE_EQ_DESIGNS)).txt; \
+	verdict=$$($(call lane_eq_compare,$$a,$$b)); \
+	if [ $$verdict = same ]; then \
+	  echo "pass: $$(wc -l < $$a) completed updates give the same case, LAG, SINGULAR and coefficient words on both tops"; \
+	else \
+	  echo "FAIL: the completed updates of the two tops are $$verdict"; diff $$a $$b | head -20; status=1; \
+	fi; \
+	changed=$(LANE_EQ_DIR)/changed_line.txt; middle=$$(( ($$(wc -l < $$b) + 1) / 2 )); \
+	awk -v k=$$middle 'NR == k { $$NF = ($$NF == "00000001") ? "00000002" : "00000001" } 1' $$b > $$changed; \
+	verdict=$$($(call lane_eq_compare,$$a,$$changed)); \
+	if [ $$verdict = differ ]; then \
+	  echo "pass: the comparison fails on line $$middle changed: $$(diff $$b $$changed | grep '^>' | cut -c3-90)"; \
+	else \
+	  echo "FAIL: the comparison with line $$middle changed gave $$verdict"; status=1; \
+	fi; \
+	exit $$status
 
 # Fault runs: the top is renamed and wrapped in a shell that injects one fault at
 # its ports, and each fault:run pair must fail. The clean pair must pass.
 SIM_FAULT_DIR := $(SIM_BUILD)/faults
 SIM_FAULTS := none:workload ring_latency:ring ring_byte:ring ring_in_reset:ring spurious_start:ring write_lag:ring \
-  lost_start:workload status_done:workload status_busy:workload lag:workload build_cycles:workload \
+  lost_start:workload status_done:workload status_busy:workload lag:workload build_cycles:workload build_cycles_tail:workload \
   tready_late:workload tready_apart:workload coef_data:workload coef_last:workload \
   no_capture:workload capture_stuck:backpressure coef_hold:backpressure coef_stuck:backpressure tready_in_reset:reset_core status_ignored:backpressure \
   singular_early:singular singular_stale:singular lag_stale:singular missing_cases:workload

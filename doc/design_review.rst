@@ -5,9 +5,10 @@ The plan was reviewed before design work against the requirements alone,
 with concrete cases worked through it. A second reading added three cases on
 resets and the ring crossing (R2-1 to R2-3), and a reading of the signed-off
 block's constraints, flow and records before hand-off added four more (R3-1
-to R3-4). Each row gives the failing case, its severity, the fix now in the
-specification or the flow (or the reason for none) and the run that covers
-it. Bench runs are named by their plusargs.
+to R3-4). The review of the two-lane derivative added DR-15 to DR-17. Each
+row gives the failing case, its severity, the fix now in the specification or
+the flow (or the reason for none) and the run that covers it. Bench runs are
+named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -177,3 +178,45 @@ it. Bench runs are named by their plusargs.
      - Both are written with the views, and the notes give the pin figures
        and insertion delays with their run.
      - ``make handoff``, ``make chip-view``
+   * - DR-15
+     - A fault that shows only at two lanes, fixed in the shared RTL, would
+       change 1.0's frozen sources and its final DEF.
+     - serious
+     - 1.0's RTL is not edited. A two-lane fix is a patch in ``eco/``,
+       applied to a copy of the RTL for the derivative's build alone, and the
+       equivalence check proves the patched RTL at one lane equal to 1.0's
+       synthesized netlist. A fault that 1.0 shares becomes a listed
+       functional ECO on 1.0. Each ``make signoff`` of the derivative
+       rebuilds 1.0 and compares the MD5 of its final DEF.
+     - a unit testbench comparing all 32 lag sums with the model at two
+       lanes (``make unit-lag-sums``), a top-level capture with two lags
+       closer than one product, and the MD5 comparison in the derivative's
+       run record
+   * - DR-16
+     - The plan claimed that a taller south arm cost half the bounding box
+       of a wider west arm. Both add the same box to within 1%.
+     - minor
+     - The south arm is kept because its new rows land beside the register
+       file and the lanes and only the west edge gets longer.
+     - the derivative's floorplan derivation in the specification
+   * - DR-17
+     - The derivative's figures were estimates: a cell area of about
+       587,000 um2 at the trial synthesis's ratio, about 83 um more south
+       arm, and about 1,936 updates a second.
+     - minor
+     - The specification gives the measured figures (583,141 um2 after the
+       scan flop swap, 79.38 um, 58,900 cycles from START to the last beat).
+     - ``d2-synth-1`` and the workload run
+
+Two-lane derivative
+-------------------
+
+The derivative's plan was read against the frozen release and the first
+figures at two lanes (``d2-synth-1``, ``d2-place-1`` and the testbench on the
+derivative, all at commit ``0c8aa60``). Its one serious case, DR-15, lies in
+the shared sources. The derivative's top only sets ``LANES`` on 1.0's RTL, so
+an edit to that RTL would reach 1.0 as well. The fix keeps two-lane repairs
+in patches for the derivative's build and checks 1.0's final DEF at each
+derivative sign-off. DR-16 and DR-17 correct the plan's reasoning on the
+outline and its estimated figures. No RTL change has followed, since the
+whole testbench passes at two lanes.

@@ -58,8 +58,9 @@ through the phases below and returns to idle with DONE set.
        READY again 16 cycles after DONE.
      - 33
 
-``LANES`` is the sizing parameter of the top level (1 to 3, set to 2 from the
-first synthesis; see the run record of that synthesis). Each lane retires one
+``LANES`` is the sizing parameter of the top level (1 to 3). Release 1.0 is
+built at one lane, the count chosen by the first synthesis (see the run record
+of that synthesis), and the two-lane derivative at two. Each lane retires one
 complex multiply-accumulate a cycle.
 
 Number formats
@@ -419,7 +420,10 @@ moves to a dump register. After the last sample of a phase the sequencer
 issues an explicit dump, so that the last pass is stored too.
 
 BUILD_CYCLES counts ``clk`` cycles from the one in which the first build read
-is issued to the one in which the last term is written, both included.
+is issued to the one in which the last term is written, both included. The
+tail after the last pass is 13 cycles at one lane and 15 at two, so
+BUILD_CYCLES is 152 x 512 + 13 = 77,837 at one lane and 76 x 512 + 15 =
+38,927 at two.
 
 Throughput
 ----------
@@ -427,8 +431,8 @@ Throughput
 The workload run of the testbench prints ``FIGURE lanes N``,
 ``FIGURE build_cycles N`` (the largest over its updates) and
 ``FIGURE update_cycles N``. The goal holds ``build_cycles * lanes / 152`` to
-520 cycles or fewer. Back-to-back passes give ``76 * 512 = 38,912`` cycles
-plus the tail at two lanes, about 512.1 a term.
+520 cycles or fewer. Back-to-back passes give 512.1 a term at one lane and
+512.2 at two.
 
 Timing budget
 -------------
@@ -589,3 +593,190 @@ only in the alignment and build phases. So the enable is low from the end of
 a reset until both capture ports have taken their 512th beat, and from the
 start of the solve until the next update's captures have ended, in
 particular while the coefficient packet leaves and while the engine is idle.
+
+Two-lane derivative
+-------------------
+
+``wheatear_dpd_2lane`` is the engine of release 1.0 built at two lanes and
+hardened as a second flat macro, with its own cell name and outline. It will
+be released beside 1.0 once it is signed off. Two lanes halve the passes of
+the alignment and the build, which take most of an update at one lane. The
+top level instantiates ``wheatear_dpd`` as ``u_core`` with ``LANES`` = 2, and
+has the ports of 1.0 and no logic of its own. It is built with ``make
+<target> DESIGN=wheatear_dpd_2lane`` in ``build/wheatear_dpd_2lane``. The
+figures in this section come from runs at commit ``0c8aa60``: the synthesis
+``d2-synth-1``, the placement ``d2-place-1`` and the testbench at two lanes.
+
+1.0's RTL, constraints and layout stay as released. A fault that shows only
+at two lanes is fixed by a patch in ``eco/``, which is applied to a copy of
+the RTL for the derivative's build alone. The equivalence check then proves
+the patched RTL at one lane equal to 1.0's synthesized netlist. A fault that
+1.0 shares is listed as a functional ECO on 1.0 instead. The derivative's
+``make signoff`` first rebuilds 1.0 and compares the MD5 of its final DEF
+with the released ``1dbf459aadbc180d575b48cd4e849ff0``. No patch has been
+needed so far, since the whole top-level testbench passes at two lanes.
+
+Behaviour at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lag sum and each term is the same sum of the same products at any lane
+count, formed only in another lane or pass. LAG, SINGULAR and the
+coefficients therefore come out bit for bit as at one lane. Two registers
+read differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Two lanes
+   * - LANES (0x04)
+     - 1
+     - 2
+   * - BUILD_CYCLES (0x05 to 0x07)
+     - 77,837
+     - 38,927
+
+In the workload run at two lanes an update takes 58,900 cycles from START to
+the last coefficient beat, and ``build_cycles * lanes / 152`` is 512.2. The
+sign-off testbench passes all 8 runs on the derivative, with 98.1% of lines
+and 96.8% of branches covered, and catches 27 of 30 mutants (18 of 20 in the
+control logic).
+
+Size
+~~~~
+
+Synthesis (``d2-synth-1``) gives 36,202 logic cells and the six SRAMs, which
+it counts as 36,208 instances, with 4,339 registers. The trial synthesis at
+two lanes had 35,479 logic cells (``synth-l2``). The worst slack with ideal
+wires is -0.923 ns, and synthesis's own layout estimate meets the clock with
+0.07 ns to spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Two lanes
+   * - logic cells after synthesis
+     - 29,259
+     - 36,202
+   * - cell area after synthesis (um2)
+     - 428,781
+     - 520,076
+   * - cell area after the scan flop swap (um2)
+     - 483,895
+     - 583,141
+   * - SRAMs (um2)
+     - 491,780
+     - 491,780
+   * - rows
+     - 294
+     - 315
+   * - south arm (um)
+     - 586.44
+     - 665.82
+   * - bounding box (um)
+     - 2,300 x 1,126.44
+     - 2,300 x 1,205.82
+   * - bounding box (um2)
+     - 2,590,812
+     - 2,773,386
+   * - starting utilization
+     - 54.1%
+     - 54.1%
+
+The derivative's figures are those of ``d2-synth-1``. 1.0's area after the
+scan flop swap is measured here the same way as the derivative's, which gives
+483,895 um2 against the 484,033 um2 given under Floorplan.
+
+Floorplan
+~~~~~~~~~
+
+The notch stays 1,350 x 540 um, since the actuator's coefficient table fills
+it. The width stays 2,300 um and the west arm 950 um, because the basis row,
+TX and the feedback pins hold them as in 1.0. The second lane's area
+therefore goes into the south arm, and its height is derived as 1.0's was.
+
+The core keeps 10.08 um (21 sites) inside the vertical edges and 7.56 um
+(2 rows) inside the horizontal ones, the notch's edges included, so the
+core's notch is the die's 1,350 x 540 um and the core is 2,279.84 um wide.
+With r rows of 3.78 um:
+
+- box height = 2 x 7.56 + 3.78 x r
+- L-shaped core = 2,279.84 x 3.78 x r - 1,350 x 540
+
+At 315 rows the box is 15.12 + 1,190.70 = 1,205.82 um tall, and the south arm
+is 1,205.82 - 540 = 665.82 um, 79.38 um taller than 1.0's. The core is
+2,279.84 x 1,190.70 - 1,350 x 540 = 1,985,606 um2, and the starting
+utilization is (583,141 + 491,780) / 1,985,606 = 54.1%. A 316th row would
+give 53.9%, below the 54% that set 1.0's outline too. The bounding box is
+2,300 x 1,205.82 um, or 2,773,386 um2. An estimate scaled from the trial
+synthesis had given about 83 um more south arm and a 2,300 x 1,210 um box.
+
+A wider west arm would have done as well for area. It adds a strip down the
+whole height where a taller south arm adds one across the whole width, and
+for the same core both grow the bounding box by the same amount to within
+1%. The choice rests on the data flow. The basis row stays on the south edge,
+while TX and the matrix SRAM rise with the notch floor and the north edge,
+so the new rows open up in the band between the basis row and TX, beside the
+register file and the lanes. Of the edges with pins only the west edge gets
+longer. The south edge, the notch floor and the notch wall keep their
+lengths.
+
+This outline is set at the derivative's freeze. The macros, halos, blockages
+and the power grid follow the rules of 1.0 given above.
+
+Lane guides
+~~~~~~~~~~~
+
+The register file keeps 1.0's guide at the middle of the row, at half
+density. Each lane's registers get a guide of their own, 350 x 300 um, lane 0
+west of the register file and lane 1 east of it. Without them the placer
+would pull both lanes onto the register file's middle, where they overlap.
+The guides give both write-to-operand paths about the same length. Like the
+other guides they hold through global placement and end at legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guide
+     - x (um)
+     - y (um)
+     - Registers in ``d2-place-1``
+   * - register file
+     - 998.2 to 1,398.2
+     - 258.9 to 518.9
+     - 614
+   * - lane 0
+     - 648.2 to 998.2
+     - 258.9 to 558.9
+     - 503
+   * - lane 1
+     - 1,398.2 to 1,748.2
+     - 258.9 to 558.9
+     - 503
+
+The placed setup WNS in ``d2-place-1`` is +0.481 ns at the slow corner with
+TNS 0, with ideal clocks before the clock tree.
+
+Two groups of paths carry the timing risk of the second lane. Both stay
+single-cycle, with no multicycle exception:
+
+- the register file's write to the operand registers of both lanes (cycles 2
+  to 3 of the build pipeline),
+- the 40-bit accumulates of both lanes.
+
+Clocking and scan
+~~~~~~~~~~~~~~~~~
+
+The clocks, modes and port budgets are those of 1.0, and the ``clk`` pin stays
+on the west edge level with the south arm. In 1.0 the chip's driver feeds
+about a millimetre of wire from that pin to the tree's first buffer. In the
+derivative a strong buffer (``sg13g2_buf_16``, instance ``clk_root_buffer``)
+is placed beside the pin once the tree is built, and drives that wire
+instead. The insertion delays and the pin's load follow from the routed runs.
+
+Scan is stitched as in 1.0, eight chains by location after the first global
+placement. In ``d2-place-1`` chains 0 to 6 on ``clk`` hold 606 or 607 flops
+each, and chain 7 on ``ring_clk`` holds the ring domain's 90.

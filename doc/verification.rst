@@ -44,16 +44,63 @@ Runs
        overlapping, then a packet held for 2,000 cycles before its first
        beat is taken, whose waiting beats must leave back to back
    * - ``lags,singular``, seed 8
-     - the lag search at lags 0, 12, 30 and 31, an exact tie and two lags
-       within 1%, the ``cancel`` case, then the all-zero capture with STATUS
-       and LAG polled back to back
+     - the lag search at lags 0, 12, 30 and 31, an exact tie, two lags
+       within 1%, the ``cancel`` case and two lags closer than one product
+       (``near_tie``), then the all-zero capture with STATUS and LAG polled
+       back to back
    * - ``handshake``, seed 9
      - 185 lost starts, each a START whose request meets ``rst_n``, with
        STATUS polled back to back until BUSY falls
    * - every run, in the project's own simulator runs
      - the lane's clock gate enable low from each reset to the end of the
        captures and from the first coefficient or DONE to the next
-       captures' end, checked in the gate cell
+       captures' end, checked in the gate cell, and one gate found for each
+       lane that LANES reads
+
+Every update that completes is checked for BUILD_CYCLES of exactly
+``ceil(152 / LANES)`` x 512 plus the specification's tail, 13 cycles at one
+lane and 15 at two, with LANES as the ring reads it. The bench prints one line
+for each such update (``BENCH UPDATE``, with the case, LAG, SINGULAR and the
+coefficient words taken at the ports).
+
+One lane and two
+----------------
+
+The two-lane macro ``wheatear_dpd_2lane`` runs the same bench with
+``DUT=wheatear_dpd_2lane``, which ``tools/sim.mk`` takes from the bench's
+defines in its design description. Three checks tie it to release 1.0.
+
+- ``make lane-equality`` runs every run of the bench under Verilator on both
+  tops and compares their ``BENCH UPDATE`` lines, run by run. It fails on any
+  difference and on no lines, and it is seen to fail on a copy with one line
+  changed. The model test ``test_one_and_two_lanes_give_the_same_outputs``
+  makes the same comparison for every case file.
+- ``make unit-lag-sums`` (``tests/unit/datapath/tb_lag_sums.sv``) runs one
+  update of four cases at one and at two lanes and checks the alignment
+  inside the block. Each lane must be handed exactly 512 products a pass,
+  ``a = TX[n]`` and ``b = B1[n + L + l]``, on consecutive cycles, with the
+  first marked, and the passes must start 512 + LANES - 1 cycles apart, so
+  that a product taken in the first cycle of a pass, where B1 leads TX at
+  two lanes, fails. At each write of matrix word 152 + lag, the 40-bit dump
+  of the lane that correlated the lag must equal the model's sum, and the
+  word its binary32 pair. The bench fails on a trace with one product too
+  many in lag 12 and in lag 13 (lanes 0 and 1 at two lanes), and, at two lanes, when
+  ``lane_valid`` is forced high in the first cycle of pass 7. That product is
+  ``conj(TX[511]) * B1[14]``, added to lag 13.
+- The ``near_tie`` case makes such a product visible at the ports. Lags 13
+  and 14 hold the two largest metrics, and they differ by less than one
+  product: taking the first or the last product out of lag 13's sum, counting
+  the first or the last product of lag 14 twice, or adding to lag 13 the
+  product of the first cycle of its own pass or the next, each makes the
+  search return 14 (``test_near_tie_one_product_flips_lag``). The older
+  ``close_lags`` case does not have this property: lag 10 without its first
+  product still wins. In the forced run above, the block's LAG reads 14.
+
+``make lane-gate DESIGN=wheatear_dpd_2lane`` runs the bench at two lanes with
+the gate checker, which must find two gates. ``lane-gate-negative`` holds
+every lane's gate open, and the run stops at its first failure, in lane 0.
+It then holds lane 1's gate alone open and requires failures in lane 1 and
+no other, so each lane is seen caught.
 
 Lost starts
 -----------

@@ -1,6 +1,8 @@
 # sign-off runs; each --only or --early run has its own folder
 
 SIGNOFF_DIR := $(BUILD)/signoff_runs
+# SIGNOFF_FLAGS=--record has the whole run write its figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: early-synth
 early: $(PLACE_DEF)
@@ -19,7 +21,7 @@ bench:
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(HANDOFF_VIEWS) $(SCAN_ENABLE_REPORT)
 	@status=0; \
 	$(if $(filter-out wheatear_dpd,$(TOP)),$(MAKE) --no-print-directory release-def-check || status=1;) \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 

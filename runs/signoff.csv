@@ -16,3 +16,20 @@ wheatear_dpd,setup_slack_ns,0.696605
 wheatear_dpd,synth_cells,29259
 wheatear_dpd,timed_endpoints,27149
 wheatear_dpd,wire_length_um,1.84338e+06
+wheatear_dpd_2lane,bench_build_cycles,38927
+wheatear_dpd_2lane,bench_lanes,2
+wheatear_dpd_2lane,bench_update_cycles,58900
+wheatear_dpd_2lane,build_cycles_per_term,512.197
+wheatear_dpd_2lane,cell_area_um2,644288
+wheatear_dpd_2lane,core_area_um2,2.71422e+06
+wheatear_dpd_2lane,die_area_um2,2.77339e+06
+wheatear_dpd_2lane,excepted_endpoints,26282
+wheatear_dpd_2lane,exceptions,19
+wheatear_dpd_2lane,hold_slack_ns,0.120964
+wheatear_dpd_2lane,max_delays_ns,72.695
+wheatear_dpd_2lane,period_ns,8.695
+wheatear_dpd_2lane,power_mw,35.3569
+wheatear_dpd_2lane,setup_slack_ns,0.374879
+wheatear_dpd_2lane,synth_cells,36202
+wheatear_dpd_2lane,timed_endpoints,30970
+wheatear_dpd_2lane,wire_length_um,2.98704e+06

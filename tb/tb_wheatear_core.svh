@@ -66,6 +66,13 @@
 
   localparam int START_LATENCY_LIMIT = 40;
 
+  // DONE rises in the clk domain on the 18th edge after the one that takes the last beat. The
+  // driver's rst_n is low from the edge after the one it is set for, so an offset of 15 or less
+  // cuts the update before DONE. An offset of 24 leaves DONE up for more than a ring_clk period.
+  localparam int EARLY_RESET_LAST = 15;
+  localparam int LATE_RESET       = 24;
+  int            rst_after_last_beat = 0;
+
   function automatic void arm_sources(int slot);
     for (int p = 0; p < 2; p++) begin
       source_slot[p]  = slot;
@@ -233,6 +240,8 @@
           if (coef_beat == 16) begin
             packets_done++;
             last_beat_cycle = clk_cycle;
+            if (rst_after_last_beat > 0) core_reset_at(clk_cycle + rst_after_last_beat, 5);
+            rst_after_last_beat = 0;
             coef_beat   = 0;
             coef_expect = 1'b0;
           end

@@ -272,6 +272,12 @@
     run_bytes = '{NODE_ID, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};             push_run();
     run_bytes = '{8'h09, NODE_ID, 8'h81, 8'h01, 8'h00};                    push_run();
     run_bytes = '{NODE_ID, 8'h81, 8'h01, 8'h00, NODE_ID, 8'h81, 8'h01, 8'h00}; push_run();
+    // A node whose byte count wraps past 4 instead of stopping would take the last four bytes
+    // of these runs as a frame, a read of ID and a START.
+    run_bytes = '{NODE_ID, 8'h00, 8'h00, 8'h00, 8'h00, NODE_ID, 8'h00, 8'h00, 8'h00}; push_run();
+    run_bytes = '{NODE_ID, 8'h81, 8'h01, 8'h00, 8'h00, NODE_ID, 8'h81, 8'h01, 8'h00}; push_run();
+    run_bytes = '{8'h09, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00,
+                  NODE_ID, 8'h81, 8'h01, 8'h00};                            push_run();
     // gaps in valid
     run_bytes = '{NODE_ID, 8'h81};  push_run();  run_bytes = '{8'h01, 8'h00};          push_run();
     run_bytes = '{NODE_ID};         push_run();  run_bytes = '{8'h81, 8'h01, 8'h00};   push_run();
@@ -413,9 +419,11 @@
     if (packets_cut != cut_before + 1 || last_cut_beats != 5)
       fail($sformatf("mid-output: the cut packet had %0d beats, expected 5", last_cut_beats));
 
-    // whole packet after the cut, then rst_n across LAG reads
+    // whole packet after the cut, rst_n once DONE has been up for more than a ring_clk period,
+    // then rst_n across LAG reads
     arm_sources(a);
     packets_before = packets_done;
+    rst_after_last_beat = LATE_RESET;
     start_update(a, "after the cut", t3);
     poll_done("after the cut", 1'b0, status);
     check_done(a, "after the cut", status, packets_before, 1'b0, build);
@@ -447,8 +455,8 @@
     if (first_valid_seen) fail("bench: the cut meant for the solve came after the first coefficient");
     cut_update("mid-solve");
 
-    // rst_n soon after the last beat; the offset moves with the seed, so that runs land before and after the copy
-    offset = 17 + seed % 8;
+    // rst_n before DONE rises in the clk domain, which leaves no DONE and the old copy
+    offset = EARLY_RESET_LAST - seed % 8;
     label  = $sformatf("rst_n %0d cycles after the last beat", offset);
     arm_sources(b);
     packets_before = packets_done;
@@ -459,17 +467,9 @@
     wait_not_busy(label, 2000, status);
     ring_read(ADDR_LAG, value);
     read_build(build);
-    if (status[DONE]) begin
-      if (status != 8'h02 || value !== case_lag(b))
-        fail($sformatf("%s: STATUS %02h with LAG %0d, model %0d", label, status, value, case_lag(b)));
-      check_build(build, label);
-      $display("BENCH %s: the copy was taken", label);
-    end else begin
-      if (status != 8'h00 || value !== lag_copy || build != build_copy)
-        fail($sformatf("%s: STATUS %02h, LAG %0d, BUILD_CYCLES %0d without a copy, the old copy was LAG %0d, BUILD_CYCLES %0d",
-                       label, status, value, build, lag_copy, build_copy));
-      $display("BENCH %s: no copy, the old one stands", label);
-    end
+    if (status != 8'h00 || value !== lag_copy || build != build_copy)
+      fail($sformatf("%s: STATUS %02h, LAG %0d, BUILD_CYCLES %0d, expected 00 and the old copy, LAG %0d, BUILD_CYCLES %0d",
+                     label, status, value, build, lag_copy, build_copy));
     repeat (100) @(posedge clk);
   endtask
 

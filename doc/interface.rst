@@ -272,6 +272,12 @@ BUILD_CYCLES are kept. DONE in the ``clk`` domain is cleared, but the ring's
 copy is not. A START handshake that meets a ``rst_n`` ends as described
 above.
 
+DONE rises in the ``clk`` domain on the 18th ``clk`` edge after the edge that
+takes the last coefficient. A ``rst_n`` that is low at the 16th of those edges
+ends the update without DONE, and the ring keeps its old copy. A ``rst_n``
+asserted once DONE has been high for longer than a ``ring_clk`` period leaves
+DONE set and the new copy taken.
+
 ``ring_rst_n`` alone clears the ring node's registers, its copy of the
 results and its side of the handshakes. An update that is running goes on,
 and BUSY reads 1 until it ends. The ring forwards nothing while in reset,

@@ -54,8 +54,9 @@ through the phases below and returns to idle with DONE set.
      - 16 coefficients as Q2.14 on the coefficient stream.
      - 16 or more
    * - Finish
-     - Results are loaded, DONE rises 16 cycles later, and the engine is
-       READY again 16 cycles after DONE.
+     - Results are loaded two cycles after the last coefficient is taken
+       (or as a singular solve ends), DONE rises 16 cycles later, and the
+       engine is READY again 16 cycles after DONE.
      - 33
 
 ``LANES`` is the sizing parameter of the top level (1 to 3). Release 1.0 is

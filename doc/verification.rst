@@ -30,12 +30,15 @@ Runs
        while BUSY and the START_IGNORED flag it leaves
    * - ``ring``, seed 3
      - framing, forwarding, every register address read and written, frames
-       for other nodes, short and long runs, gaps in valid, and
+       for other nodes, short and long runs (runs of 9 and 14 bytes end in
+       a frame for this node, which must be forwarded), gaps in valid, and
        ``ring_rst_n`` released in each byte of a frame
    * - ``reset_core``, seed 4
      - ``rst_n`` in each ``clk`` cycle of the START handshake, a START
        during ``rst_n``, ``rst_n`` in each phase of an update, across LAG
-       reads and soon after the last coefficient
+       reads, 24 cycles after the last coefficient (the new copy must be
+       taken) and 8 to 15 cycles after it, by seed (no DONE, the old copy
+       stands)
    * - ``reset_ring``, seed 5
      - ``ring_rst_n`` in each ring cycle of the START handshake, during an
        update and after DONE
@@ -304,3 +307,77 @@ ready stays random after the stall and the mutant's gap falls on an edge
 with ``coef_tready`` low. The 2,000 edges rest on the solver filling the
 three places in that time, which the specification bounds only from below
 (a coefficient at most every fourth cycle).
+
+Two-lane macro
+~~~~~~~~~~~~~~
+
+Sign-off draws its own mutants for ``wheatear_dpd_2lane``, and their numbers
+have nothing to do with those above. Five survived the bench as it stood
+(27 of 30 and 18 of 20 caught). Two of them are now caught, which brings the
+derivative's bench check to 29 of 30 and 18 of 20. The other three change
+nothing that any input can show. Release 1.0's draw is unchanged by the new
+checks (28 of 30 and 17 of 20, with the survivors above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 29
+     - bit 2 of the ring node's byte position flipped in every cycle that
+       does not advance it
+     - caught by ``ring`` (a run of 9 bytes)
+   * - 27
+     - DONE set in the first cycle of Finish, 15 cycles early
+     - caught by ``reset_core`` (``rst_n`` 11 cycles after the last
+       coefficient)
+   * - 13
+     - clock gate of the FMA's result register held open
+     - no input shows it
+   * - 107
+     - matrix word written whenever ``result_index[0]`` is set, without the
+       converter's valid
+     - no input shows it
+   * - 109
+     - build counter also running outside the build while the dump writer's
+       pass count is short of its end
+     - no input shows it
+
+**Mutant 29.** The position of a byte in its run stops at 4. The mutant
+flips bit 2 of the held value, so the position goes back to 0 after the
+fifth byte and counts again, and the last four bytes of a run of 9 or 14
+bytes are decoded as a frame. The longest run the ``ring`` run sent had eight
+bytes. It now sends a 9-byte run that ends in a read of ID for this node, and
+9- and 14-byte runs that end in a START, all of which must be forwarded
+unchanged. The mutant answers the read (``ring byte changed in forwarding:
+in 00, out d5``).
+
+**Mutant 27.** DONE rises in the ``clk`` domain one cycle after the results
+are loaded instead of 16. The specification gave those 16 cycles but not when
+the load comes after the last coefficient, so the old check of a ``rst_n``
+soon after the last coefficient took the run with or without a copy. It now
+states that the load comes two cycles after the last coefficient, and the
+interface document gives what a ``rst_n`` before and after DONE leaves.
+``reset_core`` asserts ``rst_n`` 8 to 15 cycles after the last coefficient,
+set by the seed, which must end the update without DONE. The mutant has
+held DONE long enough by then for the ring side to take the copy, and the
+run fails with STATUS 02 and the new LAG. The update before it gets its
+``rst_n`` 24 cycles after the last coefficient and must keep the new copy,
+the case the old check happened to cover at seed 4.
+
+**Mutant 13.** The result register of the FMA loads in every cycle. Its input
+is the rounded stage-3 value, and the stage-3 registers load only with a valid
+operation and reset to a value that packs to 0, so the register reloads what
+it already holds. Only the power changes.
+
+**Mutant 107.** The matrix writer no longer waits for the converter's valid.
+The converter returns all results of one dump on consecutive cycles, and the
+result index is 0 between dumps, so the index is odd only in cycles that carry
+a result, and every write is the design's own.
+
+**Mutant 109.** The build counter also counts in states other than the build
+while the dump writer's pass count is short of its end, which happens from the
+start of the alignment to the start of the build. The counter is cleared when
+the build starts, and the two counts are equal from the end of the build tail
+until the next alignment, so BUILD_CYCLES is loaded with the same value.

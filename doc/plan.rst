@@ -725,7 +725,10 @@ register file and the lanes. Of the edges with pins only the west edge gets
 longer. The south edge, the notch floor and the notch wall keep their
 lengths.
 
-This outline is set at the derivative's freeze. The macros, halos, blockages
+The derivative's configuration was frozen at commit ``6609428``, whose whole
+sign-off (``d2-signoff-2``) passed, with this outline: a bounding box of
+2,300 x 1,205.82 um (2,773,386 um2), 54.1% starting utilization over the
+L-shaped core and 57.2% routed. The macros, halos, blockages
 and the power grid follow the rules of 1.0 given above.
 
 Lane guides

@@ -154,8 +154,56 @@ of each run follows the table.
      - drc and lvs pass
      - 527,709
 
-``signoff.csv`` holds the figures of ``signoff-5``, written by the sign-off
-command's ``--record``, which later runs compare against.
+   * - ``d2-synth-1``
+     - ``0c8aa60``
+     - synthesis, two-lane derivative
+     - -0.923 ideal, +0.07 estimated
+     - -99.3
+     - not reported
+     - n/a
+     - n/a
+     - 520,076
+   * - ``d2-place-1``
+     - ``0c8aa60``
+     - placement, derivative at 54.1%, lanes guided
+     - +0.481
+     - 0
+     - not reported
+     - none predicted
+     - n/a
+     - 623,343
+   * - ``d2-route-1``
+     - ``0c8aa60``
+     - routed, GDS, derivative
+     - +0.333 (flow's extraction)
+     - 0
+     - +0.116 (fast)
+     - none
+     - 69 notch pin markers by the flow's check
+     - 644,288
+   * - ``d2-signoff-1``
+     - ``821f4b6``
+     - whole sign-off of ``d2-route-1``, ``SIGNOFF FAIL`` (bench edited during
+       the run, no record row)
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 644,288
+   * - ``d2-signoff-2``
+     - ``6609428``
+     - whole sign-off with ``--record``, ``SIGNOFF PASS``, own checks passed
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 644,288
+
+``signoff.csv`` holds the figures of ``signoff-5`` for 1.0 and of
+``d2-signoff-2`` for the derivative, written by the sign-off command's
+``--record``, which later runs compare against.
 
 Records:
 
@@ -168,3 +216,5 @@ Records:
 - `Closure at the frozen outline <closure.rst>`_ (``signoff-5``)
 - `Release 1.0 <release.rst>`_ (``signoff-6``, ``release-1``,
   ``chip-view-2``)
+- `Two-lane derivative <derivative.rst>`_ (``d2-synth-1`` to
+  ``d2-signoff-2``)

@@ -1,0 +1,254 @@
+Two-lane derivative, first layout and sign-off
+==============================================
+
+``wheatear_dpd_2lane`` is release 1.0's engine at two lanes, under its own
+top and cell name. This record covers its first synthesis, the outline, the
+first routed layout and its whole sign-off, and the freeze. Every run here
+was made with ``make ... DESIGN=wheatear_dpd_2lane`` and the thread counts
+of the make files (synthesis 4, layout 8). The layout is repeatable: a
+rebuild of every stage after an edit of the layout's make include gave the
+same final DEF (MD5 ``a1af39bdfb5dc9badbaa3f777aff5541``).
+
+Release 1.0 did not change. The shared stage scripts now read a settings
+file when the design names one, and 1.0 names none. ``make
+release-def-check`` rebuilt 1.0 from synthesis to the final DEF after each
+change to a shared script, and the DEF kept its MD5
+``1dbf459aadbc180d575b48cd4e849ff0``. Its synthesized netlist came out
+byte for byte the same as before the synthesis script took the top's name
+from the make settings.
+
+Synthesis (d2-synth-1, 0c8aa60)
+-------------------------------
+
+.. code-block:: text
+
+   wheatear_dpd_2lane synthesis, LANES = 2, func.sdc
+   cells                                     36208
+   cells without buffers and inverters        31622
+   registers                                  4339
+   macros                                        6
+   worst setup slack (ns, ideal)            -0.923
+
+Sign-off counts 36,202 logic cells (the 36,208 less the six SRAMs), against
+35,479 at the trial synthesis of two lanes and 29,259 for 1.0. The cell area
+is 520,076 um2 before scan. The worst ideal path is the FMA's addend
+alignment, as in 1.0, and synthesis's layout estimate meets the clock with
+0.07 ns to spare.
+
+Outline and placement (d2-place-1, 0c8aa60)
+-------------------------------------------
+
+After the scan flop swap the cells take 583,141 um2. The south arm is the
+only dimension that moves, and 315 rows give 54.1% over the L-shaped core
+(the derivation is in the specification's section on the derivative). The
+outline is 2,300 x 1,205.82 um with the 1,350 x 540 um notch, a south arm of
+665.82 um, 79.38 um taller than 1.0's.
+
+Placement met the clock before the tree with +0.481 ns and no negative
+slack. The lane guides held 503 registers each, lane 0 west and lane 1 east
+of the register file's 614. The floorplan check passed on the placed DEF:
+
+.. code-block:: text
+
+   die 2300.00 x 1205.82 um, notch 1350.00 x 540.00 um, west arm 950.00 um, south arm 665.82 um
+   core 1985397 um2 (L), cells 623343 um2, SRAMs 491780 um2, utilization 56.2%
+   scan: 8 chains, lengths [606, 606, 606, 606, 606, 606, 607, 90]
+   PASSED: 0 problems
+
+Routing (d2-route-1, 0c8aa60)
+-----------------------------
+
+The clock tree, global route, detailed route, ECO and final stages ran
+without a change of settings. ``clk_root_buffer`` (``sg13g2_buf_16``) sits
+at (10.08, 306.18) um beside the ``clk`` pin and drives the 909.6 um of wire
+to the tree's first buffer, which the pin drove in 1.0. Global routing ended
+with no overflow and +0.612 ns of setup on its estimates. The ECO touched
+554 nets and lifted fast-corner hold from +0.066 to +0.116 ns:
+
+.. code-block:: text
+
+   router_violations 69
+   antenna_violations 0
+   setup slow wns 0.333 tns 0.000
+   hold fast wns 0.116 tns 0.000
+   clk slow mean_arrival_ns 1.408
+
+The 69 router markers are the pins on the notch's two edges, whose shapes
+touch the outline, as in 1.0. Sign-off's routing check and the kit's DRC
+deck pass them.
+
+Whole sign-off
+--------------
+
+The first whole run, ``d2-signoff-1`` (821f4b6), passed every layout check,
+but the bench, coverage, mutants and gatesim failed. The testbench was being
+edited in the same tree while the run read it (the new ``near_tie`` case was
+named before its file existed), and ``record`` had no row yet. The run also
+showed two faults of the project's own checks. The pin table of the
+integration notes was still empty. The negative equivalence case found no
+port buffer on ``coef_tvalid``, because hold repair had put a buffer between
+the port buffer and the pin, with its pins written in the other order. The
+case now inverts whatever buffer drives ``coef_tvalid`` and ends
+NOT-EQUIVALENT (exit 1), as it must.
+
+``d2-signoff-2`` ran with ``--record`` on 6609428, after the new tests
+landed, and ended::
+
+   SIGNOFF PASS wheatear_dpd_2lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with ``release-def-check`` passed before it and every own check passed after
+it: scan shift through all eight chains, the four-state check, their
+negative cases, the final netlist's equivalence and its negative, the layout
+figures, the floorplan check and the pin order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 (``signoff-5``)
+     - Two lanes (``d2-signoff-2``)
+   * - setup slack, func, slow (ns)
+     - +0.697
+     - +0.375
+   * - hold slack, fast (ns)
+     - +0.109
+     - +0.121
+   * - power at the workload (mW)
+     - 30.64
+     - 35.36
+   * - cell area, routed (um2)
+     - 527,709
+     - 644,288
+   * - wire length (um)
+     - 1,843,380
+     - 2,987,040
+   * - build_cycles x lanes / 152
+     - 512.09
+     - 512.20
+   * - clk insertion, slow, mean (ns)
+     - 1.348
+     - 1.479
+   * - clock skew (ns)
+     - 0.327
+     - 0.221
+   * - static IR drop, worst rail
+     - 0.074%
+     - 0.066%
+
+Power rose by 15% at the workload. The plan's estimate of 20 to 30% was for
+the build alone, and the workload's figure also covers the capture and the
+solve.
+
+Worst path of each class
+------------------------
+
+``make path-classes`` times the final database with the parasitics of a
+sign-off run, setup at the slow corner and hold at both. The derivative's
+figures come from ``d2-signoff-2``'s parasitics. 1.0's come from its
+rebuilt final database with the parasitics of a ``--only slack,parasitics``
+run, whose worst setup and hold (+0.697 and +0.109 ns) equal those of
+``signoff-5``. Slacks are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0 setup
+     - 1.0 hold (fast)
+     - Two lanes setup
+     - Two lanes hold (fast)
+   * - register file entry to operands, lane 0
+     - +4.165
+     - +0.159
+     - +2.467
+     - +0.250
+   * - register file entry to operands, lane 1
+     -
+     -
+     - +3.527
+     - +0.206
+   * - multiply, lane 0
+     - +1.107
+     - +0.169
+     - +1.023
+     - +0.170
+   * - multiply, lane 1
+     -
+     -
+     - +0.374
+     - +0.204
+   * - 40-bit accumulate, lane 0
+     - +0.857
+     - +0.134
+     - +0.836
+     - +0.164
+   * - 40-bit accumulate, lane 1
+     -
+     -
+     - +0.705
+     - +0.146
+   * - solver FMA
+     - +0.696
+     - +0.138
+     - +0.674
+     - +0.131
+   * - SRAM read to its register
+     - +1.564
+     - +1.566
+     - +1.510
+     - +1.503
+   * - registers to SRAM inputs
+     - +1.426
+     - +0.131
+     - +1.411
+     - +0.121
+   * - transmit capture inputs
+     - +2.488
+     - +0.155
+     - +1.983
+     - +0.119
+   * - feedback capture inputs
+     - +1.497
+     - +0.138
+     - +1.324
+     - +0.121
+   * - coefficient outputs
+     - +4.005
+     - +0.147
+     - +3.912
+     - +0.153
+   * - ring inputs
+     - +19.465
+     - +0.140
+     - +18.152
+     - +0.121
+
+The worst setup path of the block is in lane 1's multiplier, from the Booth
+operand ``b_im_booth[15]`` to the partial product ``ri_high[22]``. The two
+risk paths are met with room in both lanes and have no timing exception.
+The entry-to-operand paths differ by about 1 ns between the lanes. The
+read selects (``onehot_b``) are the tighter start of the same muxes, at
++0.789 ns into lane 0 and +1.979 ns into lane 1 in ``d2-signoff-1``'s
+parasitics, so lane 0's read port is the one to watch if the register file
+moves.
+
+Freeze
+------
+
+The derivative's configuration is frozen at 6609428, the commit of
+``d2-signoff-2``: RTL (1.0's, unchanged, with the two-lane top), constraints,
+layout settings and the outline. The outline's bounding box is 2,300 x
+1,205.82 um, or 2,773,386 um2, with 54.1% starting utilization over the
+L-shaped core and 57.2% routed. The tests added after the freeze change no
+design file.
+
+Not checked
+-----------
+
+- The SRAMs are black boxes in DRC and LVS, density was not checked, and
+  the stricter antenna deck was not run, as for 1.0.
+- Sign-off's RTL check leaves 497 of 14,106 compare points to random cycles.
+  The equivalence proofs of the synthesized, placed and final netlists cover
+  them.
+- The hand-off views were written, but the chip's view of them
+  (``make chip-view``) was not run for the derivative.

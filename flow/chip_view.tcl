@@ -4,7 +4,7 @@ set corner $::env(CORNER)
 set handoff [expr {[info exists ::env(HANDOFF)] ? $::env(HANDOFF) : "build/handoff"}]
 set reports [expr {[info exists ::env(REPORTS)] ? $::env(REPORTS) : "build/chip_view"}]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set design wheatear_dpd
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "wheatear_dpd"}]
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 file mkdir $reports
 

@@ -151,7 +151,7 @@ CHIP_VIEW := $(BUILD)/chip_view
 chip-view: $(HANDOFF_VIEWS)
 	@mkdir -p $(CHIP_VIEW)
 	@for corner in slow fast; do \
-	  CORNER=$$corner HANDOFF=$(HANDOFF) REPORTS=$(CHIP_VIEW) THREADS=$(PNR_THREADS) \
+	  CORNER=$$corner HANDOFF=$(HANDOFF) REPORTS=$(CHIP_VIEW) THREADS=$(PNR_THREADS) DESIGN=$(TOP) \
 	    $(LAYPNR) -exit flow/chip_view.tcl > $(CHIP_VIEW)/chip_view_$$corner.log 2>&1 \
 	    || { tail -n 30 $(CHIP_VIEW)/chip_view_$$corner.log; exit 1; }; \
 	done

@@ -250,5 +250,9 @@ Not checked
 - Sign-off's RTL check leaves 497 of 14,106 compare points to random cycles.
   The equivalence proofs of the synthesized, placed and final netlists cover
   them.
-- The hand-off views were written, but the chip's view of them
-  (``make chip-view``) was not run for the derivative.
+- The chip's view of the derivative (``make chip-view
+  DESIGN=wheatear_dpd_2lane``, run ``d2-chip-view-1``, on the same final
+  DEF) timed its LEF and Liberty as a macro at both corners but was only
+  read for the ``clk`` pin. Its capacitance is 0.022 pF at the slow corner
+  against 0.125 pF for 1.0, since the pin now drives the root buffer alone.
+  The integration notes do not yet give the derivative's pin timing table.

@@ -201,6 +201,18 @@ of each run follows the table.
      - drc and lvs pass
      - 644,288
 
+   * - ``d2-signoff-3``
+     - ``4fa3984``
+     - ``make signoff`` of the derivative from a clean clone, ``SIGNOFF PASS``
+       with the record compared, 1.0 and the derivative rebuilt to the same
+       DEFs
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 644,288
+
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0 and of
 ``d2-signoff-2`` for the derivative, written by the sign-off command's
 ``--record``, which later runs compare against.

@@ -139,6 +139,26 @@ Power rose by 15% at the workload. The plan's estimate of 20 to 30% was for
 the build alone, and the workload's figure also covers the capture and the
 solve.
 
+Two tests came after ``d2-signoff-2``: a reset before DONE rises and ring
+runs of 9 and 14 bytes, which catch the derivative's mutants 27 and 29. No
+design file changed. ``d2-signoff-3`` is ``make signoff
+DESIGN=wheatear_dpd_2lane`` in a clean clone of ``4fa3984`` with an empty
+build folder. It rebuilt 1.0 (MD5 ``1dbf459aadbc180d575b48cd4e849ff0``) and
+the derivative (MD5 ``a1af39bdfb5dc9badbaa3f777aff5541``) and ended::
+
+   SIGNOFF PASS wheatear_dpd_2lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with ``record`` passing 19 of 19 figures against ``d2-signoff-2``'s. The
+mutants check caught 29 of 30 and 18 of 20 (survivors 13, 107 and 109, whose
+reasons are in the verification document), coverage stayed at 98.1% of lines
+and 96.8% of branches, and the bench took 19.0 s of simulation.
+
+CI on a clean clone of the same commit, with an empty home folder, passed its
+15 checks in 817 s while the sign-off above ran beside it. The derivative's
+synthesis, placement, equivalence, early sign-off and floorplan check took
+94 s of that. 1.0's bench took 32.7 s of simulation there and its mutants
+check caught 28 of 30 and 17 of 20, with the survivors of release 1.0.
+
 Worst path of each class
 ------------------------
 

@@ -86,3 +86,8 @@ max = 520
 figure = "bench_lanes"
 min = 2
 max = 2
+
+# the derivative's outline at freeze: 2,300 x 1,205.82 um bounding box (2,773,386 um2) of the L at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2774000

@@ -252,6 +252,98 @@ read selects (``onehot_b``) are the tighter start of the same muxes, at
 parasitics, so lane 0's read port is the one to watch if the register file
 moves.
 
+Lane 1's multiplier (d2-path-detail-1)
+--------------------------------------
+
+The block's worst setup path runs from lane 1's Booth operand
+``b_im_booth[15]`` to the partial product ``ri_high[22]``. ``make path-detail
+DESIGN=wheatear_dpd_2lane PATH_SPEF=build/signoff/wheatear_dpd_2lane/parasitics``
+reads it stage by stage in both lanes on the frozen final database, with
+``d2-signoff-2``'s slow parasitics (run ``d2-path-detail-1``, commit
+``e7f4034``). ``PATH_STAGE=5_route/global`` reads the same path on the
+global-route database with the router's estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Lane 0
+     - Lane 1
+   * - slack at sign-off (ns)
+     - +1.457
+     - +0.374
+   * - slack at global route, estimated (ns)
+     - +1.771
+     - +1.455
+   * - gates
+     - 27
+     - 30
+   * - cell delay, launch clock to D (ns)
+     - 6.514
+     - 7.490
+   * - of it in stages that drive 0.03 pF or more (ns)
+     - 1.169
+     - 2.611
+   * - wire delay (ns)
+     - 0.047
+     - 0.062
+   * - routed length of the driven nets (um)
+     - 1,642
+     - 1,615
+   * - capacitance of the driven nets in the SPEF (pF)
+     - 0.206
+     - 0.308
+   * - coupling share of that capacitance
+     - 10%
+     - 51%
+   * - where the gates lie (um)
+     - x 509 to 731, y 482 to 883
+     - x 1,837 to 2,029, y 308 to 418
+   * - clock at launch and capture (ns)
+     - 1.518 / 1.550
+     - 1.518 / 1.512
+
+The two paths have wires of the same length and the same clock, and
+nearly the same gates, so neither the tree nor the distance that the guides
+leave is the cause. Lane 1's
+driven nets carry half again as much capacitance, and half of it is
+coupling to neighbouring wires, against a tenth in lane 0. The heaviest
+stages show it:
+
+.. code-block:: text
+
+   lane 1                   cell_ns fanout load_pf coupled routed_um
+   b_im_booth[15]/Q  sdfrbpq_2  0.647    4  0.1094   47%   476.1
+   _50708_/Y         nand2b_1   0.675    6  0.0630   68%   179.9
+   _52883_/X         a21o_2     0.329    2  0.0433   70%   126.9
+   _52934_/Y         xnor2_1    0.547    2  0.0409   36%   169.2
+   _53045_/Y         xnor2_1    0.414    1  0.0326   62%   129.0
+   lane 0
+   b_im_booth[15]/Q  sdfrbpq_2  0.547    4  0.0713    6%   482.8
+   _49335_/X         a21o_2     0.366    2  0.0509    1%   351.9
+
+The lane guides hold each lane's registers beside the register file (lane 1
+from x = 1,402 to 1,752 um). The multiplier gates have no guide. Lane 0's
+went north into the foot of the west arm, where little else is routed. Lane
+1's went east of its guide into the band between B7's read registers (up to
+y = 259 um) and the transmit SRAM's pin edge (y = 467 um). That band also
+carries B5's and B7's read data and register-file entries, and global
+routing found 33 congested gcell edges on its west side (x = 1,714 to 1,764
+um, y = 230 to 439 um), where lane 1's operands and products enter it. The
+router's estimates leave the coupling out, so global route saw this path at
++1.455 ns, above the repair's 0.4 ns setup margin. Neither that repair nor
+the ECO's touched the path, whose cells are the same in both databases. The
+Booth select ``_50708_`` stayed a ``nand2b_1`` that drives 0.063 pF over 180
+um. Extraction then took 1.08 ns off the estimate in lane 1 and 0.31 ns in
+lane 0.
+
+No change is made at the frozen layout. A later speed grade must give each
+lane's multiplier gates their own region beside the lane's registers, with
+lane 1's kept out of the band under the transmit SRAM, or lower the
+placement density there as the register file's region does. Its repair must
+also work from extracted parasitics, or with a setup margin that covers
+the 1.08 ns that coupling took here.
+
 Freeze
 ------
 

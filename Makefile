@@ -97,6 +97,28 @@ pin-order-check: $(FINAL_DEF)
 	  echo "FAIL pin_order: a changed table passed"; exit 1; \
 	else echo "pass pin_order: a changed table fails"; fi
 
+# The pin timing tables of the integration notes are generated from the chip
+# view of both corners. The check fails when a table is stale, and is seen to
+# fail on a copy of the notes with one figure changed.
+PIN_TIMING_TABLE = $(TOP) pin timing
+PIN_TIMING = $(PYTHON) scripts/pin_timing.py $(CHIP_VIEW)/chip_view_slow.txt $(CHIP_VIEW)/chip_view_fast.txt \
+  --table "$(PIN_TIMING_TABLE)" --source "make chip-view$(if $(filter-out wheatear_dpd,$(TOP)), DESIGN=$(TOP))"
+.PHONY: pin-timing-doc pin-timing-check
+pin-timing-doc: chip-view
+	$(PIN_TIMING) --doc doc/integration.rst
+
+# The changed copy adds 0.001 ns to the first setup figure of this design's table.
+pin-timing-check: chip-view
+	$(PIN_TIMING) --doc doc/integration.rst --check
+	@mkdir -p $(BUILD)/pin_timing
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index(".. " + sys.argv[3] + " begin\n"); \
+	  found = re.compile(r"^     - (-?\d+\.\d+)$$", re.M).search(text, start); \
+	  open(sys.argv[2], "w").write(text[:found.start(1)] + "%.3f" % (float(found.group(1)) + 0.001) + text[found.end(1):])' \
+	  doc/integration.rst $(BUILD)/pin_timing/integration_bad.rst "$(PIN_TIMING_TABLE)"
+	@if $(PIN_TIMING) --doc $(BUILD)/pin_timing/integration_bad.rst --check; then \
+	  echo "FAIL pin_timing: a changed table passed"; exit 1; \
+	else echo "pass pin_timing: a changed table fails"; fi
+
 # Release 1.0 must rebuild to its final DEF byte for byte, whatever a
 # derivative changed in the shared scripts. The check is also run on a copy
 # with one line added, which must fail.

@@ -33,4 +33,5 @@ signoff-own:
 	$(MAKE) --no-print-directory layout-figures LAYOUT_DEF=$(FINAL_DEF) LAYOUT_SPEF=$(BUILD)/handoff/$(TOP)_%.spef || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(FINAL_DEF) || status=1; \
 	$(MAKE) --no-print-directory pin-order-check || status=1; \
+	$(MAKE) --no-print-directory pin-timing-check || status=1; \
 	exit $$status

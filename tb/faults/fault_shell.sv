@@ -1,5 +1,16 @@
 // Port-level fault shell around the renamed top, to show that each testbench check can fail
-module wheatear_dpd #(
+
+// The build names the shell after the design's top and gives it the core's lane count.
+`ifndef FAULT_SHELL_NAME
+`define FAULT_SHELL_NAME wheatear_dpd
+`endif
+`ifndef FAULT_SHELL_LANES
+`define FAULT_SHELL_LANES 1
+`endif
+`define FAULT_SHELL_STRING(name) `"name`"
+
+module `FAULT_SHELL_NAME #(
+  parameter int         LANES   = `FAULT_SHELL_LANES,
   parameter logic [7:0] NODE_ID = 8'd5
 ) (
   input  logic        clk,
@@ -27,14 +38,22 @@ module wheatear_dpd #(
 );
 
   string fault = "none";
-  initial void'($value$plusargs("fault=%s", fault));
+
+  initial begin
+    void'($value$plusargs("fault=%s", fault));
+    $display("FAULT shell %s around wheatear_dpd_core at LANES %0d, fault %s",
+             `FAULT_SHELL_STRING(`FAULT_SHELL_NAME), LANES, fault);
+  end
 
   logic        core_tx_tready, core_fb_tready, core_coef_tvalid, core_coef_tlast, core_ring_out_valid;
   logic [31:0] core_coef_tdata;
   logic [7:0]  core_ring_out_data, core_ring_in_data;
   logic        core_coef_tready, core_tx_tvalid;
 
-  wheatear_dpd_core u_core (
+  wheatear_dpd_core #(
+    .LANES   (LANES),
+    .NODE_ID (NODE_ID)
+  ) u_core (
     .clk            (clk),
     .rst_n          (rst_n),
     .ring_clk       (ring_clk),

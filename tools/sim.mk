@@ -184,13 +184,21 @@ SIM_FAULTS := none:workload ring_latency:ring ring_byte:ring ring_in_reset:ring 
 
 .PHONY: sim-faults
 
+# The shell takes the design's top name, which the bench instantiates, and
+# wraps the core at the design's LANES. A derivative's own top file is left
+# out, since the shell stands in for it.
+SIM_FAULT_LANES ?= $(LANES)
+SIM_FAULT_DEFINES := $(SIM_DEFINES) +define+FAULT_SHELL_NAME=$(TOP) +define+FAULT_SHELL_LANES=$(SIM_FAULT_LANES)
+$(eval $(call content_stamp,$(SIM_FAULT_DIR)/shell.sha,tb/faults/fault_shell.sv,$(SIM_FAULT_DEFINES)))
+
 $(SIM_FAULT_DIR)/wheatear_dpd_core.sv: rtl/wheatear_dpd.sv
 	@mkdir -p $(@D)
 	sed -E 's/\bwheatear_dpd\b/wheatear_dpd_core/g' $< > $@
 
-$(SIM_FAULT_DIR)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) tb/faults/fault_shell.sv $(SIM_FAULT_DIR)/wheatear_dpd_core.sv
-	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
-	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/wheatear_dpd.sv,$(RTL_FILES)) \
+$(SIM_FAULT_DIR)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) tb/faults/fault_shell.sv $(SIM_FAULT_DIR)/wheatear_dpd_core.sv \
+  $(SIM_FAULT_DIR)/shell.sha
+	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) $(SIM_FAULT_DEFINES) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/wheatear_dpd.sv rtl/$(TOP).sv,$(RTL_FILES)) \
 	  $(SIM_FAULT_DIR)/wheatear_dpd_core.sv tb/faults/fault_shell.sv $(SIM_BENCH_FILES) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
@@ -206,4 +214,10 @@ sim-faults: $(SIM_FAULT_DIR)/$(SIM_TOP)
 	  printf '%-16s %-12s %-7s %s\n' $$fault $$test $$result "$$(grep -m1 -o 'BENCH FAIL.*' $$log | cut -c1-110)" \
 	    | tee -a $(SIM_FAULT_DIR)/summary.txt; \
 	done
-	@! grep -q MISSED $(SIM_FAULT_DIR)/summary.txt
+	@shell=$$(grep -m1 '^FAULT shell' $(SIM_FAULT_DIR)/none.log); \
+	  read=$$(grep -m1 '^FIGURE lanes ' $(SIM_FAULT_DIR)/none.log | cut -d' ' -f3); \
+	  echo "$$shell; LANES reads '$$read' over the ring" | tee -a $(SIM_FAULT_DIR)/summary.txt; \
+	  if [ "$$read" != "$(LANES)" ]; then \
+	    echo "FAIL: the clean run's LANES reads '$$read', the design has $(LANES)" | tee -a $(SIM_FAULT_DIR)/summary.txt; \
+	  fi
+	@! grep -q -e MISSED -e '^FAIL' $(SIM_FAULT_DIR)/summary.txt

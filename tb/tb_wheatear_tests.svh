@@ -97,6 +97,15 @@
     $display("BENCH UPDATE %s LAG %0d SINGULAR %0d COEF%s", case_names[slot], lag_read, singular_read, words);
   endfunction
 
+  // The same for an update that a reset cut, with what the ring reads back after the cut. BUILD_CYCLES
+  // is left out because its copy differs between the lane counts.
+  function automatic void report_cut(input string label, input string read_back);
+    string words = "";
+    for (int i = 0; i < coef_received_count; i++) words = {words, $sformatf(" %08h", coef_received[i])};
+    if (coef_received_count == 0) words = " none";
+    $display("BENCH UPDATE %s CUT %s %s COEF%s", case_names[coef_slot], label, read_back, words);
+  endfunction
+
   // results after DONE
   task automatic check_done(input int slot, input string label, input logic [7:0] status, input int packets_before,
                             input logic ignored, output int build);
@@ -149,6 +158,7 @@
                      label, status));
     ring_read(ADDR_LAG, value);
     if (value !== lag_copy) fail($sformatf("%s: LAG %0d after rst_n, copy was %0d", label, value, lag_copy));
+    report_cut(label, $sformatf("STATUS %02h LAG %0d", status, value));
   endtask
 
   // 1: three back-to-back updates, capture ports kept busy
@@ -369,7 +379,10 @@
         if (m >= 4) fail($sformatf("rst_n at +%0d: a START written while idle was ignored", m));
       end
       if (status[DONE]) fail($sformatf("rst_n at +%0d: STATUS %02h shows DONE for a cut update", m, status));
-      if (updates_started > opened) started_seen++;
+      if (updates_started > opened) begin
+        started_seen++;
+        report_cut($sformatf("rst_n at +%0d of the START handshake", m), $sformatf("STATUS %02h", status));
+      end
       repeat (60) @(posedge clk);
     end
     $display("BENCH START handshake: %0d of 41 cut updates had started, %0d STARTs ignored",
@@ -470,6 +483,7 @@
     if (status != 8'h00 || value !== lag_copy || build != build_copy)
       fail($sformatf("%s: STATUS %02h, LAG %0d, BUILD_CYCLES %0d, expected 00 and the old copy, LAG %0d, BUILD_CYCLES %0d",
                      label, status, value, build, lag_copy, build_copy));
+    report_cut(label, $sformatf("STATUS %02h LAG %0d", status, value));
     repeat (100) @(posedge clk);
   endtask
 
@@ -507,6 +521,8 @@
       end
       wait_not_busy($sformatf("ring_rst_n at byte 3 + %0d", position), 2000, status);
       if (status != 8'h00) fail($sformatf("ring_rst_n at byte 3 + %0d: STATUS %02h, expected 00", position, status));
+      if (updates_started > opened)
+        report_cut($sformatf("ring_rst_n at byte 3 + %0d, then rst_n", position), $sformatf("STATUS %02h", status));
     end
     $display("BENCH START handshake: %0d of 10 STARTs cut by ring_rst_n had started an update", started_seen);
 

@@ -126,9 +126,12 @@ lane-gate: sim-verilator lane-gate-negative
 # Lane equality: every run of the bench under Verilator on the one-lane and
 # the two-lane top, each in its own $(BUILD)/tb, then the lines that the bench
 # prints for each completed update (case, LAG, SINGULAR and the coefficient
-# words taken at the ports) must be the same, run by run. No lines fail too.
-# The comparison is then made once more with one line of the two-lane side
-# changed, and must fail there.
+# words taken at the ports) and for each update cut by a reset (case, the
+# words taken before the cut and what the ring reads back) must be the same,
+# run by run. No lines fail too, as do a missing log and a reset run with no
+# line on either side. The comparison is then made once more with one line of
+# the two-lane side changed, and with the reset_core lines taken off it, and
+# must fail on both.
 LANE_EQ_DIR := build/lane_equality
 LANE_EQ_DESIGNS := wheatear_dpd wheatear_dpd_2lane
 .PHONY: lane-equality sim-print-build
@@ -139,6 +142,12 @@ sim-print-build:
 # $(call lane_eq_compare,FILE_A,FILE_B): "same", "differ" or "empty"
 define lane_eq_compare
 if [ ! -s $(1) ] || [ ! -s $(2) ]; then echo empty; elif cmp -s $(1) $(2); then echo same; else echo differ; fi
+endef
+
+# $(call lane_eq_reset_missing,FILE): the reset runs with no line in FILE, e.g. "test=reset_min_seed=6"
+define lane_eq_reset_missing
+for run in $(SIM_RUNS); do name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
+  case $$name in test=reset*) grep -q "^$$name " $(1) || echo $$name;; esac; done | tr '\n' ' ' | sed 's/ $$//'
 endef
 
 lane-equality:
@@ -153,15 +162,20 @@ lane-equality:
 	    name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
 	    if [ -f $$dir/$$name.log ]; then \
 	      grep '^BENCH UPDATE ' $$dir/$$name.log | sed "s/^BENCH UPDATE /$$name /" >> $(LANE_EQ_DIR)/$$design.txt; \
-	    else echo "$$name no log" >> $(LANE_EQ_DIR)/$$design.txt; fi; \
+	    else \
+	      echo "$$name no log" >> $(LANE_EQ_DIR)/$$design.txt; \
+	      echo "FAIL: $$design has no log of $$name"; status=1; \
+	    fi; \
 	  done; \
+	  missing=$$($(call lane_eq_reset_missing,$(LANE_EQ_DIR)/$$design.txt)); \
+	  if [ -n "$$missing" ]; then echo "FAIL: $$design has no line from $$missing"; status=1; fi; \
 	done; \
 	a=$(LANE_EQ_DIR)/$(word 1,$(LANE_EQ_DESIGNS)).txt; b=$(LANE_EQ_DIR)/$(word 2,$(LANE_EQ_DESIGNS)).txt; \
 	verdict=$$($(call lane_eq_compare,$$a,$$b)); \
 	if [ $$verdict = same ]; then \
-	  echo "pass: $$(wc -l < $$a) completed updates give the same case, LAG, SINGULAR and coefficient words on both tops"; \
+	  echo "pass: $$(wc -l < $$a) updates give the same lines on both tops, $$(grep -c '^test=reset' $$a) of them from the reset runs and $$(grep -c ' CUT ' $$a) cut by a reset"; \
 	else \
-	  echo "FAIL: the completed updates of the two tops are $$verdict"; diff $$a $$b | head -20; status=1; \
+	  echo "FAIL: the updates of the two tops are $$verdict"; diff $$a $$b | head -20; status=1; \
 	fi; \
 	changed=$(LANE_EQ_DIR)/changed_line.txt; middle=$$(( ($$(wc -l < $$b) + 1) / 2 )); \
 	awk -v k=$$middle 'NR == k { $$NF = ($$NF == "00000001") ? "00000002" : "00000001" } 1' $$b > $$changed; \
@@ -170,6 +184,13 @@ lane-equality:
 	  echo "pass: the comparison fails on line $$middle changed: $$(diff $$b $$changed | grep '^>' | cut -c3-90)"; \
 	else \
 	  echo "FAIL: the comparison with line $$middle changed gave $$verdict"; status=1; \
+	fi; \
+	dropped=$(LANE_EQ_DIR)/no_reset_core.txt; grep -v '^test=reset_core' $$b > $$dropped; \
+	verdict=$$($(call lane_eq_compare,$$a,$$dropped)); missing=$$($(call lane_eq_reset_missing,$$dropped)); \
+	if [ $$verdict = differ ] && [ "$$missing" = "$$(grep -m1 -o '^test=reset_core[^ ]*' $$b)" ]; then \
+	  echo "pass: the comparison fails with the $$(( $$(wc -l < $$b) - $$(wc -l < $$dropped) )) reset_core lines taken off, which leaves no line from $$missing"; \
+	else \
+	  echo "FAIL: with the reset_core lines taken off, the comparison gave $$verdict and the runs without a line were '$$missing'"; status=1; \
 	fi; \
 	exit $$status
 

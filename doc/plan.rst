@@ -595,6 +595,23 @@ a reset until both capture ports have taken their 512th beat, and from the
 start of the solve until the next update's captures have ended, in
 particular while the coefficient packet leaves and while the engine is idle.
 
+The FMA's four stages sit behind a gate each (``u_gate_s1``, ``u_gate_s2``,
+``u_gate_s3`` and ``u_gate_out`` of ``u_solver.u_fma``). Each enable is the
+valid flag of the stage that feeds the gated one, so it is high only while an
+operation is in flight: for ``u_gate_s1`` in the cycle in which the solver
+issues an operation, and for the others in the cycles in which that operation
+is in stage 1, 2 or 3. The solver issues operations only in the lag search,
+which follows the alignment, and in the solve. The last operation of a solve
+is in the result register before the first coefficient leaves the solver,
+or before the solver reports a singular end. So the enables are low outside
+those two phases, and in particular from the end of a reset until both
+capture ports have taken their 512th beat, and from the end of the solve
+until the next update's captures have ended.
+
+Both rules apply to the enable that the cell acts on, ``GATE`` or its test
+enable ``SCE``, so a ``scan_en`` that is high at a gate outside shift breaks
+them too.
+
 Two-lane derivative
 -------------------
 

@@ -157,8 +157,8 @@
     end
     zero_window = (!rst_n && core_low_count >= 3) || (rst_n && core_last_low >= 3 && core_high_count <= 3);
 
-    // No sample can be in a lane from the end of a reset, or from the solve (seen as the first
-    // coefficient or a DONE), until both captures have ended.
+    // No sample can be in a lane, nor an operation in the FMA, from the end of a reset, or from the
+    // end of the solve (seen as the first coefficient or a DONE), until both captures have ended.
     if (lanes_quiet && lane_gates > 0) quiet_cycles++;
     if (core_judged && rst_n && core_high_count == 1 && core_last_low >= 3) lanes_quiet = 1'b1;
     if (done_answers != done_answers_seen) begin

@@ -106,8 +106,10 @@ module tb_wheatear_dpd;
       if (lane_gates == 0) fail("bench: no lane clock gate found in the design");
       else if (quiet_cycles == 0) fail("bench: the lane clock gates were never checked");
       check_lane_gate_count();
+      if (fma_gates != 4) fail($sformatf("bench: %0d FMA clock gates found, expected 4", fma_gates));
       $display("BENCH lane clock gates: %0d found, enable held low over %0d checked clk cycles",
                lane_gates, quiet_cycles);
+      $display("BENCH FMA clock gates: %0d found, checked over the same cycles", fma_gates);
     end else begin
       $display("BENCH lane clock gates: not checked in this run (no +lane_gate_check)");
     end

@@ -13,10 +13,12 @@ package tb_wheatear_pkg;
     $error("%s", msg);
   endfunction
 
-  // Lane clock gates. The main code sets lanes_quiet from the ports while no sample can be in a
-  // lane, and counts those clk cycles. Every gate checker found reads it.
+  // Lane and FMA clock gates. The main code sets lanes_quiet from the ports while no sample can be
+  // in a lane, which is also when the FMA can hold no operation, and counts those clk cycles. Every
+  // gate checker found reads it.
   logic   lanes_quiet  = 1'b0;
   int     lane_gates   = 0;
+  int     fma_gates    = 0;
   longint quiet_cycles = 0;
 
 endpackage

@@ -81,7 +81,7 @@ sim-poppy: $(SIM_BUILD)/poppy/files.f
 SIM_GATE_BAD := $(SIM_BUILD)/lane_gate_bad
 SIM_GATE_BAD1 := $(SIM_BUILD)/lane_gate_bad_lane1
 SIM_GATE_LANE1 := tb/faults/lane_gate_open_lane1.sed
-.PHONY: lane-gate lane-gate-negative
+.PHONY: lane-gate lane-gate-negative fma-gate-negative
 
 $(SIM_GATE_BAD)/dpd_lane.sv: rtl/dpd_lane.sv
 	@mkdir -p $(@D)
@@ -93,15 +93,15 @@ $(SIM_GATE_BAD1)/dpd_lane.sv: rtl/dpd_lane.sv $(SIM_GATE_LANE1)
 	sed -f $(SIM_GATE_LANE1) $< > $@
 	@test $$(diff $< $@ | grep -c 'hold_open_lane1 | sample_valid |') -eq 1 || { echo "FAIL: the lane 1 gate change did not apply"; exit 1; }
 
-# $(call sim_gate_bad_build,DIR)
+# $(call sim_gate_bad_build,DIR,FILE): the bench with DIR/FILE in place of rtl/FILE
 define sim_gate_bad_build
-$(1)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK) $(1)/dpd_lane.sv
+$(1)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK) $(1)/$(2)
 	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) $(SIM_DEFINES) --top-module $(SIM_TOP) -Mdir $$(@D)/obj -o ../$(SIM_TOP) \
-	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/dpd_lane.sv,$(RTL_FILES)) $(1)/dpd_lane.sv \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/$(2),$(RTL_FILES)) $(1)/$(2) \
 	  $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $$(@D)/build.log 2>&1 || { tail -30 $$(@D)/build.log; exit 1; }
 endef
-$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD)))
-$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD1)))
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD),dpd_lane.sv))
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD1),dpd_lane.sv))
 
 # $(call sim_gate_lanes,LOG): the lanes named by the checker's failures, e.g. "0 1"
 sim_gate_lanes = $$(grep 'lane clock gate enable' $(1) | grep -o 'u_lane\[[0-9]*\]' | tr -dc '0-9\n' | sort -nu | tr '\n' ' ' | sed 's/ $$//')
@@ -110,18 +110,42 @@ lane-gate-negative: $(SIM_GATE_BAD)/$(SIM_TOP) $(if $(filter-out 1,$(LANES)),$(S
 	@rc=0; $< +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BAD)/ring.log 2>&1 || rc=$$?; \
 	  named="$(call sim_gate_lanes,$(SIM_GATE_BAD)/ring.log)"; \
 	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD)/ring.log,$$rc))" = FAIL ] && [ "$$named" = 0 ]; \
-	  then echo "pass: the gates held open in every lane fail, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD)/ring.log | cut -c1-80)"; \
+	  then echo "pass: the gates held open in every lane fail, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD)/ring.log | cut -c1-150)"; \
 	  else echo "FAIL: the held-open lane gates were not caught in lane 0 (failures name lanes '$$named')"; exit 1; fi
 ifneq ($(LANES),1)
 	@rc=0; $(SIM_GATE_BAD1)/$(SIM_TOP) +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BAD1)/ring.log 2>&1 || rc=$$?; \
 	  named="$(call sim_gate_lanes,$(SIM_GATE_BAD1)/ring.log)"; \
 	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD1)/ring.log,$$rc))" = FAIL ] && [ "$$named" = 1 ]; \
-	  then echo "pass: the gate held open in lane 1 alone fails, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD1)/ring.log | cut -c1-80)"; \
+	  then echo "pass: the gate held open in lane 1 alone fails, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD1)/ring.log | cut -c1-150)"; \
 	  else echo "FAIL: the held-open gate of lane 1 was not caught there alone (failures name lanes '$$named', expected '1')"; exit 1; fi
 endif
 
-# every run of the bench with the gate checker, then the checker's own failure
-lane-gate: sim-verilator lane-gate-negative
+# The checker must also fail on the FMA's result register held open, the
+# change of the derivative's mutant 13 (u_gate_out's scan_en tied high, which
+# opens the cell through SCE) made in a copy of the FMA. The failures must
+# name that gate and no other gate of the FMA or the lanes.
+SIM_GATE_FMA := $(SIM_BUILD)/fma_gate_bad
+
+$(SIM_GATE_FMA)/dpd_fma.sv: rtl/dpd_fma.sv
+	@mkdir -p $(@D)
+	sed '/^  dpd_clock_gate u_gate_out (/,/^  );/s/^\(    \.scan_en (\)scan_en)/\11'"'"'b1)/' $< > $@
+	@test $$(diff $< $@ | grep -c '^[<>]') -eq 2 && sed -n '/^  dpd_clock_gate u_gate_out (/,/^  );/p' $@ | grep -q "scan_en (1'b1)" \
+	  || { echo "FAIL: the FMA gate change did not apply"; exit 1; }
+
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_FMA),dpd_fma.sv))
+
+# $(call sim_gate_names,LOG): the gates named by the checker's failures, e.g. "u_fma.u_gate_out"
+sim_gate_names = $$(grep 'clock gate enable' $(1) | grep -o 'u_fma\.u_gate_[a-z0-9]*\|u_lane\[[0-9]*\]' | sort -u | tr '\n' ' ' | sed 's/ $$//')
+
+fma-gate-negative: $(SIM_GATE_FMA)/$(SIM_TOP)
+	@rc=0; $< +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_FMA)/ring.log 2>&1 || rc=$$?; \
+	  named="$(call sim_gate_names,$(SIM_GATE_FMA)/ring.log)"; \
+	  if [ "$$($(call sim_verdict,$(SIM_GATE_FMA)/ring.log,$$rc))" = FAIL ] && [ "$$named" = u_fma.u_gate_out ]; \
+	  then echo "pass: the FMA's result register gate held open fails, at $$named: $$(grep -m1 -o 'FMA clock gate enable.*' $(SIM_GATE_FMA)/ring.log | cut -c1-150)"; \
+	  else echo "FAIL: the held-open FMA result gate was not caught there alone (failures name '$$named')"; exit 1; fi
+
+# every run of the bench with the gate checker, then the checker's own failures
+lane-gate: sim-verilator lane-gate-negative fma-gate-negative
 
 # Lane equality: every run of the bench under Verilator on the one-lane and
 # the two-lane top, each in its own $(BUILD)/tb, then the lines that the bench

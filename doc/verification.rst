@@ -55,16 +55,26 @@ Runs
      - 185 lost starts, each a START whose request meets ``rst_n``, with
        STATUS polled back to back until BUSY falls
    * - every run, in the project's own simulator runs
-     - the lane's clock gate enable low from each reset to the end of the
-       captures and from the first coefficient or DONE to the next
-       captures' end, checked in the gate cell, and one gate found for each
-       lane that LANES reads
+     - the enables of the lanes' clock gates and of the FMA's four, as the
+       gate cell takes them (``GATE`` or ``SCE``), low from each reset to
+       the end of the captures and from the first coefficient or DONE to the
+       next captures' end, one lane gate found for each lane that LANES
+       reads, and four FMA gates found
 
 Every update that completes is checked for BUILD_CYCLES of exactly
 ``ceil(152 / LANES)`` x 512 plus the specification's tail, 13 cycles at one
 lane and 15 at two, with LANES as the ring reads it. The bench prints one line
 for each such update (``BENCH UPDATE``, with the case, LAG, SINGULAR and the
-coefficient words taken at the ports).
+coefficient words taken at the ports). It prints one as well for each update
+that a reset cuts once its captures have opened, with ``CUT`` and the place
+of the cut, the coefficient words taken before it, and the STATUS read back
+after it, with LAG where the run reads it. BUILD_CYCLES is left out of these
+lines because its copy differs between the lane counts. For example, the
+``mid-output`` cut of ``reset_core`` gives
+
+.. code-block:: text
+
+   BENCH UPDATE peak_elsewhere CUT mid-output STATUS 00 LAG 0 COEF ed3e46d6 ff10fd6f 00c8003e 00040002 fd160681
 
 One lane and two
 ----------------
@@ -73,11 +83,14 @@ The two-lane macro ``wheatear_dpd_2lane`` runs the same bench with
 ``DUT=wheatear_dpd_2lane``, which ``tools/sim.mk`` takes from the bench's
 defines in its design description. Three checks tie it to release 1.0.
 
-- ``make lane-equality`` runs every run of the bench under Verilator on both
-  tops and compares their ``BENCH UPDATE`` lines, run by run. It fails on any
-  difference and on no lines, and it is seen to fail on a copy with one line
-  changed. The model test ``test_one_and_two_lanes_give_the_same_outputs``
-  makes the same comparison for every case file.
+- ``make lane-equality`` runs every run of the bench on both tops and
+  compares their ``BENCH UPDATE`` lines, completed and cut updates alike, run
+  by run. It fails on any difference, on no lines, on a missing log and on a
+  reset run with no line on either top. It is seen to fail on a copy of the
+  two-lane side with one line changed, and on one with the ``reset_core``
+  lines taken off. The model test
+  ``test_one_and_two_lanes_give_the_same_outputs`` makes the same comparison
+  for every case file.
 - ``make unit-lag-sums`` (``tests/unit/datapath/tb_lag_sums.sv``) runs one
   update of four cases at one and at two lanes and checks the alignment
   inside the block. Each lane must be handed exactly 512 products a pass,
@@ -99,11 +112,126 @@ defines in its design description. Three checks tie it to release 1.0.
   ``close_lags`` case does not have this property: lag 10 without its first
   product still wins. In the forced run above, the block's LAG reads 14.
 
+The comparison covers 60 updates, the same on both tops. The reset runs
+give 46 of them, and a reset cuts 44 (one of them in ``backpressure``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Completed
+     - Cut
+   * - ``workload``
+     - 3
+     - 0
+   * - ``backpressure``, seed 2
+     - 1
+     - 1
+   * - ``reset_core``, seed 4
+     - 1
+     - 34 (28 in the START handshake, five in the phases of an update, one
+       11 cycles after the last beat)
+   * - ``reset_ring``, seed 5
+     - 1
+     - 9 (``ring_rst_n`` in the START handshake, then ``rst_n``)
+   * - ``reset_min``, seed 6
+     - 1
+     - 0
+   * - ``lags,singular``, seed 8
+     - 9
+     - 0
+
 ``make lane-gate DESIGN=wheatear_dpd_2lane`` runs the bench at two lanes with
-the gate checker, which must find two gates. ``lane-gate-negative`` holds
-every lane's gate open, and the run stops at its first failure, in lane 0.
-It then holds lane 1's gate alone open and requires failures in lane 1 and
-no other, so each lane is seen caught.
+the gate checker, which must find two lane gates and the FMA's four.
+``lane-gate-negative`` holds every lane's gate open, and the run stops at its
+first failure, in lane 0. It then holds lane 1's gate alone open and
+requires failures in lane 1 and no other, so each lane is seen caught.
+``fma-gate-negative`` ties ``scan_en`` of the FMA's ``u_gate_out`` to 1 in
+a copy of the FMA, the change of the derivative's mutant 13, and the run
+must fail at that gate and no other. Both negatives run at either design.
+
+Fault runs
+----------
+
+``make sim-faults`` shows that each check of the bench can fail. The top is
+renamed ``wheatear_dpd_core`` and wrapped in a shell that takes the name the
+bench instantiates and the design's LANES, and that changes one port
+behaviour per fault. With ``DESIGN=wheatear_dpd_2lane`` the shell is
+``wheatear_dpd_2lane`` around the core at two lanes. Every fault must make
+its run fail, the clean workload run must pass, and LANES as the ring reads
+it in the clean run must be the design's, which is seen to fail on a shell
+built at one lane for the derivative. All 26 faults are caught at both
+designs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First failure
+   * - ``ring_latency``
+     - ``ring``
+     - ``ring_out_valid`` one cycle late
+   * - ``ring_byte``
+     - ``ring``
+     - a read answered with a changed byte
+   * - ``ring_in_reset``
+     - ``ring``
+     - bytes forwarded in ``ring_rst_n``, seen as a changed byte
+   * - ``spurious_start``
+     - ``ring``
+     - an update started without a START
+   * - ``write_lag``
+     - ``ring``
+     - LAG changed by a write
+   * - ``lost_start``
+     - ``workload``
+     - the START byte changed on its way into the node, seen in
+       forwarding
+   * - ``status_done``, ``status_busy``
+     - ``workload``
+     - STATUS after an accepted START
+   * - ``lag``
+     - ``workload``
+     - LAG against the model
+   * - ``build_cycles``, ``build_cycles_tail``
+     - ``workload``
+     - BUILD_CYCLES against ``ceil(152 / LANES)`` x 512 plus the tail
+   * - ``tready_late``, ``tready_apart``
+     - ``workload``
+     - capture ports opened apart
+   * - ``coef_data``, ``coef_last``
+     - ``workload``
+     - coefficient 7 against the model, ``coef_tlast`` on beat 14
+   * - ``no_capture``
+     - ``workload``
+     - START opened no capture
+   * - ``capture_stuck``
+     - ``backpressure``
+     - watchdog
+   * - ``coef_hold``
+     - ``backpressure``
+     - a beat changed before its handshake
+   * - ``coef_stuck``
+     - ``backpressure``
+     - coefficient 1 against the model
+   * - ``tready_in_reset``
+     - ``reset_core``
+     - ``tx_tready`` high in ``rst_n``
+   * - ``status_ignored``
+     - ``backpressure``
+     - STATUS after a START while BUSY
+   * - ``singular_early``, ``singular_stale``, ``lag_stale``
+     - ``singular``
+     - SINGULAR before DONE, DONE with a stale SINGULAR, a stale LAG
+   * - ``missing_cases``
+     - ``workload``
+     - case file missing
+
+Before the shell took the design's name, the derivative's fault runs built
+1.0's shell around the one-lane core, so they checked 1.0 a second time
+(``BUILD_CYCLES ... at 1 lanes`` in the derivative's log). Now the
+``build_cycles`` fault reads ``expected 76 x 512 + 15 = 38927 at 2 lanes``.
 
 Lost starts
 -----------
@@ -159,9 +287,10 @@ commit ``f567346`` (see the run records).
    * - gate simulation
      - all 8 runs pass on the synthesized and the final netlist, from three
        random starts and from all ones (16 items)
-   * - lane gate checker (``make lane-gate``, not part of sign-off)
-     - all 8 runs pass with the checker bound in, and the held-open gate
-       fails
+   * - gate checker (``make lane-gate``, not part of sign-off)
+     - all 8 runs pass at both designs with the checker on the lanes' and
+       the FMA's gates, and the held-open lane gates and the FMA gate of the
+       derivative's mutant 13 fail
 
 Before the ``handshake`` run was added, nine mutants survived (26 of 30
 and 15 of 20 caught). The run catches two of them. The ``cancel`` case of
@@ -175,6 +304,9 @@ sign-off simulates carry no RTL assertions, so our checker of that enable is
 bound into the gate cell by the project's own simulator runs alone. It
 catches the mutant there (``make lane-gate-negative``), and the mutant stays a
 survivor of sign-off's draw. Four survivors remain that no input can show.
+One of them, mutant 90, breaks the FMA's clock gating rule, which the
+specification has stated since the derivative's mutant 13, and the checker
+catches it in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +329,8 @@ survivor of sign-off's draw. Four survivors remain that no input can show.
      - no input shows it
    * - 90
      - the solver's FMA issue for LAG_WAIT also used in other states
-     - no input shows it
+     - no input shows it, caught by the gate checker of ``make lane-gate``
+       outside sign-off
    * - 92
      - ``row_last`` loaded in BASIS_TAIL while ``basis_count`` is not 512
      - no input shows it
@@ -273,6 +406,14 @@ accumulator, and the genuine result of each chain arrives before the chain
 reads the register. After the last coefficient nothing reads it before the
 next update, whose first operations all take explicit addends.
 
+The extra operations do break the FMA's clock gating rule. We built
+sign-off's own mutated model of 1.0 with the gate checker added and ran it
+with the mutant on. ``workload`` fails at the first beat of its first packet,
+when the FMA's ``u_gate_s2`` is open (``FMA clock gate enable 1 (GATE 1, SCE
+0)``), so the operations also come while the packet leaves and not only after
+its last coefficient. With no mutant on, all 8 runs of that model pass with the
+checker, as they do for mutants 5, 29 and 92.
+
 **Mutant 92.** The sequencer always spends some cycles in BASIS_TAIL waiting
 for the basis generator's pipeline, with ``basis_count`` below 512. In those
 cycles the mutant loads ``511 - lag`` into ``row_last``, the value the design
@@ -315,8 +456,10 @@ Sign-off draws its own mutants for ``wheatear_dpd_2lane``, and their numbers
 have nothing to do with those above. Five survived the bench as it stood
 (27 of 30 and 18 of 20 caught). Two of them are now caught, which brings the
 derivative's bench check to 29 of 30 and 18 of 20. The other three change
-nothing that any input can show. Release 1.0's draw is unchanged by the new
-checks (28 of 30 and 17 of 20, with the survivors above).
+nothing that any input can show. One of them, mutant 13, breaks the FMA's
+clock gating rule, and the gate checker catches it outside sign-off as it
+catches 1.0's mutant 102. Release 1.0's draw is unchanged by the new checks
+(28 of 30 and 17 of 20, with the survivors above).
 
 .. list-table::
    :header-rows: 1
@@ -334,7 +477,9 @@ checks (28 of 30 and 17 of 20, with the survivors above).
        coefficient)
    * - 13
      - clock gate of the FMA's result register held open
-     - no input shows it
+     - caught by the gate checker of ``make lane-gate``
+       (``fma-gate-negative``), which sign-off's runs cannot include, so it
+       survives there
    * - 107
      - matrix word written whenever ``result_index[0]`` is set, without the
        converter's valid
@@ -366,10 +511,21 @@ run fails with STATUS 02 and the new LAG. The update before it gets its
 ``rst_n`` 24 cycles after the last coefficient and must keep the new copy,
 the case the old check happened to cover at seed 4.
 
-**Mutant 13.** The result register of the FMA loads in every cycle. Its input
-is the rounded stage-3 value, and the stage-3 registers load only with a valid
+**Mutant 13.** The result register of the FMA loads in every cycle, because
+``scan_en`` is stuck at 1 on the test enable of its gate. Its input is the
+rounded stage-3 value, and the stage-3 registers load only with a valid
 operation and reset to a value that packs to 0, so the register reloads what
-it already holds. Only the power changes.
+it already holds. At the ports only the power changes. The specification now
+gives the FMA's gates a rule like the lane gate's, and the checker judges
+every gate on the enable that its cell takes, ``GATE`` or ``SCE``. Before,
+it read ``GATE`` alone, and a copy of the FMA with the change passed the
+``ring`` and ``workload`` runs with the checker. Now ``fma-gate-negative``
+fails in the first cycle of the window after the bring-up reset, at either
+design (``FMA clock gate enable 1 (GATE 0, SCE 1) while the FMA can hold no
+operation (tb_wheatear_dpd.dut.u_core.u_solver.u_fma.u_gate_out.u_cell...)``
+at two lanes). Sign-off's own mutated model of the derivative, built with the
+checker, fails in the same way with mutant 13 on and passes all 8 runs with
+no mutant on.
 
 **Mutant 107.** The matrix writer no longer waits for the converter's valid.
 The converter returns all results of one dump on consecutive cycles, and the

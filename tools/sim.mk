@@ -81,7 +81,7 @@ sim-poppy: $(SIM_BUILD)/poppy/files.f
 SIM_GATE_BAD := $(SIM_BUILD)/lane_gate_bad
 SIM_GATE_BAD1 := $(SIM_BUILD)/lane_gate_bad_lane1
 SIM_GATE_LANE1 := tb/faults/lane_gate_open_lane1.sed
-.PHONY: lane-gate lane-gate-negative
+.PHONY: lane-gate lane-gate-negative fma-gate-negative
 
 $(SIM_GATE_BAD)/dpd_lane.sv: rtl/dpd_lane.sv
 	@mkdir -p $(@D)
@@ -93,15 +93,15 @@ $(SIM_GATE_BAD1)/dpd_lane.sv: rtl/dpd_lane.sv $(SIM_GATE_LANE1)
 	sed -f $(SIM_GATE_LANE1) $< > $@
 	@test $$(diff $< $@ | grep -c 'hold_open_lane1 | sample_valid |') -eq 1 || { echo "FAIL: the lane 1 gate change did not apply"; exit 1; }
 
-# $(call sim_gate_bad_build,DIR)
+# $(call sim_gate_bad_build,DIR,FILE): the bench with DIR/FILE in place of rtl/FILE
 define sim_gate_bad_build
-$(1)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK) $(1)/dpd_lane.sv
+$(1)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) $(SIM_GATE_CHECK) $(1)/$(2)
 	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) $(SIM_DEFINES) --top-module $(SIM_TOP) -Mdir $$(@D)/obj -o ../$(SIM_TOP) \
-	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/dpd_lane.sv,$(RTL_FILES)) $(1)/dpd_lane.sv \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/$(2),$(RTL_FILES)) $(1)/$(2) \
 	  $(SIM_BENCH_FILES) $(SIM_GATE_CHECK) > $$(@D)/build.log 2>&1 || { tail -30 $$(@D)/build.log; exit 1; }
 endef
-$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD)))
-$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD1)))
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD),dpd_lane.sv))
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_BAD1),dpd_lane.sv))
 
 # $(call sim_gate_lanes,LOG): the lanes named by the checker's failures, e.g. "0 1"
 sim_gate_lanes = $$(grep 'lane clock gate enable' $(1) | grep -o 'u_lane\[[0-9]*\]' | tr -dc '0-9\n' | sort -nu | tr '\n' ' ' | sed 's/ $$//')
@@ -110,25 +110,52 @@ lane-gate-negative: $(SIM_GATE_BAD)/$(SIM_TOP) $(if $(filter-out 1,$(LANES)),$(S
 	@rc=0; $< +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BAD)/ring.log 2>&1 || rc=$$?; \
 	  named="$(call sim_gate_lanes,$(SIM_GATE_BAD)/ring.log)"; \
 	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD)/ring.log,$$rc))" = FAIL ] && [ "$$named" = 0 ]; \
-	  then echo "pass: the gates held open in every lane fail, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD)/ring.log | cut -c1-80)"; \
+	  then echo "pass: the gates held open in every lane fail, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD)/ring.log | cut -c1-150)"; \
 	  else echo "FAIL: the held-open lane gates were not caught in lane 0 (failures name lanes '$$named')"; exit 1; fi
 ifneq ($(LANES),1)
 	@rc=0; $(SIM_GATE_BAD1)/$(SIM_TOP) +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_BAD1)/ring.log 2>&1 || rc=$$?; \
 	  named="$(call sim_gate_lanes,$(SIM_GATE_BAD1)/ring.log)"; \
 	  if [ "$$($(call sim_verdict,$(SIM_GATE_BAD1)/ring.log,$$rc))" = FAIL ] && [ "$$named" = 1 ]; \
-	  then echo "pass: the gate held open in lane 1 alone fails, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD1)/ring.log | cut -c1-80)"; \
+	  then echo "pass: the gate held open in lane 1 alone fails, in lane $$named: $$(grep -m1 -o 'lane clock gate enable.*' $(SIM_GATE_BAD1)/ring.log | cut -c1-150)"; \
 	  else echo "FAIL: the held-open gate of lane 1 was not caught there alone (failures name lanes '$$named', expected '1')"; exit 1; fi
 endif
 
-# every run of the bench with the gate checker, then the checker's own failure
-lane-gate: sim-verilator lane-gate-negative
+# The checker must also fail on the FMA's result register held open, the
+# change of the derivative's mutant 13 (u_gate_out's scan_en tied high, which
+# opens the cell through SCE) made in a copy of the FMA. The failures must
+# name that gate and no other gate of the FMA or the lanes.
+SIM_GATE_FMA := $(SIM_BUILD)/fma_gate_bad
+
+$(SIM_GATE_FMA)/dpd_fma.sv: rtl/dpd_fma.sv
+	@mkdir -p $(@D)
+	sed '/^  dpd_clock_gate u_gate_out (/,/^  );/s/^\(    \.scan_en (\)scan_en)/\11'"'"'b1)/' $< > $@
+	@test $$(diff $< $@ | grep -c '^[<>]') -eq 2 && sed -n '/^  dpd_clock_gate u_gate_out (/,/^  );/p' $@ | grep -q "scan_en (1'b1)" \
+	  || { echo "FAIL: the FMA gate change did not apply"; exit 1; }
+
+$(eval $(call sim_gate_bad_build,$(SIM_GATE_FMA),dpd_fma.sv))
+
+# $(call sim_gate_names,LOG): the gates named by the checker's failures, e.g. "u_fma.u_gate_out"
+sim_gate_names = $$(grep 'clock gate enable' $(1) | grep -o 'u_fma\.u_gate_[a-z0-9]*\|u_lane\[[0-9]*\]' | sort -u | tr '\n' ' ' | sed 's/ $$//')
+
+fma-gate-negative: $(SIM_GATE_FMA)/$(SIM_TOP)
+	@rc=0; $< +test=ring +seed=3 +lane_gate_check +period_ns=$(SIM_PERIOD_NS) > $(SIM_GATE_FMA)/ring.log 2>&1 || rc=$$?; \
+	  named="$(call sim_gate_names,$(SIM_GATE_FMA)/ring.log)"; \
+	  if [ "$$($(call sim_verdict,$(SIM_GATE_FMA)/ring.log,$$rc))" = FAIL ] && [ "$$named" = u_fma.u_gate_out ]; \
+	  then echo "pass: the FMA's result register gate held open fails, at $$named: $$(grep -m1 -o 'FMA clock gate enable.*' $(SIM_GATE_FMA)/ring.log | cut -c1-150)"; \
+	  else echo "FAIL: the held-open FMA result gate was not caught there alone (failures name '$$named')"; exit 1; fi
+
+# every run of the bench with the gate checker, then the checker's own failures
+lane-gate: sim-verilator lane-gate-negative fma-gate-negative
 
 # Lane equality: every run of the bench under Verilator on the one-lane and
 # the two-lane top, each in its own $(BUILD)/tb, then the lines that the bench
 # prints for each completed update (case, LAG, SINGULAR and the coefficient
-# words taken at the ports) must be the same, run by run. No lines fail too.
-# The comparison is then made once more with one line of the two-lane side
-# changed, and must fail there.
+# words taken at the ports) and for each update cut by a reset (case, the
+# words taken before the cut and what the ring reads back) must be the same,
+# run by run. No lines fail too, as do a missing log and a reset run with no
+# line on either side. The comparison is then made once more with one line of
+# the two-lane side changed, and with the reset_core lines taken off it, and
+# must fail on both.
 LANE_EQ_DIR := build/lane_equality
 LANE_EQ_DESIGNS := wheatear_dpd wheatear_dpd_2lane
 .PHONY: lane-equality sim-print-build
@@ -139,6 +166,12 @@ sim-print-build:
 # $(call lane_eq_compare,FILE_A,FILE_B): "same", "differ" or "empty"
 define lane_eq_compare
 if [ ! -s $(1) ] || [ ! -s $(2) ]; then echo empty; elif cmp -s $(1) $(2); then echo same; else echo differ; fi
+endef
+
+# $(call lane_eq_reset_missing,FILE): the reset runs with no line in FILE, e.g. "test=reset_min_seed=6"
+define lane_eq_reset_missing
+for run in $(SIM_RUNS); do name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
+  case $$name in test=reset*) grep -q "^$$name " $(1) || echo $$name;; esac; done | tr '\n' ' ' | sed 's/ $$//'
 endef
 
 lane-equality:
@@ -153,15 +186,20 @@ lane-equality:
 	    name=$$(echo $$run | tr -d '+' | tr '~,' '__'); \
 	    if [ -f $$dir/$$name.log ]; then \
 	      grep '^BENCH UPDATE ' $$dir/$$name.log | sed "s/^BENCH UPDATE /$$name /" >> $(LANE_EQ_DIR)/$$design.txt; \
-	    else echo "$$name no log" >> $(LANE_EQ_DIR)/$$design.txt; fi; \
+	    else \
+	      echo "$$name no log" >> $(LANE_EQ_DIR)/$$design.txt; \
+	      echo "FAIL: $$design has no log of $$name"; status=1; \
+	    fi; \
 	  done; \
+	  missing=$$($(call lane_eq_reset_missing,$(LANE_EQ_DIR)/$$design.txt)); \
+	  if [ -n "$$missing" ]; then echo "FAIL: $$design has no line from $$missing"; status=1; fi; \
 	done; \
 	a=$(LANE_EQ_DIR)/$(word 1,$(LANE_EQ_DESIGNS)).txt; b=$(LANE_EQ_DIR)/$(word 2,$(LANE_EQ_DESIGNS)).txt; \
 	verdict=$$($(call lane_eq_compare,$$a,$$b)); \
 	if [ $$verdict = same ]; then \
-	  echo "pass: $$(wc -l < $$a) completed updates give the same case, LAG, SINGULAR and coefficient words on both tops"; \
+	  echo "pass: $$(wc -l < $$a) updates give the same lines on both tops, $$(grep -c '^test=reset' $$a) of them from the reset runs and $$(grep -c ' CUT ' $$a) cut by a reset"; \
 	else \
-	  echo "FAIL: the completed updates of the two tops are $$verdict"; diff $$a $$b | head -20; status=1; \
+	  echo "FAIL: the updates of the two tops are $$verdict"; diff $$a $$b | head -20; status=1; \
 	fi; \
 	changed=$(LANE_EQ_DIR)/changed_line.txt; middle=$$(( ($$(wc -l < $$b) + 1) / 2 )); \
 	awk -v k=$$middle 'NR == k { $$NF = ($$NF == "00000001") ? "00000002" : "00000001" } 1' $$b > $$changed; \
@@ -170,6 +208,13 @@ lane-equality:
 	  echo "pass: the comparison fails on line $$middle changed: $$(diff $$b $$changed | grep '^>' | cut -c3-90)"; \
 	else \
 	  echo "FAIL: the comparison with line $$middle changed gave $$verdict"; status=1; \
+	fi; \
+	dropped=$(LANE_EQ_DIR)/no_reset_core.txt; grep -v '^test=reset_core' $$b > $$dropped; \
+	verdict=$$($(call lane_eq_compare,$$a,$$dropped)); missing=$$($(call lane_eq_reset_missing,$$dropped)); \
+	if [ $$verdict = differ ] && [ "$$missing" = "$$(grep -m1 -o '^test=reset_core[^ ]*' $$b)" ]; then \
+	  echo "pass: the comparison fails with the $$(( $$(wc -l < $$b) - $$(wc -l < $$dropped) )) reset_core lines taken off, which leaves no line from $$missing"; \
+	else \
+	  echo "FAIL: with the reset_core lines taken off, the comparison gave $$verdict and the runs without a line were '$$missing'"; status=1; \
 	fi; \
 	exit $$status
 
@@ -184,13 +229,21 @@ SIM_FAULTS := none:workload ring_latency:ring ring_byte:ring ring_in_reset:ring 
 
 .PHONY: sim-faults
 
+# The shell takes the design's top name, which the bench instantiates, and
+# wraps the core at the design's LANES. A derivative's own top file is left
+# out, since the shell stands in for it.
+SIM_FAULT_LANES ?= $(LANES)
+SIM_FAULT_DEFINES := $(SIM_DEFINES) +define+FAULT_SHELL_NAME=$(TOP) +define+FAULT_SHELL_LANES=$(SIM_FAULT_LANES)
+$(eval $(call content_stamp,$(SIM_FAULT_DIR)/shell.sha,tb/faults/fault_shell.sv,$(SIM_FAULT_DEFINES)))
+
 $(SIM_FAULT_DIR)/wheatear_dpd_core.sv: rtl/wheatear_dpd.sv
 	@mkdir -p $(@D)
 	sed -E 's/\bwheatear_dpd\b/wheatear_dpd_core/g' $< > $@
 
-$(SIM_FAULT_DIR)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) tb/faults/fault_shell.sv $(SIM_FAULT_DIR)/wheatear_dpd_core.sv
-	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
-	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/wheatear_dpd.sv,$(RTL_FILES)) \
+$(SIM_FAULT_DIR)/$(SIM_TOP): $(SIM_SOURCES) $(SIM_VERILATOR_CELLS) tb/faults/fault_shell.sv $(SIM_FAULT_DIR)/wheatear_dpd_core.sv \
+  $(SIM_FAULT_DIR)/shell.sha
+	$(SIM_VERILATOR) $(addprefix -I,$(SIM_INCLUDES)) $(SIM_FAULT_DEFINES) --top-module $(SIM_TOP) -Mdir $(@D)/obj -o ../$(SIM_TOP) \
+	  $(SIM_VERILATOR_CELLS) $(SIM_SRAM) $(filter-out rtl/wheatear_dpd.sv rtl/$(TOP).sv,$(RTL_FILES)) \
 	  $(SIM_FAULT_DIR)/wheatear_dpd_core.sv tb/faults/fault_shell.sv $(SIM_BENCH_FILES) > $(@D)/build.log 2>&1 \
 	  || { tail -30 $(@D)/build.log; exit 1; }
 
@@ -206,4 +259,10 @@ sim-faults: $(SIM_FAULT_DIR)/$(SIM_TOP)
 	  printf '%-16s %-12s %-7s %s\n' $$fault $$test $$result "$$(grep -m1 -o 'BENCH FAIL.*' $$log | cut -c1-110)" \
 	    | tee -a $(SIM_FAULT_DIR)/summary.txt; \
 	done
-	@! grep -q MISSED $(SIM_FAULT_DIR)/summary.txt
+	@shell=$$(grep -m1 '^FAULT shell' $(SIM_FAULT_DIR)/none.log); \
+	  read=$$(grep -m1 '^FIGURE lanes ' $(SIM_FAULT_DIR)/none.log | cut -d' ' -f3); \
+	  echo "$$shell; LANES reads '$$read' over the ring" | tee -a $(SIM_FAULT_DIR)/summary.txt; \
+	  if [ "$$read" != "$(LANES)" ]; then \
+	    echo "FAIL: the clean run's LANES reads '$$read', the design has $(LANES)" | tee -a $(SIM_FAULT_DIR)/summary.txt; \
+	  fi
+	@! grep -q -e MISSED -e '^FAIL' $(SIM_FAULT_DIR)/summary.txt

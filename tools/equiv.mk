@@ -133,3 +133,114 @@ equiv-place: $(EQUIV_PLACE_DIR)/passed
 equiv-final: $(EQUIV_FINAL_DIR)/passed
 equiv-final-negative: $(EQUIV_BAD_DIR)/failed
 equiv: equiv-synth equiv-place
+
+# Survivors of the derivative's mutant draw, each compared with the RTL after
+# the reset. The unit is the sequencer with its converter, the smallest one in
+# which the converter's valid is driven rather than free.
+MUTANT_UNIT := dpd_ctrl_convert
+MUTANT_SOURCES := rtl/dpd_clock_gate.sv rtl/dpd_int2float.sv rtl/dpd_ctrl.sv tests/mutants/$(MUTANT_UNIT).sv
+MUTANT_PATCHES := $(sort $(wildcard tests/mutants/$(DESIGN)/*.patch))
+MUTANT_CASES := identity $(notdir $(basename $(MUTANT_PATCHES)))
+MUTANT_EQUIV := $(BUILD)/mutant_equiv
+MUTANT_NETLIST := $(MUTANT_EQUIV)/netlist/$(MUTANT_UNIT).v
+MUTANT_WALL_S ?= 3600
+
+# Every case is proved against one netlist of the unpatched unit. The identity
+# case ties that netlist to the RTL, so each patched case stands for the
+# patched RTL against the unpatched RTL.
+$(eval $(call content_stamp,$(MUTANT_EQUIV)/netlist/inputs.sha,$(MUTANT_SOURCES) tools/equiv.mk,LANES=$(LANES)))
+
+$(MUTANT_NETLIST): $(MUTANT_EQUIV)/netlist/inputs.sha
+	gatesyn --top $(MUTANT_UNIT) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) --period 8695 \
+	  --same-polarity --registers keep --provable --threads 4 -o $@ $(MUTANT_SOURCES) \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+
+mutant_patch = $(if $(filter identity,$(1)),,tests/mutants/$(DESIGN)/$(1).patch)
+$(foreach case,$(MUTANT_CASES),$(eval $(call content_stamp,$(MUTANT_EQUIV)/$(case)/inputs.sha,$(MUTANT_SOURCES) $(call mutant_patch,$(case)) tools/equiv.mk,LANES=$(LANES) WALL=$(MUTANT_WALL_S))))
+
+# kept, or every call would patch anew and rerun the checks
+.SECONDARY: $(foreach case,$(MUTANT_CASES),$(MUTANT_EQUIV)/$(case)/source/patched)
+
+$(MUTANT_EQUIV)/%/source/patched: $(MUTANT_EQUIV)/%/inputs.sha
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(MUTANT_SOURCES) $(@D)
+	$(if $(call mutant_patch,$*),patch -p1 -s -d $(@D) < $(call mutant_patch,$*))
+	touch $@
+
+# The verdict file holds the exit status, the run time and the verdict line.
+$(MUTANT_EQUIV)/%/verdict: $(MUTANT_EQUIV)/%/source/patched $(MUTANT_NETLIST)
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	cd $(@D)/source && gatesyn ref --top $(MUTANT_UNIT) -G LANES=$(LANES) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  --findings ../in/ref.findings -o ../in/ref.v $(MUTANT_SOURCES) > ../ref.log 2>&1 || { tail -20 ../ref.log; exit 1; }
+	cp $(MUTANT_NETLIST) $(@D)/in/net.v
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(MUTANT_UNIT)'" \
+	  "verilog_design2_top: '$(MUTANT_UNIT)'" \
+	  "liberty_files: $(call quoted_list,$(EQUIV_LIBS))" \
+	  "mode: reset" \
+	  "reset: {rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "constants: {scan_en: 0}" \
+	  "threads: 4" \
+	  "budget_wall_s: $(MUTANT_WALL_S)" \
+	  "report_json: report.json" \
+	  "trace_vcd: trace.vcd" > $(@D)/job.yaml
+	cd $$(realpath $(@D)) && started=$$(date +%s); status=0; \
+	  eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	  echo "$$status $$(( $$(date +%s) - started )) $$(grep -o 'Verdict: .*' eqcheck.log | cut -c1-160)" > verdict.new && mv verdict.new verdict
+
+# Stand-in where eqcheck gives no answer: the patched copy is renamed and
+# proved beside the unpatched unit by k-induction, with the invariants of
+# ctrl_convert_proof.sv. The clock gates become register enables first,
+# which holds for a gate whose enable settles before the clock edge.
+MUTANT_PROOF := tests/mutants/$(DESIGN)/ctrl_convert_proof.sv
+MUTANT_PROOF_DEPTH := 24
+
+$(MUTANT_EQUIV)/%/stand_in: $(MUTANT_EQUIV)/%/source/patched $(MUTANT_PROOF) tests/mutants/sg13g2_slgcp_1_box.v scripts/ungate_clocks.py
+	rm -rf $(@D)/proof $@
+	mkdir -p $(@D)/proof
+	for file in $(MUTANT_SOURCES); do sed 's/\bdpd_/mutant_dpd_/g' $(@D)/source/$$file > $(@D)/proof/$$(basename $$file); done
+	yosys -q -p "read_verilog tests/mutants/sg13g2_slgcp_1_box.v; \
+	  read_slang --top ctrl_convert_proof $(MUTANT_SOURCES) $(addprefix $(@D)/proof/,$(notdir $(MUTANT_SOURCES))) $(MUTANT_PROOF); \
+	  hierarchy -top ctrl_convert_proof; proc; flatten; opt_clean; write_json $(@D)/proof/gated.json" \
+	  > $(@D)/proof/read.log 2>&1 || { tail -20 $(@D)/proof/read.log; exit 1; }
+	$(PYTHON) scripts/ungate_clocks.py $(@D)/proof/gated.json $(@D)/proof/unit.json --top ctrl_convert_proof
+	printf '%s\n' "[options]" "mode prove" "depth $(MUTANT_PROOF_DEPTH)" "" "[engines]" "smtbmc yices" "" \
+	  "[script]" "read_json unit.json" "prep -top ctrl_convert_proof" "" "[files]" "unit.json" > $(@D)/proof/proof.sby
+	cd $(@D)/proof && started=$$(date +%s); status=0; \
+	  sby -f proof.sby > sby.log 2>&1 || status=$$?; \
+	  echo "$$status $$(( $$(date +%s) - started )) $$(grep -o 'DONE .*' sby.log | tail -1)" > ../stand_in.new && mv ../stand_in.new ../stand_in
+
+# Each case must end as its name says. The identity passes in both checks,
+# a negative is not equivalent in eqcheck and not proved by the stand-in, and
+# a mutant is equivalent in eqcheck or, where eqcheck has no answer (exit 2),
+# proved by the stand-in.
+.PHONY: mutant-equiv
+ifneq ($(filter mutant-equiv,$(MAKECMDGOALS)),)
+ifeq ($(MUTANT_PATCHES),)
+$(error no mutant patches in tests/mutants/$(DESIGN))
+endif
+endif
+
+mutant-equiv: $(foreach case,$(MUTANT_CASES),$(MUTANT_EQUIV)/$(case)/verdict $(MUTANT_EQUIV)/$(case)/stand_in)
+	@failed=0; for case in $(MUTANT_CASES); do \
+	  read status seconds verdict < $(MUTANT_EQUIV)/$$case/verdict; \
+	  read proof proof_seconds proof_verdict < $(MUTANT_EQUIV)/$$case/stand_in; \
+	  case $$case in \
+	    identity) ok=$$([ $$status = 0 ] && [ $$proof = 0 ] && echo 1) ;; \
+	    *_negative) ok=$$([ $$status = 1 ] && [ $$proof != 0 ] && echo 1) ;; \
+	    *) ok=$$({ [ $$status = 0 ] || { [ $$status = 2 ] && [ $$proof = 0 ]; }; } && echo 1) ;; \
+	  esac; \
+	  if [ -n "$$ok" ]; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-4s %-13s eqcheck exit %s in %s s: %s\n' $$result $$case $$status $$seconds "$$verdict"; \
+	  printf '%-4s %-13s stand-in exit %s in %s s: %s\n' '' '' $$proof $$proof_seconds "$$proof_verdict"; \
+	done; \
+	test $$failed -eq 0

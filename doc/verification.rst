@@ -338,11 +338,13 @@ checks (28 of 30 and 17 of 20, with the survivors above).
    * - 107
      - matrix word written whenever ``result_index[0]`` is set, without the
        converter's valid
-     - no input shows it
+     - no input shows it, proved equal to the RTL after the reset in the
+       sequencer with its converter (``make mutant-equiv``)
    * - 109
      - build counter also running outside the build while the dump writer's
        pass count is short of its end
-     - no input shows it
+     - no input shows it, proved equal to the RTL after the reset in the
+       sequencer with its converter (``make mutant-equiv``)
 
 **Mutant 29.** The position of a byte in its run stops at 4. The mutant
 flips bit 2 of the held value, so the position goes back to 0 after the
@@ -372,12 +374,40 @@ operation and reset to a value that packs to 0, so the register reloads what
 it already holds. Only the power changes.
 
 **Mutant 107.** The matrix writer no longer waits for the converter's valid.
-The converter returns all results of one dump on consecutive cycles, and the
-result index is 0 between dumps, so the index is odd only in cycles that carry
-a result, and every write is the design's own.
+The converter returns the four results of a dump on consecutive cycles, and
+the result index counts them from 0 and is 0 between dumps, so the index is
+odd only in cycles that carry a result, and every write is the design's own.
+
+``make mutant-equiv DESIGN=wheatear_dpd_2lane`` checks this on
+``dpd_ctrl_convert``, the sequencer with its converter at two lanes. That is
+the smallest unit in which the claim holds. In the sequencer alone the
+converter's valid is a free input, and a single pulse of it leaves the index
+odd with no result behind it. Both designs start from ``rst_n`` held low for
+four cycles with ``scan_en`` at 0, and every input is free after that. The
+equivalence checker, in its mode for two designs compared after a reset,
+gave no answer within its budget (exit 2 after 1,339 s), so the target runs
+its stand-in. That proof by k-induction shows the outputs of the patched and
+the unpatched unit equal in every cycle (PASS in 17 s). Its invariants state,
+among others, that a dump is issued only while no write is under way, and
+that a nonzero result index comes with a valid result. The negative on the
+same line, with ``result_index[0]`` stuck at 1, writes every result word. The
+checker finds it not equivalent at the first dump of the alignment, about
+580 cycles after the reset (9 s).
 
 **Mutant 109.** The build counter also counts in states other than the build
-while the dump writer's pass count is short of its end, which happens from the
-start of the alignment to the start of the build. The counter is cleared when
-the build starts, and the two counts are equal from the end of the build tail
-until the next alignment, so BUILD_CYCLES is loaded with the same value.
+while the dump writer's pass count is short of its end. That happens from
+the start of the alignment to the start of the build, and also from a reset
+to the first alignment, because the reset leaves the pass count at 0 against
+an end of 76. The counter is cleared when the build starts, counts alike in
+the build and its tail, and stands still from the end of the tail until the
+next alignment. BUILD_CYCLES is loaded only after the tail, so it is loaded
+with the same value.
+
+The same target and unit check it, after the same reset. The equivalence
+checker gave no answer (exit 2 after 1,294 s), and the stand-in proves the
+outputs equal (PASS in 17 s), with the two counters required to agree from
+the start of the build to the next alignment. The negative on the same line,
+with ``write_pass != write_passes`` stuck at 1, also counts the last cycle of
+the build tail. The checker finds it not equivalent on BUILD_CYCLES, which
+reads 38,928 against 38,927 at the end of the first update, about 49,800
+cycles after the reset (1,590 s).

@@ -212,10 +212,21 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 644,288
+   * - ``d2-signoff-4``
+     - ``39ea06c``
+     - ``make signoff`` of the derivative with ``--record`` for release 1.1,
+       ``SIGNOFF PASS`` with the outline goal met, own checks passed
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 644,288
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0 and of
-``d2-signoff-2`` for the derivative, written by the sign-off command's
-``--record``, which later runs compare against.
+``d2-signoff-4`` for the derivative, written by the sign-off command's
+``--record``, which later runs compare against. ``d2-signoff-4`` wrote the
+same 17 values as ``d2-signoff-2``, so the file did not change.
 
 Records:
 
@@ -226,7 +237,7 @@ Records:
 - `Outline at RTL freeze <outline_freeze.rst>`_ (``place-2``, ``route-2``)
 - `Second whole sign-off <signoff_second.rst>`_ (``signoff-2``)
 - `Closure at the frozen outline <closure.rst>`_ (``signoff-5``)
-- `Release 1.0 <release.rst>`_ (``signoff-6``, ``release-1``,
+- `Releases 1.1 and 1.0 <release.rst>`_ (``signoff-6``, ``release-1``,
   ``chip-view-2``)
 - `Two-lane derivative <derivative.rst>`_ (``d2-synth-1`` to
-  ``d2-signoff-2``)
+  ``d2-signoff-4``, ``d2-path-detail-1``, ``d2-mutant-equiv-1``)

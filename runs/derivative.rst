@@ -252,6 +252,55 @@ read selects (``onehot_b``) are the tighter start of the same muxes, at
 parasitics, so lane 0's read port is the one to watch if the register file
 moves.
 
+Sign-off for release 1.1 (d2-signoff-4, 39ea06c)
+-------------------------------------------------
+
+The locked limits now hold the outline as a goal (``die_area_um2`` at most
+2,774,000). ``make signoff DESIGN=wheatear_dpd_2lane SIGNOFF_FLAGS=--record``
+ran at ``39ea06c``, which adds the fault runs on the two-lane core, the
+reset-run updates in the lane equality and the FMA gate rule to the frozen
+design. It took 24 minutes 29 seconds. It rebuilt 1.0 to MD5
+``1dbf459aadbc180d575b48cd4e849ff0`` (the changed copy failed), kept the
+derivative's final DEF at ``a1af39bdfb5dc9badbaa3f777aff5541`` and ended:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   figures: ... die_area_um2=2.7734e+06 ... power_mw=35.357 period_ns=8.695 setup_slack_ns=0.37488 hold_slack_ns=0.12096 ...
+   SIGNOFF PASS wheatear_dpd_2lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The goal reads ``die_area_um2: 2.7734e+06 (at most 2.774e+06)``. The 17
+figures it wrote equal ``d2-signoff-2``'s, so ``runs/signoff.csv`` did not
+change. The mutants check caught 29 of 30 and 18 of 20, with the survivors
+13, 107 and 109, and coverage stayed at 98.1% of lines and 96.8% of
+branches. Every own check passed: scan shift (17), four-state (26), the DFT
+negatives (5), the final-netlist equivalence and its negative (the proof of
+``d2-signoff-2``, up to date for the same netlist), the layout figures (5,
+57.2% routed), the floorplan check, and the pin order and pin timing tables
+with their changed copies failing.
+
+Tests and checks after the freeze
+---------------------------------
+
+No design file changed. The checks added for release 1.1:
+
+- ``make sim-faults DESIGN=wheatear_dpd_2lane`` now wraps the two-lane core
+  (the clean run reads LANES 2 over the ring). All 26 faults are caught and
+  the clean pair passes, at either design.
+- ``make lane-equality`` compares 60 updates, 46 of them from the reset runs
+  and 44 cut by a reset. It fails with one line changed and with the
+  ``reset_core`` lines taken off.
+- The gate checker of ``make lane-gate`` covers the FMA's four gates on
+  ``GATE`` or ``SCE``, and its new negative, mutant 13's change in a copy of
+  the FMA, fails at ``u_gate_out`` alone at either design.
+- ``make mutant-equiv DESIGN=wheatear_dpd_2lane`` (run ``d2-mutant-equiv-1``
+  at ``5a5359f``, 27 minutes) compares mutants 107 and 109 with the RTL after
+  a reset in the sequencer with its converter. The equivalence checker gave
+  no answer on either (exit 2 after 1,339 and 1,294 s), and the k-induction
+  stand-in proved both equal (17 s each). The negatives were found not
+  equivalent (9 and 1,590 s), and the identity passed in both.
+
 Lane 1's multiplier (d2-path-detail-1)
 --------------------------------------
 
@@ -362,9 +411,15 @@ Not checked
 - Sign-off's RTL check leaves 497 of 14,106 compare points to random cycles.
   The equivalence proofs of the synthesized, placed and final netlists cover
   them.
-- The chip's view of the derivative (``make chip-view
-  DESIGN=wheatear_dpd_2lane``, run ``d2-chip-view-1``, on the same final
-  DEF) timed its LEF and Liberty as a macro at both corners but was only
-  read for the ``clk`` pin. Its capacitance is 0.022 pF at the slow corner
-  against 0.125 pF for 1.0, since the pin now drives the root buffer alone.
-  The integration notes do not yet give the derivative's pin timing table.
+- The chip view ``d2-chip-view-2`` (``make chip-view
+  DESIGN=wheatear_dpd_2lane`` on the same final DEF) gives the pin timing
+  table of the integration notes. It shows ``ring_clk`` at 0.108 pF, since
+  that pin drives 745 um of wire to its tree's root, and seven transmit data
+  pins at up to 0.088 pF behind hold buffers 450 to 550 um away. Sign-off
+  passed with its driving cells on these pins, but the chip's drivers must
+  take these loads. No change is made at the frozen layout.
+- The stand-in proofs of mutants 107 and 109 model the clock gates as
+  enables and the asynchronous reset as a synchronous one, and rest on
+  invariants written for two lanes.
+- ``make mutant-equiv`` takes about 27 minutes and is not among the CI
+  checks.

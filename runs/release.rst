@@ -1,5 +1,31 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``v1.1``. It hands two macros to chip
+integration:
+
+- ``wheatear_dpd``, release 1.0, unchanged. Its RTL, constraints and layout
+  are those of ``60e0a6b``, and every build rebuilds its final DEF to MD5
+  ``1dbf459aadbc180d575b48cd4e849ff0``. Its sign-off figures are those of
+  ``signoff-5``.
+- ``wheatear_dpd_2lane``, the two-lane derivative, frozen at ``6609428``
+  with its final DEF at MD5 ``a1af39bdfb5dc9badbaa3f777aff5541``. Its
+  sign-off figures are those of ``d2-signoff-4`` at ``39ea06c``, with the
+  outline goal met.
+
+Since 1.0 the project gained the derivative's top, description, settings
+and sign-off configuration, hooks in the shared stage scripts that 1.0 does
+not use, more checks (the derivative's fault runs, lane equality, the FMA
+gate rule, the equivalence runs of two mutants, the pin timing tables) and
+the documents. The release runs, each on the tagged commit, and the clean
+clone's ``make signoff`` of both macros are recorded below once they have
+run.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``wheatear_dpd`` is commit
 ``60e0a6bbecbea0112bfd403541b2dbeff3ed8ee0`` (``60e0a6b``). It holds the
@@ -16,7 +42,7 @@ This record gives three runs, all on a clean clone of ``60e0a6b`` with
 - ``chip-view-2``: ``make chip-view`` on the same views.
 
 signoff-6: make signoff from a clean clone
-------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` built everything from the committed files (synthesis,
 layout stages, GDS, hand-off views, the ``scan_en`` report), ran the whole
@@ -63,7 +89,7 @@ The project's own checks of the routed block, in the same target:
                          a changed table fails
 
 release-1: the release bars
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --release`` took 6 minutes 50 seconds and exited 0. Its report
 gives ``release: true`` and an empty list of checks not run. Excerpt:
@@ -80,7 +106,7 @@ gives ``release: true`` and an empty list of checks not run. Excerpt:
    SIGNOFF PASS wheatear_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 chip-view-2: the views as the chip sees them
---------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make chip-view`` on the views of ``signoff-6`` reproduced every figure
 that the integration notes quote from ``chip-view-1``: for example, at the
@@ -89,7 +115,7 @@ slow corner, setup 1.064 ns and hold 0.730 ns at the transmit inputs, a
 1.348 ns (0.554 ns fast).
 
 Views
------
+~~~~~
 
 ``make handoff`` writes the views into ``build/handoff/``; none is
 committed:
@@ -115,7 +141,7 @@ committed:
      - ``wheatear_dpd_pins.csv``
 
 What the release leaves open
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Mutant 102 (the lane's clock gate held open) survives sign-off's draw.
   Only the gate's enable inside the block shows it, and sign-off's bench may

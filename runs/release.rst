@@ -20,9 +20,59 @@ Since 1.0 the project gained the derivative's top, description, settings
 and sign-off configuration, hooks in the shared stage scripts that 1.0 does
 not use, more checks (the derivative's fault runs, lane equality, the FMA
 gate rule, the equivalence runs of two mutants, the pin timing tables) and
-the documents. The release runs, each on the tagged commit, and the clean
-clone's ``make signoff`` of both macros are recorded below once they have
-run.
+the documents. The tag is commit ``d0b28cb``.
+
+Release runs on the tagged commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ran on the build of ``d2-signoff-4`` and ``make release-def-check``,
+whose DEFs the tag rebuilds, and both reports give ``release: true`` with
+nothing left unrun. At a release of over 10,000 cells the kit's extra DRC
+rules are left out; the whole sign-offs ran them and passed.
+
+.. code-block:: text
+
+   d2-release-1: signoff run signoff/wheatear_dpd_2lane.toml --release (10 min 15 s)
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wheatear_dpd_2lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   release-2: signoff run signoff/wheatear_dpd.toml --release (7 min 8 s)
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wheatear_dpd: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Clean clone of v1.1
+~~~~~~~~~~~~~~~~~~~
+
+A clone of ``v1.1`` with no ``build/`` and ``HOME`` set to an empty folder
+ran ``make signoff`` (``signoff-7``, 20 min), then ``make signoff
+DESIGN=wheatear_dpd_2lane SIGNOFF_FLAGS=--record`` (``d2-signoff-5``, 23
+min), then ``make handoff DESIGN=wheatear_dpd_2lane``, which found every
+view up to date. All three exited 0. The clone lies outside the project's
+parent folder, so ``lock`` had nothing to compare there (N/A); it passed in
+the release runs above.
+
+.. code-block:: text
+
+   signoff-7:    SIGNOFF PASS wheatear_dpd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   d2-signoff-5: pass release-def: 1.0 rebuilds to its DEF, and the changed copy fails
+   d2-signoff-5: SIGNOFF PASS wheatear_dpd_2lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Both final DEFs came out with the README's MD5s
+(``1dbf459aadbc180d575b48cd4e849ff0`` and
+``a1af39bdfb5dc9badbaa3f777aff5541``). ``signoff-7``'s record check matched
+all 19 figures of 1.0. ``d2-signoff-5`` wrote the derivative's 17 figures
+and ``runs/signoff.csv`` in the clone was left unchanged, so every figure
+equals ``d2-signoff-4``'s (setup +0.375 ns, hold +0.121 ns, 35.36 mW, die
+2.7734e+06 um2 within its goal). Every own check passed in both, the
+final-netlist equivalence proved again in each (EQUIVALENT, its negative
+NOT-EQUIVALENT).
+
+The comparison with the README found one stale figure: the README gave
+1.0's cell count as 28,151, while every sign-off since ``signoff-5`` counts
+29,259 (``synth_cells`` in ``runs/signoff.csv``). The README now gives
+29,259. No other figure differed.
 
 Release 1.0
 -----------

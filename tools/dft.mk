@@ -1,6 +1,6 @@
 # DFT checks of the netlists and the layout
 
-DFT := $(BUILD)/dft
+DFT := $(BUILD)/dft$(ECO_SUFFIX)
 DFT_THREADS ?= 4
 DFT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DFT_LIBERTY := $(DFT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

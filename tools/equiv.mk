@@ -92,9 +92,9 @@ $(EQUIV_PLACE_DIR)/passed: $(EQUIV_PLACE_DIR)/inputs.sha
 	touch $@
 
 # Final netlist, as the hand-off view gives it: clock tree, repair, routing,
-# antenna diodes and the ECO all in, fill left out
-EQUIV_FINAL_NETLIST := $(BUILD)/handoff/$(TOP).v
-EQUIV_FINAL_DIR := $(FLOW)/equiv_final
+# antenna diodes and the ECO all in, fill left out. With ECO=NAME, that ECO's.
+EQUIV_FINAL_NETLIST := $(HANDOFF)/$(TOP).v
+EQUIV_FINAL_DIR := $(FLOW)/equiv_final$(ECO_SUFFIX)
 $(eval $(call content_stamp,$(EQUIV_FINAL_DIR)/inputs.sha,$(EQUIV_FINAL_NETLIST) $(RTL_FILES) tools/equiv.mk,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
 
 $(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_DIR)/inputs.sha
@@ -108,7 +108,7 @@ $(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_DIR)/inputs.sha
 
 # The same proof on a copy of the final netlist with one gate changed must
 # end not equivalent: the buffer that drives coef_tvalid becomes an inverter.
-EQUIV_BAD_DIR := $(FLOW)/equiv_final_bad
+EQUIV_BAD_DIR := $(FLOW)/equiv_final_bad$(ECO_SUFFIX)
 
 $(EQUIV_BAD_DIR)/failed: $(EQUIV_FINAL_DIR)/passed
 	rm -rf $(EQUIV_BAD_DIR)/in $@

@@ -106,10 +106,12 @@ $(FINAL_GDS): flow/gds.py $(FINAL_DEF)
 	@tail -n 1 $(PNR_LOGS)/7_2_gds.log
 
 # scan_en's buffer tree and its arrival at the selects, in shift mode
-SCAN_ENABLE_REPORT := $(FLOW)/final/reports/scan_enable.rpt
+SCAN_ENABLE_REPORT := $(MACRO_RESULTS)/final/reports/scan_enable.rpt
 
-$(SCAN_ENABLE_REPORT): flow/scan_enable.tcl constraints/shift.sdc $(PNR_COMMON) $(FINAL_ODB)
-	$(call pnr_stage,flow/scan_enable.tcl,7_4_scan_enable)
+$(SCAN_ENABLE_REPORT): flow/scan_enable.tcl constraints/shift.sdc $(PNR_COMMON) $(MACRO_ODB)
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_ENV) RESULTS=$(MACRO_RESULTS) $(LAYPNR) -exit flow/scan_enable.tcl > $(PNR_LOGS)/7_4_scan_enable$(ECO_SUFFIX).log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/7_4_scan_enable$(ECO_SUFFIX).log; exit 1; }
 	@sed -n '/^latest/,/^earliest/p' $@
 
 doc/$(PICTURE)_routed.png: flow/picture.tcl $(FINAL_DEF)
@@ -118,35 +120,34 @@ doc/$(PICTURE)_routed.png: flow/picture.tcl $(FINAL_DEF)
 	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_LOGS)/7_3_picture.log 2>&1
 
 # Hand-off views, each corner in a session of its own. They are timed in
-# functional mode, so scan_en and test_mode stay under case analysis.
-HANDOFF := $(BUILD)/handoff
+# functional mode, so scan_en and test_mode stay under case analysis. They
+# are written from MACRO_ODB: the flow's final database, or an ECO's.
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v _func.sdc _shift.sdc _pins.csv _slow.lib _fast.lib _slow.spef _fast.spef)
-VIEW_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(FLOW) THREADS=$(PNR_THREADS) HANDOFF=$(HANDOFF) \
+VIEW_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(MACRO_RESULTS) THREADS=$(PNR_THREADS) HANDOFF=$(HANDOFF) \
   DESIGN=$(TOP) FLOW_SETTINGS=$(FLOW_SETTINGS)
 
-$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_%.spef: flow/views.tcl $(PNR_COMMON) $(MACRO_ODB)
 	@mkdir -p $(PNR_LOGS)
 	$(VIEW_ENV) VIEW=$* $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_$*.log 2>&1 \
 	  || { tail -n 30 $(PNR_LOGS)/8_views_$*.log; exit 1; }
 
-$(addprefix $(HANDOFF)/$(TOP),.lef .v _func.sdc) &: flow/views.tcl $(PNR_COMMON) $(FINAL_ODB)
+$(addprefix $(HANDOFF)/$(TOP),.lef .v _func.sdc) &: flow/views.tcl $(PNR_COMMON) $(MACRO_ODB)
 	@mkdir -p $(PNR_LOGS)
 	$(VIEW_ENV) VIEW=abstract $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_abstract.log 2>&1 \
 	  || { tail -n 30 $(PNR_LOGS)/8_views_abstract.log; exit 1; }
 
-$(HANDOFF)/$(TOP)_shift.sdc: flow/views.tcl constraints/shift.sdc $(PNR_COMMON) $(FINAL_ODB)
+$(HANDOFF)/$(TOP)_shift.sdc: flow/views.tcl constraints/shift.sdc $(PNR_COMMON) $(MACRO_ODB)
 	@mkdir -p $(PNR_LOGS)
 	$(VIEW_ENV) VIEW=shift SHIFT_SDC=constraints/shift.sdc $(LAYPNR) -exit flow/views.tcl > $(PNR_LOGS)/8_views_shift.log 2>&1 \
 	  || { tail -n 30 $(PNR_LOGS)/8_views_shift.log; exit 1; }
 
 # pin order, from the final DEF
-$(HANDOFF)/$(TOP)_pins.csv: scripts/pin_order.py $(FINAL_DEF)
+$(HANDOFF)/$(TOP)_pins.csv: scripts/pin_order.py $(MACRO_DEF)
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --csv $@
+	$(PYTHON) scripts/pin_order.py $(MACRO_DEF) --csv $@
 
 # The block as the chip sees it through the views, one corner a session, and
 # the clock insertion of the routed block, for the integration notes
-CHIP_VIEW := $(BUILD)/chip_view
 .PHONY: chip-view
 chip-view: $(HANDOFF_VIEWS)
 	@mkdir -p $(CHIP_VIEW)
@@ -159,7 +160,7 @@ chip-view: $(HANDOFF_VIEWS)
 	  || { tail -n 30 $(CHIP_VIEW)/clock_insertion.log; exit 1; }
 	@cat $(CHIP_VIEW)/chip_view_slow.txt $(CHIP_VIEW)/chip_view_fast.txt $(CHIP_VIEW)/clock_insertion.txt
 
-$(HANDOFF)/$(TOP).gds: $(FINAL_GDS)
+$(HANDOFF)/$(TOP).gds: $(MACRO_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 

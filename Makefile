@@ -22,7 +22,13 @@ PICTURE := layout
 FLOW := $(BUILD)/flow
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
-CONFIG := signoff/$(TOP).toml
+
+# ECO=NAME takes that ECO of the released layout for the hand-off views, the
+# chip view, the sign-off configuration and the own checks. eco1 is the
+# pin-load ECO of release 1.2; without ECO they take the flow's final layout.
+ECO ?=
+ECO_SUFFIX := $(if $(ECO),_$(ECO))
+CONFIG := signoff/$(TOP)$(ECO_SUFFIX).toml
 
 # stage results, shared by the make includes
 SYNTH_DIR := $(FLOW)/1_synth
@@ -32,6 +38,19 @@ FLOORPLAN_DEF := $(FLOW)/2_floorplan/$(TOP).def
 PLACE_DEF := $(FLOW)/3_place/$(TOP).def
 FINAL_DEF := $(FLOW)/final/$(TOP).def
 FINAL_GDS := $(FLOW)/final/$(TOP).gds
+# the layout that is handed off, and where its views and checks go
+MACRO_RESULTS := $(if $(ECO),$(BUILD)/$(ECO),$(FLOW))
+MACRO_ODB := $(MACRO_RESULTS)/final/$(TOP).odb
+MACRO_DEF := $(MACRO_RESULTS)/final/$(TOP).def
+MACRO_NETLIST := $(MACRO_RESULTS)/final/$(TOP).v
+MACRO_GDS := $(MACRO_RESULTS)/final/$(TOP).gds
+HANDOFF := $(BUILD)/handoff$(ECO_SUFFIX)
+CHIP_VIEW := $(BUILD)/chip_view$(ECO_SUFFIX)
+
+# Pin loads that the pin-load ECO holds the inputs to, in pF, from the
+# specification's "Pin loads"
+PIN_LOAD_MAX := 0.015
+CLOCK_PIN_LOAD_MAX := 0.025
 
 # Content stamps
 # A stage depends on a stamp that holds the hash of its inputs' content and
@@ -82,27 +101,27 @@ floorplan-check: $(PLACE_DEF)
 # The pin order table of the integration notes is generated from the final
 # DEF. The check fails when the table is stale, and is seen to fail on a copy
 # of the notes with one position changed.
-pin-order-doc: $(FINAL_DEF)
-	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst --table "$(PIN_TABLE)"
+pin-order-doc: $(MACRO_DEF)
+	$(PYTHON) scripts/pin_order.py $(MACRO_DEF) --doc doc/integration.rst --table "$(PIN_TABLE)"
 
 # The changed copy moves the first position of this design's table by 0.12 um.
-pin-order-check: $(FINAL_DEF)
-	$(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc doc/integration.rst --table "$(PIN_TABLE)" --check
+pin-order-check: $(MACRO_DEF)
+	$(PYTHON) scripts/pin_order.py $(MACRO_DEF) --doc doc/integration.rst --table "$(PIN_TABLE)" --check
 	@mkdir -p $(BUILD)/pin_order
 	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); start = text.index(".. " + sys.argv[3] + " begin\n"); \
 	  found = re.compile(r"^     - (\d+\.\d+)$$", re.M).search(text, start); \
 	  open(sys.argv[2], "w").write(text[:found.start(1)] + "%.2f" % (float(found.group(1)) + 0.12) + text[found.end(1):])' \
 	  doc/integration.rst $(BUILD)/pin_order/integration_bad.rst "$(PIN_TABLE)"
-	@if $(PYTHON) scripts/pin_order.py $(FINAL_DEF) --doc $(BUILD)/pin_order/integration_bad.rst --table "$(PIN_TABLE)" --check; then \
+	@if $(PYTHON) scripts/pin_order.py $(MACRO_DEF) --doc $(BUILD)/pin_order/integration_bad.rst --table "$(PIN_TABLE)" --check; then \
 	  echo "FAIL pin_order: a changed table passed"; exit 1; \
 	else echo "pass pin_order: a changed table fails"; fi
 
 # The pin timing tables of the integration notes are generated from the chip
 # view of both corners. The check fails when a table is stale, and is seen to
 # fail on a copy of the notes with one figure changed.
-PIN_TIMING_TABLE = $(TOP) pin timing
+PIN_TIMING_TABLE = $(TOP)$(ECO_SUFFIX) pin timing
 PIN_TIMING = $(PYTHON) scripts/pin_timing.py $(CHIP_VIEW)/chip_view_slow.txt $(CHIP_VIEW)/chip_view_fast.txt \
-  --table "$(PIN_TIMING_TABLE)" --source "make chip-view$(if $(filter-out wheatear_dpd,$(TOP)), DESIGN=$(TOP))"
+  --table "$(PIN_TIMING_TABLE)" --source "make chip-view$(if $(filter-out wheatear_dpd,$(TOP)), DESIGN=$(TOP))$(if $(ECO), ECO=$(ECO))"
 .PHONY: pin-timing-doc pin-timing-check
 pin-timing-doc: chip-view
 	$(PIN_TIMING) --doc doc/integration.rst
@@ -119,25 +138,48 @@ pin-timing-check: chip-view
 	  echo "FAIL pin_timing: a changed table passed"; exit 1; \
 	else echo "pass pin_timing: a changed table fails"; fi
 
-# Release 1.0 must rebuild to its final DEF byte for byte, whatever a
-# derivative changed in the shared scripts. The check is also run on a copy
-# with one line added, which must fail.
-RELEASE_DEF := build/flow/final/wheatear_dpd.def
-RELEASE_DEF_MD5 := 1dbf459aadbc180d575b48cd4e849ff0
+# Each released macro must rebuild to its final DEF byte for byte, whatever a
+# later revision changed in the shared scripts: release 1.0 and the two-lane
+# derivative of release 1.1, which the pin-load ECO starts from. The check is
+# also run on a copy with one line added, which must fail.
+RELEASED_DEF_MD5_wheatear_dpd := 1dbf459aadbc180d575b48cd4e849ff0
+RELEASED_DEF_MD5_wheatear_dpd_2lane := a1af39bdfb5dc9badbaa3f777aff5541
+RELEASED_DEF_MD5 := $(RELEASED_DEF_MD5_$(TOP))
 .PHONY: release-def-check
 release-def-check:
-	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd final
+	@test -n "$(RELEASED_DEF_MD5)" || { echo "FAIL release-def: $(TOP) has no released DEF"; exit 1; }
+	@$(MAKE) --no-print-directory DESIGN=$(DESIGN) final
 	@mkdir -p $(BUILD)/release_def
-	@{ cat $(RELEASE_DEF); echo "# changed"; } > $(BUILD)/release_def/changed.def
-	@for def in $(RELEASE_DEF) $(BUILD)/release_def/changed.def; do \
+	@{ cat $(FINAL_DEF); echo "# changed"; } > $(BUILD)/release_def/changed.def
+	@for def in $(FINAL_DEF) $(BUILD)/release_def/changed.def; do \
 	  sum=$$(md5sum $$def | cut -d' ' -f1); \
-	  if [ "$$sum" = "$(RELEASE_DEF_MD5)" ]; then echo "$$def: MD5 $$sum, release 1.0's"; \
-	  else echo "$$def: MD5 $$sum differs from release 1.0's $(RELEASE_DEF_MD5)"; fi; \
+	  if [ "$$sum" = "$(RELEASED_DEF_MD5)" ]; then echo "$$def: MD5 $$sum, the released one"; \
+	  else echo "$$def: MD5 $$sum differs from the released $(RELEASED_DEF_MD5)"; fi; \
 	done | tee $(BUILD)/release_def/results.txt
-	@test "$$(grep -c "release 1.0's$$" $(BUILD)/release_def/results.txt)" -eq 1 \
-	  && head -1 $(BUILD)/release_def/results.txt | grep -q "release 1.0's$$" \
-	  && echo "pass release-def: 1.0 rebuilds to its DEF, and the changed copy fails" \
+	@test "$$(grep -c "the released one$$" $(BUILD)/release_def/results.txt)" -eq 1 \
+	  && head -1 $(BUILD)/release_def/results.txt | grep -q "the released one$$" \
+	  && echo "pass release-def: $(TOP) rebuilds to its released DEF, and the changed copy fails" \
 	  || { echo "FAIL release-def"; exit 1; }
+
+# Pin loads
+# Every input of the handed-off layout presents at most its bound at both
+# corners, read from the chip view. The check is also run on a copy of the
+# slow corner's report with one input group 0.001 pF over its bound, which
+# must fail.
+PIN_LOAD = $(PYTHON) scripts/pin_timing.py $(CHIP_VIEW)/chip_view_slow.txt $(CHIP_VIEW)/chip_view_fast.txt \
+  --max-load $(PIN_LOAD_MAX) --max-clock-load $(CLOCK_PIN_LOAD_MAX)
+.PHONY: pin-load-check
+pin-load-check: chip-view
+	$(PIN_LOAD)
+	@mkdir -p $(BUILD)/pin_load
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  found = re.compile(r"^(tx_tdata/tx_tvalid .* )(\d+\.\d+)$$", re.M).search(text); \
+	  open(sys.argv[2], "w").write(text[:found.start(2)] + "%.4f" % (float(sys.argv[3]) + 0.001) + text[found.end(2):])' \
+	  $(CHIP_VIEW)/chip_view_slow.txt $(BUILD)/pin_load/chip_view_slow.txt $(PIN_LOAD_MAX)
+	@if $(PYTHON) scripts/pin_timing.py $(BUILD)/pin_load/chip_view_slow.txt $(CHIP_VIEW)/chip_view_fast.txt \
+	  --max-load $(PIN_LOAD_MAX) --max-clock-load $(CLOCK_PIN_LOAD_MAX); then \
+	  echo "FAIL pin_load: a report with one input over its bound passed"; exit 1; \
+	else echo "pass pin_load: a report with one input over its bound fails"; fi
 
 # Hand-off views of the routed block
 .PHONY: handoff

@@ -801,3 +801,50 @@ instead. The insertion delays and the pin's load follow from the routed runs.
 Scan is stitched as in 1.0, eight chains by location after the first global
 placement. In ``d2-place-1`` chains 0 to 6 on ``clk`` hold 606 or 607 flops
 each, and chain 7 on ``ring_clk`` holds the ring domain's 90.
+
+Pin loads
+---------
+
+Release 1.2 bounds the load that each input pin presents to the chip's
+driver. The load of a pin is its net's total capacitance, wire and pins, as
+extracted at each corner. It is the capacitance that the hand-off Liberty of
+that corner gives the pin, and it is read there, from the chip view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Load at the slow and at the fast corner
+   * - every input but a clock
+     - at most 0.015 pF
+   * - ``clk``, ``ring_clk``
+     - at most 0.025 pF
+
+Derivation. A pin should present about one buffer input and a short wire,
+so that the chip sizes its drivers for its own wires and not for the
+block's. The data bound holds a ``sg13g2_buf_8`` input (0.0082 pF slow,
+0.0094 pF fast), the pin's antenna diode (0.0011 pF) and up to about 25 um
+of wire, at the 0.1 to 0.15 fF a micron that the routed blocks extract. The
+clock bound holds a ``sg13g2_buf_16`` input (0.0162 pF slow, 0.0186 pF fast),
+the diode and a few microns of wire, since the chip's clock driver
+(``sg13g2_buf_8``, as the ports' drivers above) then sees one tree root. At
+the bounds the chip's drivers of the specification see an RC of at most
+0.05 ns on a data pin (``sg13g2_buf_2``, 3.1 kohm) and 0.02 ns on a clock
+pin (``sg13g2_buf_8``, 0.78 kohm).
+
+Nothing else is given up: every target of the release tables still holds,
+and the outline, the pins and their order stay as released.
+
+A released layout whose pins are over these bounds is mended by the pin-load
+ECO on its routed database. Each input over its bound gets one buffer on the
+nearest free sites to its pin, which takes over every load of the pin but its
+antenna diode; a clock pin's buffer becomes the new root of that clock's
+tree. The buffer is the smallest whose drive resistance times the load that
+it takes over is at most 0.1 ns, and whose input at either corner is at most
+two thirds of the bound, which leaves the rest for the diode and the wire.
+At that product the far end's transition at the slow corner is no slower
+than the chip's own drivers of the specification gave those loads before.
+The start's cells stay where they are: only the filler cells under a new
+buffer are taken out, and only the nets whose pins changed are routed again.
+The ECO's two revisions are ``wheatear_dpd_eco1`` and
+``wheatear_dpd_2lane_eco1``; the macros keep their cell names.

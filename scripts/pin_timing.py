@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Pin timing tables of the integration notes from the chip view's reports of both corners."""
+"""Pin timing tables of the integration notes from the chip view's reports of both corners,
+and the check of the input pins' loads against their bounds."""
 
 import argparse
 import re
@@ -133,18 +134,42 @@ def table(slow, fast, source, marker):
     return "\n".join(lines) + "\n"
 
 
+def check_loads(slow, fast, data_bound, clock_bound):
+    """Every input group's largest pin and each clock pin at most its bound at both corners."""
+    rows = [(group, data_bound, slow["input"][group]["cap"], fast["input"][group]["cap"]) for group in slow["input"]]
+    rows += [(pin, clock_bound, slow["clock"][pin], fast["clock"][pin]) for pin in slow["clock"]]
+    failed = 0
+    for name, bound, *loads in rows:
+        over = [corner for corner, load in zip(CORNERS, loads) if float(load) > bound]
+        failed += bool(over)
+        verdict = f"FAIL over at {' and '.join(over)}" if over else "pass"
+        print(f"{verdict} pin_load {name}: {loads[0]} pF slow, {loads[1]} pF fast, bound {bound:.3f} pF")
+    if failed:
+        sys.exit(f"FAIL pin_load: {failed} of {len(rows)} input groups and clock pins over their bounds")
+    print(f"pass pin_load: all {len(rows)} input groups and clock pins within their bounds at both corners")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("slow", help="the chip view report of the slow corner")
     parser.add_argument("fast", help="the chip view report of the fast corner")
-    parser.add_argument("--doc", required=True, help="the document whose table to rewrite or check")
-    parser.add_argument("--table", required=True, help="the name in the table's begin and end markers")
+    parser.add_argument("--doc", help="the document whose table to rewrite or check")
+    parser.add_argument("--table", help="the name in the table's begin and end markers")
     parser.add_argument("--source", default="make chip-view", help="how the table names its reports")
     parser.add_argument("--check", action="store_true", help="fail if the document's table differs")
+    parser.add_argument("--max-load", type=float, help="check every input other than a clock against this bound, pF")
+    parser.add_argument("--max-clock-load", type=float, help="check each clock pin against this bound, pF")
     args = parser.parse_args()
 
     reports = {corner: read_report(path, corner) for corner, path in zip(CORNERS, (args.slow, args.fast))}
     slow, fast = merge(reports)
+    if args.max_load is not None or args.max_clock_load is not None:
+        if args.max_load is None or args.max_clock_load is None or args.doc:
+            parser.error("the load check takes both bounds and no document")
+        check_loads(slow, fast, args.max_load, args.max_clock_load)
+        return
+    if not args.doc or not args.table:
+        parser.error("a table needs --doc and --table")
     with open(args.doc) as handle:
         text = handle.read()
     start, stop = text.find(f".. {args.table} begin\n"), text.find(f".. {args.table} end\n")

@@ -13,6 +13,55 @@ Unless a row names another, every figure below comes from the routed block of
 commit ``f567346``: sign-off figures from run ``signoff-5``, the view timing from
 ``make chip-view`` on the same views (run ``chip-view-1``).
 
+Revisions
+---------
+
+Release 1.2 mends the input pin loads of both macros by an ECO on their
+routed databases. The chip should take the ``eco1`` revision of each macro.
+It keeps the cell name, outline, pins, pin order and logic of the revision
+that it mends, and its views have the same names. What differs is a buffer
+beside each input pin that was over its bound, the wires to it, and the
+figures that follow: the pin loads, the timing at those pins and the
+insertion delay of the clock whose pin got a buffer. A chip that balanced
+its tree to an earlier revision must balance it to the figures of the one it
+takes. The sections `Pin-load revision of the one-lane macro`_ and
+`Pin-load revision of the two-lane macro`_ give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Revision
+     - Release
+     - Input pins over the bounds of the specification's "Pin loads"
+     - Status
+   * - ``wheatear_dpd``
+     - routed layout of release 1.0
+     - 1.0
+     - ``clk`` (0.125 pF), 28 ``fb_tdata`` pins and ``scan_in[0]`` (up to
+       0.049 pF)
+     - superseded by ``eco1``
+   * - ``wheatear_dpd``
+     - ``eco1``
+     - 1.2
+     - none
+     - take this one
+   * - ``wheatear_dpd_2lane``
+     - routed layout of release 1.1
+     - 1.1
+     - ``ring_clk`` (0.108 pF), seven ``tx_tdata`` pins, ``scan_in[3]`` and
+       ``ring_rst_n`` (up to 0.088 pF)
+     - superseded by ``eco1``
+   * - ``wheatear_dpd_2lane``
+     - ``eco1``
+     - 1.2
+     - none
+     - take this one
+
+The sections up to `Two-lane macro`_ describe the revisions of releases 1.0
+and 1.1; what they say holds for ``eco1`` too, except where the ``eco1``
+sections give other figures.
+
 Views
 -----
 
@@ -1026,7 +1075,8 @@ one).
 
 The ``clk`` pin presents 0.125 pF at the slow corner and 0.104 pF at the
 fast one, most of it the 1 mm of wire from the west edge to the root buffer
-of the tree. ``ring_clk`` presents 0.0076 pF.
+of the tree. ``ring_clk`` presents 0.0076 pF. In revision ``eco1`` a buffer
+beside the pin drives that wire (`Pin-load revision of the one-lane macro`_).
 
 Timing at the pins
 ------------------
@@ -2533,5 +2583,519 @@ buffer of the ring clock's tree, where 1.0 has a buffer beside the pin, so
 it presents 0.108 pF. Seven transmit data pins (``tx_tdata[3]``, ``[6]`` and
 ``[11]`` to ``[15]``) drive 450 to 550 um of wire to a hold buffer or delay
 cell, and present up to 0.088 pF. The block was signed off with each input
-driven by an ``sg13g2_buf_2`` and each clock by an ``sg13g2_buf_8``, so the
-chip's drivers on these pins must be at least as strong.
+driven by an ``sg13g2_buf_2`` and each clock by an ``sg13g2_buf_8``, so on
+this revision the chip's drivers on these pins must be at least as strong.
+Revision ``eco1`` (`Pin-load revision of the two-lane macro`_) lifts that
+condition.
+
+Pin-load revision of the one-lane macro
+---------------------------------------
+
+``wheatear_dpd`` revision ``eco1`` is release 1.0's routed layout with 30
+buffers added by the pin-load ECO, one beside each input pin that was over
+its bound: ``clk``, ``fb_tdata[0]``, ``fb_tdata[3]`` to ``fb_tdata[29]`` and
+``scan_in[0]``. Each buffer now drives the wire that the pin drove before.
+Every other input presents at most 0.0119 pF (``ring_rst_n``, unchanged), and
+``clk`` now 0.0126 pF at the slow corner and 0.0130 pF at the fast one. Unless a row names another,
+the figures in this section come from the ECO database of run ``eco1-1``
+(``make pin-eco`` at commit ``9b18382``) and its chip view
+``eco1-chip-view-1``.
+
+The ``clk`` pin's buffer is the new root of the clock tree, ahead of the
+tree's old root, so every ``clk`` register and SRAM is clocked about 0.10 ns
+later at the slow corner and 0.04 ns later at the fast one than in 1.0. The
+port budgets count from the mean arrival, so they move with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest register
+     - Mean
+     - Latest register
+     - SRAMs
+   * - ``clk``
+     - slow
+     - 1.235 ns
+     - 1.447 ns
+     - 1.731 ns
+     - 0.932 to 1.032 ns
+   * - ``clk``
+     - fast
+     - 0.510 ns
+     - 0.597 ns
+     - 0.708 ns
+     - 0.381 to 0.423 ns
+   * - ``ring_clk``
+     - slow
+     - 0.670 ns
+     - 0.714 ns
+     - 0.757 ns
+     -
+   * - ``ring_clk``
+     - fast
+     - 0.267 ns
+     - 0.287 ns
+     - 0.305 ns
+     -
+
+The SRAM column gives the middle of each SRAM's clock arrival. The SRAMs
+lead the register mean by 0.42 to 0.52 ns at the slow corner, as in 1.0.
+
+Views
+~~~~~
+
+``make handoff ECO=eco1`` writes the views of the ECO database into
+``build/handoff_eco1/``, under 1.0's file names. None of them is committed.
+Each view can also be built alone by naming its file as the make target,
+with ``ECO=eco1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Written by
+   * - the ECO database, DEF and netlist (``build/eco1/final/``)
+     - ``make pin-eco`` (``flow/pin_eco.tcl`` on 1.0's final database)
+   * - ``wheatear_dpd.gds``
+     - ``make pin-eco`` (``flow/gds.py`` on the ECO DEF), copied
+   * - ``wheatear_dpd.lef``, ``wheatear_dpd.v``, ``wheatear_dpd_func.sdc``
+     - ``flow/views.tcl``, abstract session, on the ECO database
+   * - ``wheatear_dpd_shift.sdc``
+     - ``flow/views.tcl``, shift session
+   * - ``wheatear_dpd_slow.lib``, ``wheatear_dpd_slow.spef``
+     - ``flow/views.tcl``, a session with only the slow corner loaded
+   * - ``wheatear_dpd_fast.lib``, ``wheatear_dpd_fast.spef``
+     - ``flow/views.tcl``, a session with only the fast corner loaded
+   * - ``wheatear_dpd_pins.csv``
+     - ``scripts/pin_order.py`` from the ECO DEF; the same as 1.0's
+
+``make chip-view ECO=eco1`` reads the LEF and each corner's Liberty back as
+a macro, ``make pin-timing-doc ECO=eco1`` writes the table below from it, and
+``make pin-load-check ECO=eco1`` checks every input against its bound.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The rules for reading the views are those given for 1.0 above. The figures
+of the pins that got a buffer include it. Those on ``clk`` include the later
+tree: the setup figures of the ``clk`` inputs fall and their hold figures
+rise by about the 0.10 ns (slow) and 0.04 ns (fast) of the new root.
+
+.. wheatear_dpd_eco1 pin timing begin
+.. generated by scripts/pin_timing.py from make chip-view ECO=eco1; rerun it rather than edit
+
+.. list-table:: Inputs, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tdata``, ``tx_tvalid``
+     - ``clk``
+     - 0.887
+     - 0.925
+     - 0.323
+     - 0.391
+     - 0.0061
+     - 0.0062
+   * - ``fb_tdata``, ``fb_tvalid``
+     - ``clk``
+     - 1.068
+     - 0.955
+     - 0.387
+     - 0.400
+     - 0.0060
+     - 0.0062
+   * - ``coef_tready``
+     - ``clk``
+     - 1.026
+     - 0.780
+     - 0.376
+     - 0.328
+     - 0.0063
+     - 0.0064
+   * - ``rst_n``
+     - ``clk``
+     - -0.782
+     - -
+     - -0.315
+     - -
+     - 0.0108
+     - 0.0116
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - -0.485
+     - 0.937
+     - -0.224
+     - 0.393
+     - 0.0069
+     - 0.0068
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - 1.507
+     - 0.218
+     - 0.555
+     - 0.089
+     - 0.0071
+     - 0.0070
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0.057
+     - -
+     - 0.024
+     - -
+     - 0.0112
+     - 0.0119
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - 0.025
+     - 0.189
+     - 0.006
+     - 0.075
+     - 0.0065
+     - 0.0066
+   * - ``scan_en``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0065
+     - 0.0066
+   * - ``test_mode``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0101
+     - 0.0089
+
+.. list-table:: Outputs, nominal, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Max, slow
+     - Min, slow
+     - Max, fast
+     - Min, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tready``
+     - ``clk``
+     - 2.720
+     - 2.579
+     - 1.065
+     - 1.013
+     - 0.0006
+     - 0.0005
+   * - ``fb_tready``
+     - ``clk``
+     - 2.309
+     - 2.222
+     - 0.914
+     - 0.879
+     - 0.0011
+     - 0.0009
+   * - ``coef_tdata``, ``coef_tvalid``, ``coef_tlast``
+     - ``clk``
+     - 2.252
+     - 2.159
+     - 0.924
+     - 0.881
+     - 0.0030
+     - 0.0024
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - 3.294
+     - 2.232
+     - 1.246
+     - 0.903
+     - 0.0230
+     - 0.0181
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 1.797
+     - 1.510
+     - 0.678
+     - 0.583
+     - 0.0017
+     - 0.0013
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - 1.732
+     - 1.650
+     - 0.648
+     - 0.622
+     - 0.0014
+     - 0.0011
+
+.. list-table:: Clock pins, pF
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``clk``
+     - 0.0126
+     - 0.0130
+   * - ``ring_clk``
+     - 0.0076
+     - 0.0074
+
+.. wheatear_dpd_eco1 pin timing end
+
+The chip's drivers are sized for its own wires: with every input at or
+below 0.015 pF and each clock pin at or below 0.025 pF, the condition on
+driver strength that 1.0's and the derivative's pins carry does not apply
+to this revision. The views' arcs take the transition that the chip's
+driver gives the pin.
+
+Pin-load revision of the two-lane macro
+---------------------------------------
+
+``wheatear_dpd_2lane`` revision ``eco1`` is release 1.1's routed layout
+with ten buffers added by the pin-load ECO: ``ring_clk``, ``ring_rst_n``,
+``scan_in[3]`` and ``tx_tdata[3]``, ``[6]`` and ``[11]`` to ``[15]``. Every
+input presents at most 0.0146 pF (``test_mode``, unchanged), and
+``ring_clk`` now 0.0134 pF at the slow corner and 0.0137 pF at the fast one.
+``clk`` keeps the root buffer beside its pin and its 0.0217 and 0.0231 pF.
+Unless a row names another, the figures in this section come from the ECO
+database of run ``d2-eco1-1`` (``make pin-eco DESIGN=wheatear_dpd_2lane`` at
+commit ``9b18382``) and its chip view ``d2-eco1-chip-view-1``.
+
+The ``ring_clk`` pin's buffer is the new root of the ring clock's tree, so
+the ring's registers are clocked about 0.10 ns later at the slow corner and
+0.04 ns later at the fast one than in release 1.1. ``clk`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest register
+     - Mean
+     - Latest register
+     - SRAMs
+   * - ``clk``
+     - slow
+     - 1.238 ns
+     - 1.409 ns
+     - 1.616 ns
+     - 0.730 to 0.938 ns
+   * - ``clk``
+     - fast
+     - 0.508 ns
+     - 0.583 ns
+     - 0.647 ns
+     - 0.314 to 0.379 ns
+   * - ``ring_clk``
+     - slow
+     - 0.732 ns
+     - 0.814 ns
+     - 0.867 ns
+     -
+   * - ``ring_clk``
+     - fast
+     - 0.304 ns
+     - 0.333 ns
+     - 0.356 ns
+     -
+
+Views
+~~~~~
+
+``make handoff ECO=eco1 DESIGN=wheatear_dpd_2lane`` writes the views of the
+ECO database into ``build/wheatear_dpd_2lane/handoff_eco1/``, under the
+derivative's file names, by the same steps as for the one-lane revision
+above (the ECO database in ``build/wheatear_dpd_2lane/eco1/final/``). None
+of them is committed. ``make chip-view``, ``make pin-timing-doc`` and ``make
+pin-load-check``, each with ``ECO=eco1 DESIGN=wheatear_dpd_2lane``, read
+them back, write the table below and check the loads.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The rules for reading the views are those given for 1.0 above. The figures
+of the ``ring_clk`` inputs include the later ring tree.
+
+.. wheatear_dpd_2lane_eco1 pin timing begin
+.. generated by scripts/pin_timing.py from make chip-view DESIGN=wheatear_dpd_2lane ECO=eco1; rerun it rather than edit
+
+.. list-table:: Inputs, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tdata``, ``tx_tvalid``
+     - ``clk``
+     - 1.501
+     - 0.848
+     - 0.556
+     - 0.355
+     - 0.0118
+     - 0.0124
+   * - ``fb_tdata``, ``fb_tvalid``
+     - ``clk``
+     - 1.335
+     - 0.907
+     - 0.512
+     - 0.374
+     - 0.0059
+     - 0.0061
+   * - ``coef_tready``
+     - ``clk``
+     - 0.955
+     - 0.451
+     - 0.327
+     - 0.205
+     - 0.0075
+     - 0.0073
+   * - ``rst_n``
+     - ``clk``
+     - -0.802
+     - -
+     - -0.343
+     - -
+     - 0.0106
+     - 0.0115
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - -0.185
+     - 0.839
+     - -0.085
+     - 0.352
+     - 0.0087
+     - 0.0083
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - 2.683
+     - 0.355
+     - 0.941
+     - 0.154
+     - 0.0108
+     - 0.0099
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0.013
+     - -
+     - -0.000
+     - -
+     - 0.0071
+     - 0.0066
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - -0.064
+     - 0.289
+     - -0.035
+     - 0.121
+     - 0.0073
+     - 0.0072
+   * - ``scan_en``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0067
+     - 0.0067
+   * - ``test_mode``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0146
+     - 0.0146
+
+.. list-table:: Outputs, nominal, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Max, slow
+     - Min, slow
+     - Max, fast
+     - Min, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tready``
+     - ``clk``
+     - 2.975
+     - 2.783
+     - 1.153
+     - 1.082
+     - 0.0008
+     - 0.0006
+   * - ``fb_tready``
+     - ``clk``
+     - 2.693
+     - 2.653
+     - 1.111
+     - 1.099
+     - 0.0013
+     - 0.0010
+   * - ``coef_tdata``, ``coef_tvalid``, ``coef_tlast``
+     - ``clk``
+     - 2.238
+     - 2.071
+     - 0.892
+     - 0.834
+     - 0.0032
+     - 0.0025
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - 3.088
+     - 2.163
+     - 1.209
+     - 0.854
+     - 0.0170
+     - 0.0134
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 2.266
+     - 1.836
+     - 0.845
+     - 0.699
+     - 0.0020
+     - 0.0015
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - 2.717
+     - 2.662
+     - 1.002
+     - 0.990
+     - 0.0144
+     - 0.0113
+
+.. list-table:: Clock pins, pF
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``clk``
+     - 0.0217
+     - 0.0231
+   * - ``ring_clk``
+     - 0.0134
+     - 0.0137
+
+.. wheatear_dpd_2lane_eco1 pin timing end
+
+As for the one-lane revision, the condition on driver strength that the
+release 1.1 revision's pins carry does not apply to this revision.

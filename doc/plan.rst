@@ -823,11 +823,11 @@ that corner gives the pin, and it is read there, from the chip view.
 Derivation. A pin should present about one buffer input and a short wire,
 so that the chip sizes its drivers for its own wires and not for the
 block's. The data bound holds a ``sg13g2_buf_8`` input (0.0082 pF slow,
-0.0094 pF fast), the pin's antenna diode (0.0011 pF) and up to about 25 um
-of wire, at the 0.1 to 0.15 fF a micron that the routed blocks extract. The
+0.0094 pF fast), the pin's antenna diode (0.0011 pF) and about 30 um of
+wire, at the 0.1 to 0.15 fF a micron that the routed blocks extract. The
 clock bound holds a ``sg13g2_buf_16`` input (0.0162 pF slow, 0.0186 pF fast),
-the diode and a few microns of wire, since the chip's clock driver
-(``sg13g2_buf_8``, as the ports' drivers above) then sees one tree root. At
+the diode and about 35 um of wire, since the chip's clock driver (an
+``sg13g2_buf_8`` in the sign-off constraints) then sees one tree root. At
 the bounds the chip's drivers of the specification see an RC of at most
 0.05 ns on a data pin (``sg13g2_buf_2``, 3.1 kohm) and 0.02 ns on a clock
 pin (``sg13g2_buf_8``, 0.78 kohm).
@@ -842,8 +842,11 @@ antenna diode; a clock pin's buffer becomes the new root of that clock's
 tree. The buffer is the smallest whose drive resistance times the load that
 it takes over is at most 0.1 ns, and whose input at either corner is at most
 two thirds of the bound, which leaves the rest for the diode and the wire.
-At that product the far end's transition at the slow corner is no slower
-than the chip's own drivers of the specification gave those loads before.
+The loads that release 1.2 buffers are 0.021 pF and more, for which the rule
+gives at least an ``sg13g2_buf_2`` on a data pin and an ``sg13g2_buf_8`` on
+a clock pin: the chip's drivers of the sign-off constraints (3.1 and
+0.78 kohm). By drive resistance each new buffer therefore drives its load at
+least as fast as the chip's driver did before, on the same wire.
 The start's cells stay where they are: only the filler cells under a new
 buffer are taken out, and only the nets whose pins changed are routed again.
 The ECO's two revisions are ``wheatear_dpd_eco1`` and

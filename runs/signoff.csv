@@ -33,3 +33,20 @@ wheatear_dpd_2lane,setup_slack_ns,0.374879
 wheatear_dpd_2lane,synth_cells,36202
 wheatear_dpd_2lane,timed_endpoints,30970
 wheatear_dpd_2lane,wire_length_um,2.98704e+06
+wheatear_dpd_eco1,bench_build_cycles,77837
+wheatear_dpd_eco1,bench_lanes,1
+wheatear_dpd_eco1,bench_update_cycles,105984
+wheatear_dpd_eco1,build_cycles_per_term,512.086
+wheatear_dpd_eco1,cell_area_um2,528088
+wheatear_dpd_eco1,core_area_um2,2.53328e+06
+wheatear_dpd_eco1,die_area_um2,2.59081e+06
+wheatear_dpd_eco1,excepted_endpoints,23004
+wheatear_dpd_eco1,exceptions,19
+wheatear_dpd_eco1,hold_slack_ns,0.108814
+wheatear_dpd_eco1,max_delays_ns,72.695
+wheatear_dpd_eco1,period_ns,8.695
+wheatear_dpd_eco1,power_mw,30.6875
+wheatear_dpd_eco1,setup_slack_ns,0.696591
+wheatear_dpd_eco1,synth_cells,29259
+wheatear_dpd_eco1,timed_endpoints,27149
+wheatear_dpd_eco1,wire_length_um,1.84349e+06

@@ -33,6 +33,23 @@ wheatear_dpd_2lane,setup_slack_ns,0.374879
 wheatear_dpd_2lane,synth_cells,36202
 wheatear_dpd_2lane,timed_endpoints,30970
 wheatear_dpd_2lane,wire_length_um,2.98704e+06
+wheatear_dpd_2lane_eco1,bench_build_cycles,38927
+wheatear_dpd_2lane_eco1,bench_lanes,2
+wheatear_dpd_2lane_eco1,bench_update_cycles,58900
+wheatear_dpd_2lane_eco1,build_cycles_per_term,512.197
+wheatear_dpd_2lane_eco1,cell_area_um2,644491
+wheatear_dpd_2lane_eco1,core_area_um2,2.71422e+06
+wheatear_dpd_2lane_eco1,die_area_um2,2.77339e+06
+wheatear_dpd_2lane_eco1,excepted_endpoints,26282
+wheatear_dpd_2lane_eco1,exceptions,19
+wheatear_dpd_2lane_eco1,hold_slack_ns,0.120964
+wheatear_dpd_2lane_eco1,max_delays_ns,72.695
+wheatear_dpd_2lane_eco1,period_ns,8.695
+wheatear_dpd_2lane_eco1,power_mw,35.3739
+wheatear_dpd_2lane_eco1,setup_slack_ns,0.374879
+wheatear_dpd_2lane_eco1,synth_cells,36202
+wheatear_dpd_2lane_eco1,timed_endpoints,30970
+wheatear_dpd_2lane_eco1,wire_length_um,2.98712e+06
 wheatear_dpd_eco1,bench_build_cycles,77837
 wheatear_dpd_eco1,bench_lanes,1
 wheatear_dpd_eco1,bench_update_cycles,105984

@@ -223,10 +223,114 @@ of each run follows the table.
      - drc and lvs pass
      - 644,288
 
-``signoff.csv`` holds the figures of ``signoff-5`` for 1.0 and of
-``d2-signoff-4`` for the derivative, written by the sign-off command's
-``--record``, which later runs compare against. ``d2-signoff-4`` wrote the
-same 17 values as ``d2-signoff-2``, so the file did not change.
+   * - ``d2-release-1``
+     - ``d0b28cb``
+     - ``signoff run --release`` of the derivative for release 1.1,
+       ``SIGNOFF PASS``
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 644,288
+
+   * - ``release-2``
+     - ``d0b28cb``
+     - ``signoff run --release`` of 1.0 for release 1.1, ``SIGNOFF PASS``
+     - +0.697
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 527,709
+
+   * - ``signoff-7``
+     - ``d0b28cb``
+     - ``make signoff`` from a clean clone of ``v1.1``, ``SIGNOFF PASS``, own
+       checks passed, 1.0's DEF
+     - +0.697
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 527,709
+
+   * - ``d2-signoff-5``
+     - ``d0b28cb``
+     - ``make signoff DESIGN=wheatear_dpd_2lane`` with ``--record`` from the
+       same clone, ``SIGNOFF PASS``, own checks passed, the freeze's DEF
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 644,288
+
+   * - ``eco1-1``
+     - ``9b18382``
+     - pin-load ECO on 1.0's final database (``make pin-eco``), 30 buffers,
+       nothing broken
+     - +0.628 (routed report)
+     - 0
+     - +0.129 (fast)
+     - none
+     - 69 router markers, as 1.0's (notch pins)
+     - 528,088
+
+   * - ``d2-eco1-1``
+     - ``9b18382``
+     - pin-load ECO on the derivative's final database, ten buffers,
+       nothing broken
+     - +0.333 (routed report)
+     - 0
+     - +0.112 (fast)
+     - none
+     - 69 router markers, as the base's (notch pins)
+     - 644,491
+
+   * - ``eco1-signoff-try-1``
+     - ``9b18382``
+     - whole sign-off of ``wheatear_dpd_eco1`` before its first record,
+       every check passed but ``record``
+     - +0.697
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 528,088
+
+   * - ``signoff-8``
+     - ``f5722f4``
+     - ``make signoff`` with ``--record``: 1.0's DEF checked, ``SIGNOFF
+       PASS`` for ``wheatear_dpd`` and ``wheatear_dpd_eco1`` (``frozen``
+       passed), own checks passed on both layouts
+     - +0.697, +0.697
+     - 0
+     - +0.109, +0.109 (fast)
+     - none
+     - drc and lvs pass on both
+     - 527,709, 528,088
+
+   * - ``d2-signoff-6``
+     - ``f7fb691``
+     - ``make signoff DESIGN=wheatear_dpd_2lane`` with ``--record``: both
+       released DEFs checked, ``SIGNOFF PASS`` for ``wheatear_dpd_2lane``
+       and ``wheatear_dpd_2lane_eco1`` (``frozen`` and the outline goal
+       passed), own checks passed on both layouts
+     - +0.375, +0.375
+     - 0
+     - +0.121, +0.121 (fast)
+     - none
+     - drc and lvs pass on both
+     - 644,288, 644,491
+
+``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
+``d2-signoff-4`` for the derivative, and of ``signoff-8`` and
+``d2-signoff-6`` for their ``eco1`` revisions, written by the sign-off
+command's ``--record``, which later runs compare against. ``d2-signoff-4``
+wrote the same 17 values as ``d2-signoff-2``, and ``signoff-8`` and
+``d2-signoff-6`` the same values for the bases, so those rows did not
+change.
 
 Records:
 
@@ -241,3 +345,5 @@ Records:
   ``chip-view-2``)
 - `Two-lane derivative <derivative.rst>`_ (``d2-synth-1`` to
   ``d2-signoff-4``, ``d2-path-detail-1``, ``d2-mutant-equiv-1``)
+- `Pin-load ECO <pin_eco.rst>`_ (``eco1-1``, ``d2-eco1-1``,
+  ``eco1-signoff-try-1``, ``signoff-8``, ``d2-signoff-6``)

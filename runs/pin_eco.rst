@@ -42,8 +42,9 @@ drove, ``BUILD/eco1/reports/causes.txt``):
   ``scan_in[0]``; ``wheatear_dpd_2lane``: ``tx_tdata[3]``, ``[6]``,
   ``[11]`` to ``[15]``, ``scan_in[3]``). Each pin drove one hold buffer or
   delay cell (``sg13g2_buf_1`` or ``_2``, ``sg13g2_dlygate4sd1_1``) beside
-  its capture register, 290 to 365 um from a south-edge pin and 425 to 545
-  um from a notch or west-edge pin, through a wire of 0.02 to 0.09 pF. Hold
+  its capture register, through a wire of 0.02 to 0.09 pF: 205 to 365 um
+  from a south-edge feedback pin, 335 um from ``scan_in[0]`` on the west
+  edge, and 425 to 545 um from the derivative's notch and west-edge pins. Hold
   repair places its cells at the register whose hold it mends. The flow's
   port buffers come after it: the global-route stage gives an input a
   ``sg13g2_buf_4`` at its pin only if one of its loads is not a buffer, and
@@ -193,7 +194,8 @@ Sign-off's figures, from ``signoff-8`` (both one-lane layouts, at commit
 ``f5722f4``) and ``d2-signoff-6`` (both two-lane layouts, at ``f7fb691``,
 whose design files are those of ``f5722f4``). The mean arrival is sign-off's,
 with the constraints' driving cell on the clock port; the port register skew
-is sign-off's spread of the port registers' clock arrival.
+is sign-off's farthest arrival of a port register from that mean, worst
+over the modes and corners (in shift mode every register counts).
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +235,8 @@ is sign-off's spread of the port registers' clock arrival.
      - 0.716 / 0.293
      - 0.726 / 0.308
      - 0.834 / 0.362
-   * - Clock skew, port register skew (ns)
+   * - Clock skew; port registers' farthest arrival from the mean, worst
+       over the modes and corners (ns)
      - 0.327, 0.191
      - 0.327, 0.191
      - 0.221, 0.113

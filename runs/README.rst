@@ -324,6 +324,51 @@ of each run follows the table.
      - drc and lvs pass on both
      - 644,288, 644,491
 
+   * - ``eco1-release-1``
+     - ``15481c0``
+     - ``signoff run --release`` of ``wheatear_dpd_eco1`` for release 1.2,
+       ``SIGNOFF PASS``
+     - +0.697
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 528,088
+
+   * - ``d2-eco1-release-1``
+     - ``15481c0``
+     - ``signoff run --release`` of ``wheatear_dpd_2lane_eco1`` for release
+       1.2, ``SIGNOFF PASS``
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 644,491
+
+   * - ``signoff-9``
+     - ``15481c0``
+     - ``make signoff`` from a clean clone of ``v1.2``, ``SIGNOFF PASS`` for
+       the base and ``eco1``, own checks passed, both DEFs as released
+     - +0.697, +0.697
+     - 0
+     - +0.109, +0.109 (fast)
+     - none
+     - drc and lvs pass on both
+     - 527,709, 528,088
+
+   * - ``d2-signoff-7``
+     - ``15481c0``
+     - ``make signoff DESIGN=wheatear_dpd_2lane`` from the same clone,
+       ``SIGNOFF PASS`` for the base and ``eco1``, own checks passed, all
+       three DEFs as released
+     - +0.375, +0.375
+     - 0
+     - +0.121, +0.121 (fast)
+     - none
+     - drc and lvs pass on both
+     - 644,288, 644,491
+
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, and of ``signoff-8`` and
 ``d2-signoff-6`` for their ``eco1`` revisions, written by the sign-off
@@ -347,3 +392,5 @@ Records:
   ``d2-signoff-4``, ``d2-path-detail-1``, ``d2-mutant-equiv-1``)
 - `Pin-load ECO <pin_eco.rst>`_ (``eco1-1``, ``d2-eco1-1``,
   ``eco1-signoff-try-1``, ``signoff-8``, ``d2-signoff-6``)
+- Release 1.2 in `Releases <release.rst>`_ (``eco1-release-1``,
+  ``d2-eco1-release-1``, ``signoff-9``, ``d2-signoff-7``)

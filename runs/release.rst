@@ -1,6 +1,112 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the commit tagged ``v1.2``, ``15481c0``. It hands chip
+integration four macro revisions, of which the chip should take the two
+``eco1`` ones:
+
+- ``wheatear_dpd``, release 1.0, unchanged (final DEF MD5
+  ``1dbf459aadbc180d575b48cd4e849ff0``);
+- ``wheatear_dpd_2lane``, release 1.1's derivative, unchanged (final DEF MD5
+  ``a1af39bdfb5dc9badbaa3f777aff5541``);
+- ``wheatear_dpd`` revision ``eco1``, the pin-load ECO on 1.0 (final DEF MD5
+  ``f4878343fce2dcff60aacba2d96bd603``), signed off as ``wheatear_dpd_eco1``;
+- ``wheatear_dpd_2lane`` revision ``eco1``, the pin-load ECO on the
+  derivative (final DEF MD5 ``3aba9e46eb0cfef9fe998e2333367cee``), signed
+  off as ``wheatear_dpd_2lane_eco1``.
+
+Since 1.1 the project gained the ECO's script, make include and sign-off
+configurations, the specification's pin loads, the pin-load check, the port
+slack and port register reports, the integration notes of both ``eco1``
+revisions and the run record (Pin-load ECO). No RTL, constraint, layout
+script or setting of the bases changed; the bases' sign-off configurations
+now take their shared part from an included file, with the same content.
+The figures of the README come from ``signoff-8`` and ``d2-signoff-6``.
+
+Release runs on the tagged commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both ran on the build of ``signoff-8`` and ``d2-signoff-6``, which the tag
+rebuilds, and both reports give ``release: true`` with nothing left unrun.
+A first start of both at commit ``0a9e51e`` was stopped after two minutes
+when the figure comparison below found a wrong sentence in the integration
+notes; they ran again at the tagged commit.
+
+.. code-block:: text
+
+   eco1-release-1: signoff run signoff/wheatear_dpd_eco1.toml --release (9 min 24 s)
+   PASS  frozen       8 of 8 items passed, 171 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wheatear_dpd_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+   d2-eco1-release-1: signoff run signoff/wheatear_dpd_2lane_eco1.toml --release (10 min 29 s)
+   PASS  frozen       8 of 8 items passed, 214 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS wheatear_dpd_2lane_eco1: 31 passed; not applicable: rebuilt, levels, faults
+
+Figures compared before the tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the README's status, its table of the release 1.2
+revisions, and the integration notes' ``eco1`` sections was compared with
+the reports of ``signoff-8``, ``d2-signoff-6``, the ECO runs and their chip
+views. Two were wrong and were corrected before the tag: the notes gave the
+move of the ``clk`` inputs' setup and hold figures in the one-lane ``eco1``
+views as the 0.10 ns of the insertion delay, where the views show 0.18 ns
+at the slow corner (they have no driver on the clock pin, so the new root
+buffer's whole delay counts), and the run record gave the hold cells'
+distances from the south-edge pins as 290 to 365 um, where they are 205 to
+365 um. The README's table gave sign-off's port register figure, which is
+its worst over the modes, under a label that did not say so; the label now
+does.
+
+Clean clone of v1.2
+~~~~~~~~~~~~~~~~~~~
+
+A clone of ``v1.2`` with no ``build/`` and ``HOME`` set to an empty folder
+ran ``make signoff`` (``signoff-9``, 52 min) and then ``make signoff
+DESIGN=wheatear_dpd_2lane`` (``d2-signoff-7``, 57 min), each without
+``--record``, so that the ``record`` check compared every recorded figure
+with the run's. Both exited 0. The clone lies outside the project's
+parent folder, so ``lock`` had nothing to compare there (N/A); it passed in
+the release runs above.
+
+.. code-block:: text
+
+   signoff-9:    pass release-def: wheatear_dpd rebuilds to its released DEF, and the changed copy fails
+   signoff-9:    SIGNOFF PASS wheatear_dpd: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   signoff-9:    SIGNOFF PASS wheatear_dpd_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+   d2-signoff-7: pass release-def: wheatear_dpd_2lane rebuilds to its released DEF, and the changed copy fails
+   d2-signoff-7: pass release-def: wheatear_dpd rebuilds to its released DEF, and the changed copy fails
+   d2-signoff-7: SIGNOFF PASS wheatear_dpd_2lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   d2-signoff-7: SIGNOFF PASS wheatear_dpd_2lane_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The four final DEFs in the clone have the MD5s of the README:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - MD5 in the clone
+   * - ``wheatear_dpd``
+     - ``1dbf459aadbc180d575b48cd4e849ff0``
+   * - ``wheatear_dpd_eco1``
+     - ``f4878343fce2dcff60aacba2d96bd603``
+   * - ``wheatear_dpd_2lane``
+     - ``a1af39bdfb5dc9badbaa3f777aff5541``
+   * - ``wheatear_dpd_2lane_eco1``
+     - ``3aba9e46eb0cfef9fe998e2333367cee``
+
+The figures of both one-lane layouts equal those of ``signoff-8`` (setup
++0.697 ns, hold +0.109 ns, power 30.640 and 30.687 mW, cell area 527,709 and
+528,088 um2, 30 cells added and 63 nets rerouted), and those of both two-lane layouts equal those of ``d2-signoff-6`` (setup +0.375 ns, hold +0.121 ns, power 35.357 and 35.374 mW, cell area 644,288 and 644,491 um2, 10 cells added and 22 nets rerouted, the outline goal met). Every own
+check passed on all four layouts.
+
 Release 1.1
 -----------
 

@@ -3,7 +3,7 @@
 LAYPNR ?= laypnr
 OPENROAD ?= openroad
 PNR_THREADS ?= 8
-PNR_SDC := constraints/func.sdc
+PNR_SDC := $(FUNC_SDC)
 PNR_LOGS := $(FLOW)/logs
 
 # FLOW_SCAN_FREE leaves scan_en and test_mode free in the functional SDC, so
@@ -148,11 +148,12 @@ $(HANDOFF)/$(TOP)_pins.csv: scripts/pin_order.py $(MACRO_DEF)
 
 # The block as the chip sees it through the views, one corner a session, and
 # the clock insertion of the routed block, for the integration notes
+CLOCK_PERIOD = $(shell $(PYTHON) -c 'import json; print(*[clock["period_ns"] for clock in json.load(open("$(DESIGN_JSON)"))["clocks"] if clock["port"] == "clk"])')
 .PHONY: chip-view
 chip-view: $(HANDOFF_VIEWS)
 	@mkdir -p $(CHIP_VIEW)
 	@for corner in slow fast; do \
-	  CORNER=$$corner HANDOFF=$(HANDOFF) REPORTS=$(CHIP_VIEW) THREADS=$(PNR_THREADS) DESIGN=$(TOP) \
+	  CORNER=$$corner HANDOFF=$(HANDOFF) REPORTS=$(CHIP_VIEW) THREADS=$(PNR_THREADS) DESIGN=$(TOP) CLOCK_PERIOD=$(CLOCK_PERIOD) \
 	    $(LAYPNR) -exit flow/chip_view.tcl > $(CHIP_VIEW)/chip_view_$$corner.log 2>&1 \
 	    || { tail -n 30 $(CHIP_VIEW)/chip_view_$$corner.log; exit 1; }; \
 	done
@@ -175,12 +176,14 @@ layout-routed-picture: doc/$(PICTURE)_routed.png
 scan-enable-report: $(SCAN_ENABLE_REPORT)
 
 # Worst path of each class on the final database. PATH_SPEF=FOLDER reads the
-# parasitics of a sign-off run (one SPEF a corner) in place of extraction.
+# parasitics of a sign-off run (one SPEF a corner) in place of extraction, and
+# PATH_STAGE=5_route/global times that database on the router's estimates.
 PATH_SPEF ?=
-PATH_CLASSES := $(FLOW)/final/reports/path_classes.txt
+PATH_STAGE ?=
+PATH_CLASSES := $(FLOW)/final/reports/path_classes$(if $(PATH_STAGE),_$(subst /,_,$(PATH_STAGE))).txt
 .PHONY: path-classes
-path-classes: flow/path_classes.tcl $(PNR_COMMON) $(FINAL_ODB)
+path-classes: flow/path_classes.tcl $(PNR_COMMON) $(if $(PATH_STAGE),$(FLOW)/$(PATH_STAGE).odb,$(FINAL_ODB))
 	@mkdir -p $(PNR_LOGS)
-	$(PNR_ENV) SPEF_DIR=$(PATH_SPEF) $(LAYPNR) -exit flow/path_classes.tcl > $(PNR_LOGS)/7_5_path_classes.log 2>&1 \
+	$(PNR_ENV) SPEF_DIR=$(PATH_SPEF) STAGE=$(PATH_STAGE) $(LAYPNR) -exit flow/path_classes.tcl > $(PNR_LOGS)/7_5_path_classes.log 2>&1 \
 	  || { tail -n 30 $(PNR_LOGS)/7_5_path_classes.log; exit 1; }
 	@cat $(PATH_CLASSES)

@@ -5,7 +5,6 @@
 # PATH_STAGE=5_route/global times that database on the router's estimates.
 PATH_START ?= b_im_booth[15]
 PATH_END ?= ri_high[22]
-PATH_STAGE ?=
 .PHONY: path-detail
 path-detail: flow/path_detail.tcl $(PNR_COMMON) $(FINAL_ODB)
 	@mkdir -p $(PNR_LOGS)

@@ -15,6 +15,8 @@ LANES ?= 1
 BUILD := build
 DESIGN_JSON := design.json
 SYNTH_PARAMETERS = LANES=$(LANES)
+# the functional mode's constraints, which synthesis and layout time against
+FUNC_SDC := constraints/func.sdc
 FLOW_SETTINGS :=
 PIN_TABLE := pin order
 PICTURE := layout
@@ -180,6 +182,33 @@ pin-load-check: chip-view
 	  --max-load $(PIN_LOAD_MAX) --max-clock-load $(CLOCK_PIN_LOAD_MAX); then \
 	  echo "FAIL pin_load: a report with one input over its bound passed"; exit 1; \
 	else echo "pass pin_load: a report with one input over its bound fails"; fi
+
+# Pin timing against the revision the chip closed to
+# Every pin of this design's chip view is compared at both corners with the
+# reference's, and may be worse for the chip by at most the tolerance. The
+# check is also run on a copy of the slow corner's table with one input's
+# setup 0.051 ns worse than the reference's, which must fail on that pin.
+REFERENCE ?= build/chip_view_eco1
+PIN_COMPARE_TOLERANCE := 0.05
+PIN_COMPARE = $(PYTHON) scripts/pin_compare.py --tolerance $(PIN_COMPARE_TOLERANCE)
+.PHONY: pin-compare-check
+pin-compare-check: chip-view
+	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd ECO=eco1 chip-view
+	$(PIN_COMPARE) $(CHIP_VIEW) $(REFERENCE)
+	@mkdir -p $(BUILD)/pin_compare
+	@cp $(CHIP_VIEW)/chip_view_fast_pins.csv $(BUILD)/pin_compare/
+	@pin=$$($(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+	  setups = {row[0]: row[3] for row in csv.reader(open(sys.argv[2])) if row[1] == "input" and row[3] != "-"}; \
+	  row = next(row for row in rows if row[1] == "input" and row[0] in setups); \
+	  row[3] = "%.3f" % (float(setups[row[0]]) + 0.051); \
+	  csv.writer(open(sys.argv[3], "w"), lineterminator="\n").writerows(rows); print(row[0])' \
+	  $(CHIP_VIEW)/chip_view_slow_pins.csv $(REFERENCE)/chip_view_slow_pins.csv $(BUILD)/pin_compare/chip_view_slow_pins.csv) \
+	  || exit 1; \
+	$(PIN_COMPARE) $(BUILD)/pin_compare $(REFERENCE) > $(BUILD)/pin_compare/results.txt 2>&1; status=$$?; \
+	cat $(BUILD)/pin_compare/results.txt; \
+	if [ $$status -ne 0 ] && grep -qF "FAIL pin_compare slow setup $$pin: " $(BUILD)/pin_compare/results.txt; then \
+	  echo "pass pin_compare: a view with one pin 0.051 ns worse fails"; \
+	else echo "FAIL pin_compare: a view with one pin 0.051 ns worse did not fail on $$pin"; exit 1; fi
 
 # Hand-off views of the routed block
 .PHONY: handoff

@@ -39,7 +39,8 @@ read_verilog $wrapper
 link_design chip_top
 
 # Ideal clocks at the pins
-create_clock -name clk -period 8.695 [get_ports clk]
+set clock_period [expr {[info exists ::env(CLOCK_PERIOD)] ? $::env(CLOCK_PERIOD) : 8.695}]
+create_clock -name clk -period $clock_period [get_ports clk]
 create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
 
 # Inputs at the clock edge, outputs on the block's own loads
@@ -168,4 +169,35 @@ close $handle
 set_propagated_clock [all_clocks]
 report_checks -path_delay max -group_path_count 2 -digits 3 >> $report
 report_checks -path_delay min -group_path_count 2 -digits 3 >> $report
+
+# Pin timing, one row a port bit
+# A port that is in no group stops the run, so that a comparison with
+# another revision can't lose it.
+set pin_clocks {clk clk ring_clk ring_clk}
+foreach {group clock ports} [concat $input_groups $output_groups] {
+  foreach port [get_ports $ports] {
+    dict set pin_clocks [get_full_name $port] $clock
+  }
+}
+set rows [list port,direction,clock,setup,hold,max,min,capacitance]
+foreach name [lsort -dictionary [lmap port [concat [all_inputs] [all_outputs]] { get_full_name $port }]] {
+  if {![dict exists $pin_clocks $name]} {
+    error "chip_view: port $name is in no port group"
+  }
+  set clock [dict get $pin_clocks $name]
+  set direction [get_property [get_ports $name] direction]
+  if {$direction eq "output"} {
+    set times [list - - {*}[output_figures [list $name]]]
+  } elseif {$name in {clk ring_clk}} {
+    set times {- - - -}
+  } else {
+    set times [list {*}[input_figures [list $name] $clock] - -]
+  }
+  set cap [format %.4f [largest_capacitance [block_pins [list $name]]]]
+  lappend rows [join [list $name $direction $clock {*}$times $cap] ,]
+}
+set handle [open $reports/chip_view_${corner}_pins.csv w]
+puts $handle [join $rows \n]
+close $handle
+
 puts [exec cat $report]

@@ -12,4 +12,7 @@ write_def $final/$design.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final/$design.v
 
 report_routed $final/reports
+if {[llength [info procs check_pin_loads]]} {
+  check_pin_loads $final/reports
+}
 report_design_area

@@ -142,6 +142,9 @@ puts $handle [format "hold_wns_ns %.3f" $hold_slack]
 close $handle
 report_design_area
 save_stage 5_route/global
+if {[llength [info procs check_pin_loads]]} {
+  check_pin_loads $reports
+}
 
 # Detailed routing starts only on global routes that keep 0.2 ns of setup in
 # hand, since the extracted routes read about 0.8 ns worse and the ECO makes

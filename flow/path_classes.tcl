@@ -3,13 +3,19 @@
 set corners {slow fast}
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
-load_stage final/$design
+# STAGE names an earlier database, such as 5_route/global, which is timed on
+# the router's estimates
+set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "final/$design"}]
+load_stage $stage
 set reports $results/final/reports
 file mkdir $reports
 
 # SPEF_DIR names the parasitics of a sign-off run, one SPEF a corner, which
 # are read in place of our own extraction.
-if {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
+if {$stage ne "final/$design"} {
+  estimate_parasitics -global_routing
+  set source "$stage, global route estimates"
+} elseif {[info exists ::env(SPEF_DIR)] && $::env(SPEF_DIR) ne ""} {
   foreach corner $corners {
     set spef $::env(SPEF_DIR)/[dict get $cell_corner $corner].spef
     if {![file exists $spef]} {
@@ -86,7 +92,8 @@ proc worst {arguments side corner} {
   list $slack [string map {\\ {}} $start] [string map {\\ {}} $end]
 }
 
-set handle [open $reports/path_classes.txt w]
+set report $reports/path_classes[string map {/ _} [expr {$stage eq "final/$design" ? "" : "_$stage"}]].txt
+set handle [open $report w]
 puts $handle "$design, $source, slack in ns: setup at slow, hold at fast and slow"
 dict for {name arguments} $classes {
   lassign [worst $arguments max slow] setup setup_start setup_end
@@ -97,4 +104,4 @@ dict for {name arguments} $classes {
   puts $handle "  hold  $hold_start -> $hold_end"
 }
 close $handle
-puts [read [open $reports/path_classes.txt]]
+puts [read [open $report]]

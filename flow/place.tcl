@@ -96,6 +96,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+if {[llength [info procs port_buffers]]} {
+  port_buffers
+}
+
 # Repair
 estimate_parasitics -placement
 repair_design

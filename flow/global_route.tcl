@@ -92,7 +92,10 @@ foreach bterm [$block getBTerms] {
   if {$net eq "NULL"} continue
   set box [$bterm getBBox]
   set cell [odb::dbInst_create $block $diode "port_diode_[incr diodes]"]
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$cell findITerm A] connect $net
+  $net setDoNotTouch $held
   $cell setLocation [$box xMin] [$box yMin]
   $cell setPlacementStatus PLACED
 }

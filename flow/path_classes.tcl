@@ -68,6 +68,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     [list -from [cells_named [format {u_lane\[%d\].*} $lane]] -to [cells_named [format {u_lane\[%d\].u_lane.acc_*} $lane]]]
 }
 dict set classes "solver FMA" [list -from [cells_named u_solver.*] -to [cells_named u_solver.u_fma.*]]
+dict set classes "basis products" [list -from [cells_named u_basis.*] -to [cells_named u_basis.prod*]]
 dict set classes "SRAM read" [list -from [macros_named u_mem_]]
 dict set classes "SRAM inputs" [list -from $registers -to [macros_named u_mem_]]
 dict set classes "transmit port in" [list -from [get_ports {tx_tdata* tx_tvalid}]]

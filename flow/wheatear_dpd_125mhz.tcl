@@ -27,9 +27,10 @@ proc place_beside {inst bterm} {
 
 # Port buffers
 # Every data input gets a buffer beside its pin before any repair, held
-# against change. Hold cells then go behind it, by the registers, and the pin
-# sees one buffer input and a short wire. In release 1.0 the hold cells were
-# the ports' first loads, up to 545 um in.
+# against change with the net from the pin. Hold cells then go behind it, by
+# the registers, and the pin sees one buffer input and a short wire. In
+# release 1.0 the hold cells were the ports' first loads, up to 545 um in.
+# With the buffer alone held, hold repair put a cell between pin and buffer.
 proc port_buffers {} {
   set block [odb::get_block]
   set count 0
@@ -53,6 +54,7 @@ proc port_buffers {} {
     }
     place_beside $buffer $bterm
     $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
     incr count
   }
   puts "place: $count input ports buffered beside their pins"

@@ -9,7 +9,8 @@ PNR_LOGS := $(FLOW)/logs
 # FLOW_SCAN_FREE leaves scan_en and test_mode free in the functional SDC, so
 # that the scan paths are buffered and repaired with the rest.
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(PNR_SDC) RESULTS=$(FLOW) \
-  THREADS=$(PNR_THREADS) FLOW_SCAN_FREE=1 DESIGN=$(TOP) FLOW_SETTINGS=$(FLOW_SETTINGS)
+  THREADS=$(PNR_THREADS) FLOW_SCAN_FREE=1 DESIGN=$(TOP) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+  $(if $(PIN_REFERENCE),PIN_REFERENCE=$(PIN_REFERENCE))
 
 # $(call pnr_stage,SCRIPT,LOG)
 define pnr_stage
@@ -76,7 +77,7 @@ ECO_SPEF_FILES := $(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef))
 $(eval $(call content_stamp,$(FLOW)/4_cts/cts.sha,$(PNR_COMMON) flow/cts.tcl $(FLOW)/3_place/place.sha,))
 $(eval $(call content_stamp,$(FLOW)/5_route/global.sha,$(PNR_COMMON) flow/global_route.tcl $(FLOW)/4_cts/cts.sha,))
 $(eval $(call content_stamp,$(FLOW)/5_route/route.sha,$(PNR_COMMON) flow/route.tcl $(FLOW)/5_route/global.sha,))
-$(eval $(call content_stamp,$(FLOW)/6_eco/eco.sha,$(PNR_COMMON) flow/eco.tcl $(FLOW)/5_route/route.sha $(ECO_SPEF_FILES),ECO_SPEF=$(ECO_SPEF)))
+$(eval $(call content_stamp,$(FLOW)/6_eco/eco.sha,$(PNR_COMMON) flow/eco.tcl $(FLOW)/5_route/route.sha $(ECO_SPEF_FILES) $(PIN_REFERENCE),ECO_SPEF=$(ECO_SPEF)))
 $(eval $(call content_stamp,$(FLOW)/final/final.sha,$(PNR_COMMON) flow/final.tcl $(FLOW)/6_eco/eco.sha,))
 
 $(CTS_ODB): $(FLOW)/4_cts/cts.sha $(PLACE_ODB)
@@ -174,6 +175,23 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 layout-routed-picture: doc/$(PICTURE)_routed.png
 scan-enable-report: $(SCAN_ENABLE_REPORT)
+
+# Pin figures of the handed-off layout, the reference of a later layout in
+# its place (PIN_REFERENCE, which a design's settings may name and make
+# builds with the reference's design and ECO)
+PIN_FIGURES := $(MACRO_RESULTS)/final/reports/pin_figures.csv
+PIN_REFERENCE ?=
+.PHONY: pin-reference
+pin-reference: $(PIN_FIGURES)
+$(PIN_FIGURES): flow/pin_reference.tcl flow/pin_figures.tcl $(PNR_COMMON) $(MACRO_ODB)
+	@mkdir -p $(PNR_LOGS)
+	$(PNR_ENV) RESULTS=$(MACRO_RESULTS) $(LAYPNR) -exit flow/pin_reference.tcl > $(PNR_LOGS)/7_8_pin_reference$(ECO_SUFFIX).log 2>&1 \
+	  || { tail -n 30 $(PNR_LOGS)/7_8_pin_reference$(ECO_SUFFIX).log; exit 1; }
+
+ifneq ($(PIN_REFERENCE),)
+$(PIN_REFERENCE): FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(PIN_REFERENCE_DESIGN) ECO=$(PIN_REFERENCE_ECO) pin-reference
+endif
 
 # Worst path of each class on the final database. PATH_SPEF=FOLDER reads the
 # parasitics of a sign-off run (one SPEF a corner) in place of extraction, and

@@ -14,17 +14,21 @@ early-synth: $(SYNTH_NETLIST)
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/bench
 
-# The whole sign-off of the released layout and then of each ECO on it, each
+# The whole sign-off of the design's layout and then of each ECO on it, each
 # followed by the project's own checks of that layout. The run first rebuilds
-# the released layout and compares its final DEF, and a derivative's run
-# release 1.0's too. Every part runs, and any failure fails the target at
-# the end.
-ECOS := eco1
+# the released layouts of RELEASE_CHECKS (DESIGN or DESIGN:ECO) and compares
+# their final DEFs: the design's own and, for a derivative, release 1.0's. A
+# design's settings may name others and its own ECOS. Every part runs, and
+# any failure fails the target at the end.
+ECOS ?= eco1
+RELEASE_CHECKS ?= $(if $(RELEASED_DEF_MD5),$(DESIGN)) $(if $(filter-out wheatear_dpd,$(TOP)),wheatear_dpd)
 .PHONY: signoff-own signoff-layout-run
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory release-def-check || status=1; \
-	$(if $(filter-out wheatear_dpd,$(TOP)),$(MAKE) --no-print-directory DESIGN=wheatear_dpd release-def-check || status=1;) \
+	for check in $(RELEASE_CHECKS); do \
+	  design=$${check%%:*}; eco=$$(echo $$check | sed -n 's/^.*://p'); \
+	  $(MAKE) --no-print-directory DESIGN=$$design ECO=$$eco release-def-check || status=1; \
+	done; \
 	$(MAKE) --no-print-directory signoff-layout-run || status=1; \
 	for eco in $(ECOS); do \
 	  $(MAKE) --no-print-directory ECO=$$eco signoff-layout-run || status=1; \
@@ -39,7 +43,9 @@ signoff-layout-run: $(SYNTH_NETLIST) $(MACRO_DEF) $(MACRO_GDS) $(HANDOFF_VIEWS) 
 	exit $$status
 
 # An ECO's layout also has its pin loads checked; the released ones are over
-# the bounds that the ECO was made for.
+# the bounds that the ECO was made for. A design's settings may add checks of
+# its layout in LAYOUT_EXTRA_CHECKS.
+LAYOUT_EXTRA_CHECKS ?=
 signoff-own:
 	@status=0; \
 	for check in scan-shift four-state dft-negative equiv-final equiv-final-negative; do \
@@ -49,5 +55,7 @@ signoff-own:
 	$(PYTHON) scripts/check_floorplan.py $(MACRO_DEF) || status=1; \
 	$(MAKE) --no-print-directory pin-order-check || status=1; \
 	$(MAKE) --no-print-directory pin-timing-check || status=1; \
-	$(if $(ECO),$(MAKE) --no-print-directory pin-load-check || status=1;) \
+	for check in $(if $(ECO),pin-load-check) $(LAYOUT_EXTRA_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
 	exit $$status

@@ -73,11 +73,16 @@ all: synth place equiv early bench
 # CI checks, each run on its own so that every one is counted. The
 # derivative's checks run the same targets with DESIGN set.
 DERIVATIVE := wheatear_dpd_2lane
+GRADE := wheatear_dpd_125mhz
 TEST_CHECKS ?= model bench lane-gate synth place equiv early floorplan-check scan-shift four-state \
-  $(addprefix $(DERIVATIVE)-,synth place equiv early floorplan-check)
+  $(addprefix $(DERIVATIVE)-,synth place equiv early floorplan-check) \
+  $(addprefix $(GRADE)-,synth place equiv early floorplan-check)
 
 $(DERIVATIVE)-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) $*
+
+$(GRADE)-%: FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(GRADE) $*
 
 test:
 	@passed=0; failed=0; \
@@ -142,25 +147,28 @@ pin-timing-check: chip-view
 
 # Each released macro must rebuild to its final DEF byte for byte, whatever a
 # later revision changed in the shared scripts: release 1.0 and the two-lane
-# derivative of release 1.1, which the pin-load ECO starts from. The check is
-# also run on a copy with one line added, which must fail.
+# derivative of release 1.1, and with ECO=eco1 their pin-load ECOs of release
+# 1.2. The check is also run on a copy with one line added, which must fail.
 RELEASED_DEF_MD5_wheatear_dpd := 1dbf459aadbc180d575b48cd4e849ff0
 RELEASED_DEF_MD5_wheatear_dpd_2lane := a1af39bdfb5dc9badbaa3f777aff5541
-RELEASED_DEF_MD5 := $(RELEASED_DEF_MD5_$(TOP))
+RELEASED_DEF_MD5_wheatear_dpd_eco1 := f4878343fce2dcff60aacba2d96bd603
+RELEASED_DEF_MD5_wheatear_dpd_2lane_eco1 := 3aba9e46eb0cfef9fe998e2333367cee
+RELEASED_DEF_MD5 := $(RELEASED_DEF_MD5_$(TOP)$(ECO_SUFFIX))
+RELEASE_DEF_DIR := $(BUILD)/release_def$(ECO_SUFFIX)
 .PHONY: release-def-check
 release-def-check:
-	@test -n "$(RELEASED_DEF_MD5)" || { echo "FAIL release-def: $(TOP) has no released DEF"; exit 1; }
-	@$(MAKE) --no-print-directory DESIGN=$(DESIGN) final
-	@mkdir -p $(BUILD)/release_def
-	@{ cat $(FINAL_DEF); echo "# changed"; } > $(BUILD)/release_def/changed.def
-	@for def in $(FINAL_DEF) $(BUILD)/release_def/changed.def; do \
+	@test -n "$(RELEASED_DEF_MD5)" || { echo "FAIL release-def: $(TOP)$(ECO_SUFFIX) has no released DEF"; exit 1; }
+	@$(MAKE) --no-print-directory DESIGN=$(DESIGN) $(if $(ECO),pin-eco,final)
+	@mkdir -p $(RELEASE_DEF_DIR)
+	@{ cat $(MACRO_DEF); echo "# changed"; } > $(RELEASE_DEF_DIR)/changed.def
+	@for def in $(MACRO_DEF) $(RELEASE_DEF_DIR)/changed.def; do \
 	  sum=$$(md5sum $$def | cut -d' ' -f1); \
 	  if [ "$$sum" = "$(RELEASED_DEF_MD5)" ]; then echo "$$def: MD5 $$sum, the released one"; \
 	  else echo "$$def: MD5 $$sum differs from the released $(RELEASED_DEF_MD5)"; fi; \
-	done | tee $(BUILD)/release_def/results.txt
-	@test "$$(grep -c "the released one$$" $(BUILD)/release_def/results.txt)" -eq 1 \
-	  && head -1 $(BUILD)/release_def/results.txt | grep -q "the released one$$" \
-	  && echo "pass release-def: $(TOP) rebuilds to its released DEF, and the changed copy fails" \
+	done | tee $(RELEASE_DEF_DIR)/results.txt
+	@test "$$(grep -c "the released one$$" $(RELEASE_DEF_DIR)/results.txt)" -eq 1 \
+	  && head -1 $(RELEASE_DEF_DIR)/results.txt | grep -q "the released one$$" \
+	  && echo "pass release-def: $(TOP)$(ECO_SUFFIX) rebuilds to its released DEF, and the changed copy fails" \
 	  || { echo "FAIL release-def"; exit 1; }
 
 # Pin loads
@@ -182,6 +190,25 @@ pin-load-check: chip-view
 	  --max-load $(PIN_LOAD_MAX) --max-clock-load $(CLOCK_PIN_LOAD_MAX); then \
 	  echo "FAIL pin_load: a report with one input over its bound passed"; exit 1; \
 	else echo "pass pin_load: a report with one input over its bound fails"; fi
+
+# Outline and pins against the start layout
+# A new layout in a released macro's place keeps that macro's units, die
+# area, rows, ports, pins and pin order. The check stands in for sign-off's
+# frozen check where that can't read the start (see signoff/pending), and is
+# also run on a copy with one pin moved by 0.12 um, which must fail.
+FROZEN_START ?= build/flow/final/wheatear_dpd.def
+.PHONY: frozen-outline-check
+frozen-outline-check: $(MACRO_DEF)
+	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd final
+	$(PYTHON) scripts/frozen_outline.py $(FROZEN_START) $(MACRO_DEF)
+	@mkdir -p $(BUILD)/frozen_outline
+	@$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  found = re.compile(r"^PINS .*?\+ (?:FIXED|PLACED) \( (-?\d+) ", re.M | re.S).search(text); \
+	  open(sys.argv[2], "w").write(text[:found.start(1)] + str(int(found.group(1)) + 120) + text[found.end(1):])' \
+	  $(MACRO_DEF) $(BUILD)/frozen_outline/moved.def
+	@if $(PYTHON) scripts/frozen_outline.py $(FROZEN_START) $(BUILD)/frozen_outline/moved.def; then \
+	  echo "FAIL frozen_outline: a layout with one pin moved passed"; exit 1; \
+	else echo "pass frozen_outline: a layout with one pin moved by 0.12 um fails"; fi
 
 # Pin timing against the revision the chip closed to
 # Every pin of this design's chip view is compared at both corners with the

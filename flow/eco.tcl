@@ -52,8 +52,14 @@ foreach inst [$block getInsts] {
 # Repair
 remove_fillers
 global_route -start_incremental
+if {[llength [info procs clock_trim]]} {
+  clock_trim $reports
+}
 repair_design
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1
+if {[llength [info procs pin_trim]]} {
+  pin_trim $reports
+}
 
 # Only new and resized cells move: the rest are locked while the new ones
 # are legalized, and placed again after.

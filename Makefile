@@ -194,7 +194,7 @@ pin-load-check: chip-view
 # Outline and pins against the start layout
 # A new layout in a released macro's place keeps that macro's units, die
 # area, rows, ports, pins and pin order. The check stands in for sign-off's
-# frozen check where that can't read the start (see signoff/pending), and is
+# frozen check where that can't read the start (see tb/pending), and is
 # also run on a copy with one pin moved by 0.12 um, which must fail.
 FROZEN_START ?= build/flow/final/wheatear_dpd.def
 .PHONY: frozen-outline-check
@@ -213,29 +213,41 @@ frozen-outline-check: $(MACRO_DEF)
 # Pin timing against the revision the chip closed to
 # Every pin of this design's chip view is compared at both corners with the
 # reference's, and may be worse for the chip by at most the tolerance. The
-# check is also run on a copy of the slow corner's table with one input's
-# setup 0.051 ns worse than the reference's, which must fail on that pin.
+# figures that are worse are listed in the integration notes, whose table
+# must be current. The check is also run on a copy of the slow corner's table
+# with one input's setup 0.051 ns worse than the reference's, which must fail
+# on that pin. Every part runs, and any failure fails the target at the end.
 REFERENCE ?= build/chip_view_eco1
 PIN_COMPARE_TOLERANCE := 0.05
+PIN_COMPARE_TABLE = $(TOP) pins worse than eco1
 PIN_COMPARE = $(PYTHON) scripts/pin_compare.py --tolerance $(PIN_COMPARE_TOLERANCE)
-.PHONY: pin-compare-check
-pin-compare-check: chip-view
+PIN_COMPARE_DOC = $(PIN_COMPARE) $(CHIP_VIEW) $(REFERENCE) --doc doc/integration.rst --table "$(PIN_COMPARE_TABLE)" \
+  --source "make pin-compare-doc DESIGN=$(TOP)"
+.PHONY: pin-compare-check pin-compare-doc pin-compare-reference
+pin-compare-reference:
 	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd ECO=eco1 chip-view
-	$(PIN_COMPARE) $(CHIP_VIEW) $(REFERENCE)
-	@mkdir -p $(BUILD)/pin_compare
-	@cp $(CHIP_VIEW)/chip_view_fast_pins.csv $(BUILD)/pin_compare/
-	@pin=$$($(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+
+pin-compare-doc: chip-view pin-compare-reference
+	$(PIN_COMPARE_DOC)
+
+pin-compare-check: chip-view pin-compare-reference
+	@status=0; \
+	$(PIN_COMPARE_DOC) --check || status=1; \
+	$(PIN_COMPARE) $(CHIP_VIEW) $(REFERENCE) || status=1; \
+	mkdir -p $(BUILD)/pin_compare; \
+	cp $(CHIP_VIEW)/chip_view_fast_pins.csv $(BUILD)/pin_compare/; \
+	pin=$$($(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
 	  setups = {row[0]: row[3] for row in csv.reader(open(sys.argv[2])) if row[1] == "input" and row[3] != "-"}; \
 	  row = next(row for row in rows if row[1] == "input" and row[0] in setups); \
 	  row[3] = "%.3f" % (float(setups[row[0]]) + 0.051); \
 	  csv.writer(open(sys.argv[3], "w"), lineterminator="\n").writerows(rows); print(row[0])' \
 	  $(CHIP_VIEW)/chip_view_slow_pins.csv $(REFERENCE)/chip_view_slow_pins.csv $(BUILD)/pin_compare/chip_view_slow_pins.csv) \
 	  || exit 1; \
-	$(PIN_COMPARE) $(BUILD)/pin_compare $(REFERENCE) > $(BUILD)/pin_compare/results.txt 2>&1; status=$$?; \
-	cat $(BUILD)/pin_compare/results.txt; \
-	if [ $$status -ne 0 ] && grep -qF "FAIL pin_compare slow setup $$pin: " $(BUILD)/pin_compare/results.txt; then \
+	$(PIN_COMPARE) $(BUILD)/pin_compare $(REFERENCE) > $(BUILD)/pin_compare/results.txt 2>&1; negative=$$?; \
+	if [ $$negative -ne 0 ] && grep -qF "FAIL pin_compare slow setup $$pin: " $(BUILD)/pin_compare/results.txt; then \
 	  echo "pass pin_compare: a view with one pin 0.051 ns worse fails"; \
-	else echo "FAIL pin_compare: a view with one pin 0.051 ns worse did not fail on $$pin"; exit 1; fi
+	else cat $(BUILD)/pin_compare/results.txt; echo "FAIL pin_compare: a view with one pin 0.051 ns worse did not fail on $$pin"; status=1; fi; \
+	exit $$status
 
 # Hand-off views of the routed block
 .PHONY: handoff

@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone,
 with concrete cases worked through it. A second reading added three cases on
 resets and the ring crossing (R2-1 to R2-3), and a reading of the signed-off
 block's constraints, flow and records before hand-off added four more (R3-1
-to R3-4). The review of the two-lane derivative added DR-15 to DR-17. Each
+to R3-4). The review of the two-lane derivative added DR-15 to DR-17, and that of the
+125 MHz speed grade DR-18 to DR-21. Each
 row gives the failing case, its severity, the fix now in the specification or
 the flow (or the reason for none) and the run that covers it. Bench runs are
 named by their plusargs.
@@ -207,6 +208,54 @@ named by their plusargs.
      - The specification gives the measured figures (583,141 um2 after the
        scan flop swap, 79.38 um, 58,900 cycles from START to the last beat).
      - ``d2-synth-1`` and the workload run
+   * - DR-18
+     - The grade was called a drop-in while it added a root buffer at every
+       clock pin and built a new ``clk`` tree. The port budgets count from
+       the mean clock arrival inside the macro, so its own sign-off never
+       sees a change of insertion delay, but the chip closed its paths to
+       eco1's pins. A root buffer on 1.0's ``ring_clk`` would move it about
+       0.11 ns later, and a new ``clk`` tree can move by 0.1 ns.
+     - serious
+     - A clock pin gets its tree's root beside it only where its load would
+       be over 0.025 pF (``clk``; not ``ring_clk``). A scripted stage on the
+       routed layout holds both clocks' mean arrivals within 0.05 ns of
+       eco1's and trims each pin towards eco1's figures.
+       ``scripts/pin_compare.py`` compares the grade's chip view with eco1's
+       pin by pin and fails on a pin worse for the chip by more than
+       0.05 ns. The pins left worse are listed in the integration notes.
+     - ``make pin-compare-check DESIGN=wheatear_dpd_125mhz``, with its
+       failing negative, in the grade's ``make signoff``; the mean arrivals
+       in sign-off's ``clocks`` figures
+   * - DR-19
+     - The plan read 1.0's class slacks less 0.695 ns as bounds and named
+       only the FMA and the accumulate. The derivative lost 1.08 ns on a
+       multiply between the global route's estimate and extraction, in the
+       band between B7's read registers and TX's pin edge where 1.0's lane
+       sits too.
+     - serious
+     - Every class under about 1.1 ns at first order is closed and recorded
+       at global route and from extracted parasitics, and setup repair runs
+       on extracted parasitics in the flow's ECO stage. A multiplier region
+       and a lighter band under TX were to be the first attempt if a class
+       fell short.
+     - the grade's run record, with the table of each class at global route
+       and after extraction
+   * - DR-20
+     - The plan left the constraints unchanged, so the grade would have timed
+       ``clk`` at 8.695 ns, or kept crossing bounds longer than one period
+       and scan budgets of 45% of 8.695 ns.
+     - serious
+     - The grade has its own functional constraints with the period set once
+       and the crossings' bounds (8.000 ns) and the scan ports' share
+       (3.6 ns) derived from it. The shift mode's constraints are shared.
+     - sign-off's ``sdc``, ``clocks`` and ``exceptions`` checks against the
+       locked 8.0 ns period, and the run record's exception figures
+   * - DR-21
+     - The plan gave no power or static drop at the new clock.
+     - minor
+     - The plan gives about 33.4 mW and 0.08% of drop, and the run record
+       the measured figures.
+     - sign-off's ``power`` and ``ir`` figures of the grade
 
 Two-lane derivative
 -------------------
@@ -220,3 +269,13 @@ in patches for the derivative's build and checks 1.0's final DEF at each
 derivative sign-off. DR-16 and DR-17 correct the plan's reasoning on the
 outline and its estimated figures. No RTL change has followed, since the
 whole testbench passes at two lanes.
+
+125 MHz speed grade
+-------------------
+
+The grade's plan was read against release 1.0's signed-off figures and the
+derivative's run record. Its three serious cases concern what the chip sees
+(DR-18), how the class slacks were estimated (DR-19) and the constraints
+(DR-20). No target of the requirements is relaxed, and no RTL change has been
+needed, since every class closed at 8.000 ns on the first layout of the
+grade's own flow.

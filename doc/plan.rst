@@ -851,3 +851,89 @@ The start's cells stay where they are: only the filler cells under a new
 buffer are taken out, and only the nets whose pins changed are routed again.
 The ECO's two revisions are ``wheatear_dpd_eco1`` and
 ``wheatear_dpd_2lane_eco1``; the macros keep their cell names.
+
+125 MHz speed grade
+-------------------
+
+``wheatear_dpd_125mhz`` is the engine of release 1.0 at one lane, closed at
+125 MHz (8.000 ns) for the same place in the chip as ``wheatear_dpd_eco1``.
+Its top instantiates ``wheatear_dpd`` as ``u_core`` with the same ports and
+no logic of its own, so that the grade has its own cell name. Every cycle
+count stays as it is, so an update of 105,984 cycles takes 847.9 us instead
+of 921.5 us. It is built with ``make <target> DESIGN=wheatear_dpd_125mhz``
+in ``build/wheatear_dpd_125mhz``. Releases 1.0 to 1.2 keep building to their
+released DEFs, which every sign-off of the grade checks.
+
+What stays the same: the RTL, the lanes and the cycle counts, ``ring_clk``
+and the scan shift at 40 ns, the uncertainty (0.26 ns setup, 0.05 ns hold),
+the 5% derates and the corners, the shift mode's constraints, and the
+outline, pins, pin order, macro places, guides and grid of 1.0. The port
+budgets are the chip's own delays outside the macro, so they stay in ns, and
+the macro's share of the period shrinks by 0.695 ns. The functional mode has
+its own constraints (``constraints/func_125mhz.sdc``), in which every figure
+that follows the period is derived from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside (ns)
+     - Inside (ns)
+   * - ``tx_*``, ``coef_*``
+     - ``clk``
+     - 3.5
+     - 4.24
+   * - ``fb_*``
+     - ``clk``
+     - 4.3
+     - 3.44
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 18
+     - 21.74
+   * - ``scan_in``, ``scan_out`` in shift
+     - both, 40 ns
+     - 18
+     - 21.74
+   * - ``scan_in``, ``scan_out`` in func (chains 0 to 6)
+     - ``clk``
+     - 3.6 (45% of 8.000)
+     - 4.14
+
+Both crossings between ``clk`` and ``ring_clk`` are bounded to one ``clk``
+period, 8.000 ns, and each reset path to 4 ns, as in 1.0.
+
+Ports and clock roots. The grade's flow takes the three causes that the
+pin-load ECO found into its own settings, so that the layout meets the pin
+loads of the section above without an ECO.
+
+* Every port gets a buffer (``sg13g2_buf_4``) beside its pin after global
+  placement, before any repair, and the buffer and the net from the pin are
+  held against change. Hold cells then go behind an input's buffer and ahead
+  of an output's.
+* A clock pin that drives only its tree's root, with a load over 0.025 pF,
+  gets that root moved beside it as an ``sg13g2_buf_16``, the buffer that the
+  clock bound holds (``clk``). A clock pin that also drives clock gates
+  (``ring_clk``) gets the global route's port buffer beside it, as in 1.0,
+  and no root of its own, so that its insertion delay stays as the chip knows
+  it.
+* Every input's load is measured at both corners after global routing and
+  again on the final layout, and the flow stops on a load over its bound.
+
+Pin timing. The chip closed its paths to the pin timing of
+``wheatear_dpd_eco1``, while the port budgets count from the mean clock
+arrival inside the macro, so the macro's own sign-off can't see a change of
+insertion delay. The grade holds the mean arrivals of both clocks within
+0.05 ns of eco1's (``clk`` 1.492 ns slow and 0.655 ns fast, ``ring_clk``
+0.716 and 0.293 ns, by sign-off), and compares its chip view with eco1's pin
+by pin: setup and hold at every input, and the latest and earliest clock to
+output at every output, at both corners. A pin that is worse for the chip by
+more than 0.05 ns fails the comparison and is listed in the integration notes
+for the chip to re-time. To get there, the flow's ECO stage on the routed
+layout puts one buffer between a clock pin and its root where the mean
+arrival is more than 0.02 ns early, and gives each pin that is worse than
+eco1's the delay-cell change behind or ahead of its buffer that brings it
+nearest, keeping 0.05 ns of hold slack and 0.3 ns of setup slack inside the
+block. Every register of a clock moves alike, so the clock's buffer changes
+no path inside the block.

@@ -43,13 +43,56 @@ proc net_pins {} {
   return $found
 }
 
-set before [net_pins]
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+proc instance_masters {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Only new and resized cells move: the rest are locked while the new ones
+# are legalized, and placed again after. Nets whose pins changed or moved
+# lose their wires and are routed again, and the fill goes back.
+proc route_changes {before masters reports} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set after [net_pins]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set net [$::block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+  puts "eco: $touched nets touched"
+  global_route -end_incremental
+
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc $reports/route_drc.rpt -droute_time_limit 3600 -verbose 1
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
 }
 
 # Repair
+set before [net_pins]
+set masters [instance_masters]
 remove_fillers
 global_route -start_incremental
 if {[llength [info procs clock_trim]]} {
@@ -58,46 +101,23 @@ if {[llength [info procs clock_trim]]} {
 repair_design
 repair_timing -setup -hold -setup_margin 0.1 -hold_margin 0.1
 if {[llength [info procs pin_trim]]} {
-  pin_trim $reports
+  pin_trim $reports 1
 }
-
-# Only new and resized cells move: the rest are locked while the new ones
-# are legalized, and placed again after.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Nets whose pins changed or moved lose their wires and are routed again.
-set after [net_pins]
-set touched 0
-dict for {name pins} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set net [$block findNet $name]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr touched
-}
-puts "eco: $touched nets touched"
-global_route -end_incremental
-
-# Route and fill
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -output_drc $reports/route_drc.rpt -droute_time_limit 3600 -verbose 1
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
+route_changes $before $masters $reports
 
 save_stage 6_eco/$design
 report_routed $reports
+
+# Second pin trim
+# The first round's new routes move a pin's figures by up to 0.05 ns, so a
+# design that trims its pins trims them once more on the extracted routes.
+if {[llength [info procs pin_trim]]} {
+  set before [net_pins]
+  set masters [instance_masters]
+  remove_fillers
+  global_route -start_incremental
+  pin_trim $reports 2
+  route_changes $before $masters $reports
+  save_stage 6_eco/$design
+  report_routed $reports
+}

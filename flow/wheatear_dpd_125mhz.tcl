@@ -233,6 +233,10 @@ set pin_trim_tolerance 0.02
 set pin_trim_hold_margin 0.05
 set pin_trim_setup_margin 0.3
 
+# Every trial cell and net gets a name of its own. A name that an undone
+# trial used can't be given again in the same session.
+set pin_trim_serial 0
+
 # How much worse than the reference a port is, beyond the tolerance, and
 # whether the flow's own slacks keep their margins
 proc pin_excess {port figures slacks} {
@@ -434,12 +438,12 @@ proc finish_change {undo} {
   }
 }
 
-proc pin_trim {folder} {
+proc pin_trim {folder round} {
   if {![info exists ::env(PIN_REFERENCE)] || $::env(PIN_REFERENCE) eq ""} {
     error "pin trim: no PIN_REFERENCE"
   }
   set ::pin_reference [read_pin_figures $::env(PIN_REFERENCE)]
-  set handle [open $folder/pin_trim.txt w]
+  set handle [open $folder/pin_trim_$round.txt w]
   puts $handle "port, worse than the reference beyond [format %.2f $::pin_trim_tolerance] ns before and after (ns), changes"
   set changed 0
   foreach port [pin_ports] {
@@ -452,11 +456,11 @@ proc pin_trim {folder} {
     set start $excess
     set done {}
 
-    # Up to three rounds, each keeping the best single change
-    for {set round 0} {$round < 3 && $excess > 0} {incr round} {
+    # Up to three passes, each keeping the best single change
+    for {set pass 0} {$pass < 3 && $excess > 0} {incr pass} {
       set best ""
       foreach change [trim_changes $port] {
-        set undo [apply_change $change pin_trim_[expr {$changed + 1}]]
+        set undo [apply_change $change pin_trim${round}_[incr ::pin_trim_serial]]
         lassign [pin_figures $port] trial_figures trial_slacks
         lassign [pin_excess $port $trial_figures $trial_slacks] trial_excess kept
         undo_change $undo
@@ -473,10 +477,10 @@ proc pin_trim {folder} {
         bypass { lappend done "[$target getName] taken out" }
         add { lappend done "$master added after [[[driver_of $target] getInst] getName]" }
       }
-      finish_change [apply_change $best pin_trim_$changed]
+      finish_change [apply_change $best pin_trim${round}_[incr ::pin_trim_serial]]
     }
     puts $handle [format "%-16s %7.3f %7.3f  %s" $port $start $excess [expr {[llength $done] ? [join $done "; "] : "none"}]]
   }
   close $handle
-  puts "pin trim: $changed changes ($folder/pin_trim.txt)"
+  puts "pin trim: round $round, $changed changes ($folder/pin_trim_$round.txt)"
 }

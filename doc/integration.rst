@@ -3122,7 +3122,7 @@ take it, the chip instantiates ``wheatear_dpd_125mhz`` in place of
 ``wheatear_dpd``, reads the grade's views (below) and times ``clk`` at
 8.000 ns. Nothing else about the pins changes: the port budgets stay in ns,
 and every input presents at most 0.0087 pF. Unless a row names another, the
-figures in this section come from the final database of commit ``@COMMIT@``
+figures in this section come from the final database of run ``g125-1`` at commit ``ea7e591``
 and its chip view (``make chip-view DESIGN=wheatear_dpd_125mhz``).
 
 The grade's flow holds both clocks' mean arrivals to eco1's. ``clk``'s tree

@@ -108,16 +108,19 @@ route_changes $before $masters $reports
 save_stage 6_eco/$design
 report_routed $reports
 
-# Second pin trim
-# The first round's new routes move a pin's figures by up to 0.05 ns, so a
-# design that trims its pins trims them once more on the extracted routes.
+# Later pin trims
+# Each round's new routes move a pin's figures by up to 0.05 ns, so a design
+# that trims its pins trims them twice more, each time on the extracted
+# routes of the round before.
 if {[llength [info procs pin_trim]]} {
-  set before [net_pins]
-  set masters [instance_masters]
-  remove_fillers
-  global_route -start_incremental
-  pin_trim $reports 2
-  route_changes $before $masters $reports
-  save_stage 6_eco/$design
-  report_routed $reports
+  foreach round {2 3} {
+    set before [net_pins]
+    set masters [instance_masters]
+    remove_fillers
+    global_route -start_incremental
+    pin_trim $reports $round
+    route_changes $before $masters $reports
+    save_stage 6_eco/$design
+    report_routed $reports
+  }
 }

@@ -222,10 +222,11 @@ proc clock_trim {folder} {
 # whose pin figures (flow/pin_figures.tcl) PIN_REFERENCE names. After the
 # ECO's repair, each pin that is worse for the chip by more than the
 # tolerance at either corner gets the one change, of those below, that
-# leaves it least worse: another delay cell in place of the hold cell behind
-# its input buffer, or that cell taken out, a buffer or delay cell added
-# there, and the same ahead of an output's buffer, or another size of that
-# buffer. A change must keep 0.05 ns of the flow's own hold slack and 0.3 ns
+# leaves it least worse: another size of its buffer beside the pin, another
+# delay cell in place of a hold cell behind an input's buffer, or that cell
+# taken out, a buffer or delay cell added there, and the same ahead of an
+# output's buffer. An input's buffer stays at most an sg13g2_buf_8, whose
+# input keeps the pin under its load bound. A change must keep 0.05 ns of the flow's own hold slack and 0.3 ns
 # of its setup slack. The flow's figures read within about 0.03 ns of the
 # chip view's, so the tolerance here is 0.03 ns under the chip's 0.05.
 source [file dirname [info script]]/pin_figures.tcl
@@ -337,7 +338,13 @@ proc trim_changes {port} {
     if {$buffer eq "" || ![string match *_pin_buffer* [[$buffer getInst] getName]]} {
       return {}
     }
-    set inner [[[$buffer getInst] findITerm X] getNet]
+    set buffer [$buffer getInst]
+    foreach other {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} {
+      if {$other ne [[$buffer getMaster] getName]} {
+        lappend changes [list swap $buffer $other]
+      }
+    }
+    set inner [[$buffer findITerm X] getNet]
     set chain [cell_chain $inner]
   } else {
     set driver [driver_of $net]

@@ -3203,68 +3203,68 @@ The rules for reading the views are those given for 1.0 above.
      - Capacitance, fast
    * - ``tx_tdata``, ``tx_tvalid``
      - ``clk``
-     - 1.381
-     - 0.968
-     - 0.494
-     - 0.418
-     - 0.0064
-     - 0.0064
+     - 1.192
+     - 0.991
+     - 0.431
+     - 0.428
+     - 0.0112
+     - 0.0119
    * - ``fb_tdata``, ``fb_tvalid``
      - ``clk``
-     - 1.152
-     - 0.992
-     - 0.392
-     - 0.412
-     - 0.0062
-     - 0.0063
+     - 1.126
+     - 0.944
+     - 0.382
+     - 0.401
+     - 0.0103
+     - 0.0112
    * - ``coef_tready``
      - ``clk``
-     - 0.793
-     - 0.614
+     - 0.792
+     - 0.615
      - 0.269
-     - 0.309
+     - 0.310
      - 0.0067
      - 0.0067
    * - ``rst_n``
      - ``clk``
-     - -0.900
+     - -0.911
      - -
-     - -0.402
+     - -0.405
      - -
      - 0.0067
      - 0.0067
    * - ``scan_in[6:0]``
      - ``clk``
-     - -0.437
-     - 1.015
-     - -0.231
-     - 0.453
-     - 0.0067
-     - 0.0067
+     - -0.503
+     - 0.987
+     - -0.258
+     - 0.425
+     - 0.0107
+     - 0.0116
    * - ``ring_in_data``, ``ring_in_valid``
      - ``ring_clk``
-     - 1.493
-     - 0.298
-     - 0.567
-     - 0.119
-     - 0.0069
-     - 0.0069
+     - 1.487
+     - 0.240
+     - 0.565
+     - 0.090
+     - 0.0107
+     - 0.0115
    * - ``ring_rst_n``
      - ``ring_clk``
-     - 0.120
+     - 0.095
      - -
-     - 0.053
+     - 0.045
      - -
-     - 0.0087
      - 0.0083
+     - 0.0080
    * - ``scan_in[7]``
      - ``ring_clk``
-     - 0.123
-     - 0.100
-     - 0.047
-     - 0.038
-     - 0.0065
-     - 0.0065
+     - 0.005
+     - 0.207
+     - -0.003
+     - 0.083
+     - 0.0053
+     - 0.0052
    * - ``scan_en``
      - -
      - -
@@ -3295,52 +3295,52 @@ The rules for reading the views are those given for 1.0 above.
      - Capacitance, fast
    * - ``tx_tready``
      - ``clk``
-     - 2.650
-     - 2.569
-     - 1.057
-     - 1.030
-     - 0.0008
-     - 0.0006
+     - 2.707
+     - 2.622
+     - 1.075
+     - 1.046
+     - 0.0011
+     - 0.0009
    * - ``fb_tready``
      - ``clk``
-     - 2.235
-     - 2.210
-     - 0.940
-     - 0.931
+     - 2.227
+     - 2.203
+     - 0.937
+     - 0.929
      - 0.0014
      - 0.0011
    * - ``coef_tdata``, ``coef_tvalid``, ``coef_tlast``
      - ``clk``
-     - 2.281
-     - 2.126
+     - 2.282
+     - 2.128
      - 0.959
      - 0.895
      - 0.0041
      - 0.0032
    * - ``scan_out[6:0]``
      - ``clk``
-     - 3.278
-     - 2.459
+     - 3.279
+     - 2.438
      - 1.296
-     - 0.989
-     - 0.0016
+     - 0.975
+     - 0.0017
      - 0.0013
    * - ``ring_out_data``, ``ring_out_valid``
      - ``ring_clk``
-     - 1.834
-     - 1.499
-     - 0.686
-     - 0.585
+     - 1.789
+     - 1.551
+     - 0.682
+     - 0.597
      - 0.0015
      - 0.0012
    * - ``scan_out[7]``
      - ``ring_clk``
-     - 1.688
-     - 1.625
-     - 0.640
-     - 0.619
-     - 0.0016
+     - 1.727
+     - 1.637
+     - 0.659
+     - 0.627
      - 0.0013
+     - 0.0010
 
 .. list-table:: Clock pins, pF
    :header-rows: 1
@@ -3353,7 +3353,7 @@ The rules for reading the views are those given for 1.0 above.
      - 0.0059
    * - ``ring_clk``
      - 0.0084
-     - 0.0081
+     - 0.0080
 
 .. wheatear_dpd_125mhz pin timing end
 
@@ -3381,60 +3381,36 @@ than eco1's, or better.
      - This macro
      - Reference
      - Worse by
-   * - ``coef_tdata[2]``
-     - slow
-     - earliest output
-     - 2.128
-     - 2.182
-     - 0.054
    * - ``fb_tvalid``
      - slow
      - setup
-     - 1.152
+     - 1.126
      - 1.068
-     - 0.084
-   * - ``ring_in_data[4]``
-     - slow
+     - 0.058
+   * - ``scan_in[0]``
+     - fast
      - hold
-     - 0.298
-     - 0.209
-     - 0.089
-   * - ``ring_rst_n``
-     - slow
-     - setup
-     - 0.120
-     - 0.057
-     - 0.063
+     - 0.425
+     - 0.373
+     - 0.052
    * - ``scan_in[0]``
      - slow
-     - setup
-     - -0.494
-     - -0.610
-     - 0.116
-   * - ``scan_in[2]``
-     - fast
      - hold
-     - 0.415
-     - 0.363
-     - 0.052
-   * - ``scan_in[3]``
-     - fast
-     - hold
-     - 0.453
-     - 0.366
+     - 0.987
+     - 0.900
      - 0.087
    * - ``scan_in[3]``
+     - fast
+     - hold
+     - 0.421
+     - 0.366
+     - 0.055
+   * - ``scan_in[3]``
      - slow
      - hold
-     - 1.015
+     - 0.933
      - 0.873
-     - 0.142
-   * - ``scan_in[7]``
-     - slow
-     - setup
-     - 0.123
-     - 0.025
-     - 0.098
+     - 0.060
    * - ``scan_out[0]``
      - fast
      - latest output
@@ -3456,147 +3432,111 @@ than eco1's, or better.
    * - ``scan_out[6]``
      - fast
      - latest output
-     - 1.014
+     - 1.012
      - 0.931
-     - 0.083
+     - 0.081
    * - ``scan_out[6]``
      - slow
      - latest output
-     - 2.536
+     - 2.531
      - 2.393
-     - 0.143
+     - 0.138
    * - ``tx_tdata[13]``
      - slow
      - setup
-     - -0.271
+     - -0.281
      - -0.334
-     - 0.063
-   * - ``tx_tdata[14]``
-     - fast
-     - hold
-     - 0.338
-     - 0.285
      - 0.053
-   * - ``tx_tdata[14]``
-     - slow
-     - hold
-     - 0.772
-     - 0.670
-     - 0.102
    * - ``tx_tdata[15]``
      - slow
      - setup
-     - -0.434
+     - -0.467
      - -0.534
-     - 0.100
+     - 0.067
    * - ``tx_tdata[17]``
      - slow
      - hold
-     - 0.965
+     - 0.943
      - 0.865
-     - 0.100
+     - 0.078
    * - ``tx_tdata[18]``
      - slow
      - hold
-     - 0.934
+     - 0.933
      - 0.875
-     - 0.059
+     - 0.058
    * - ``tx_tdata[1]``
      - slow
      - setup
-     - -0.471
+     - -0.466
      - -0.526
-     - 0.055
+     - 0.060
    * - ``tx_tdata[20]``
      - slow
      - hold
-     - 0.954
+     - 0.933
      - 0.878
-     - 0.076
-   * - ``tx_tdata[22]``
+     - 0.055
+   * - ``tx_tdata[26]``
      - slow
      - hold
-     - 0.968
-     - 0.876
-     - 0.092
-   * - ``tx_tdata[23]``
-     - slow
-     - hold
-     - 0.959
-     - 0.881
-     - 0.078
-   * - ``tx_tdata[24]``
-     - slow
-     - hold
-     - 0.965
-     - 0.868
-     - 0.097
-   * - ``tx_tdata[25]``
-     - slow
-     - hold
-     - 0.955
-     - 0.846
-     - 0.109
+     - 0.938
+     - 0.884
+     - 0.054
    * - ``tx_tdata[27]``
      - slow
      - hold
-     - 0.941
+     - 0.936
      - 0.872
-     - 0.069
-   * - ``tx_tdata[28]``
+     - 0.064
+   * - ``tx_tdata[2]``
+     - slow
+     - setup
+     - -0.561
+     - -0.619
+     - 0.058
+   * - ``tx_tdata[30]``
      - slow
      - hold
-     - 0.925
-     - 0.844
-     - 0.081
-   * - ``tx_tdata[29]``
-     - slow
-     - hold
-     - 0.918
-     - 0.862
-     - 0.056
-   * - ``tx_tdata[31]``
-     - slow
-     - hold
-     - 0.917
-     - 0.837
-     - 0.080
-   * - ``tx_tdata[5]``
-     - fast
-     - hold
-     - 0.344
-     - 0.290
-     - 0.054
+     - 0.920
+     - 0.869
+     - 0.051
    * - ``tx_tdata[5]``
      - slow
      - hold
-     - 0.790
+     - 0.750
      - 0.681
-     - 0.109
+     - 0.069
    * - ``tx_tdata[6]``
      - slow
      - setup
-     - -0.472
+     - -0.470
      - -0.552
-     - 0.080
-   * - ``tx_tdata[7]``
-     - slow
-     - setup
-     - -0.278
-     - -0.354
-     - 0.076
+     - 0.082
+   * - ``tx_tvalid``
+     - fast
+     - hold
+     - 0.428
+     - 0.349
+     - 0.079
    * - ``tx_tvalid``
      - fast
      - setup
-     - 0.494
+     - 0.431
      - 0.323
-     - 0.171
+     - 0.108
+   * - ``tx_tvalid``
+     - slow
+     - hold
+     - 0.991
+     - 0.816
+     - 0.175
    * - ``tx_tvalid``
      - slow
      - setup
-     - 1.381
+     - 1.192
      - 0.887
-     - 0.494
+     - 0.305
 
 .. wheatear_dpd_125mhz pins worse than eco1 end
 

@@ -3121,9 +3121,10 @@ same ports, outline, pins and pin order, under a cell name of its own. To
 take it, the chip instantiates ``wheatear_dpd_125mhz`` in place of
 ``wheatear_dpd``, reads the grade's views (below) and times ``clk`` at
 8.000 ns. Nothing else about the pins changes: the port budgets stay in ns,
-and every input presents at most 0.0087 pF. Unless a row names another, the
-figures in this section come from the final database of run ``g125-1`` at commit ``ea7e591``
-and its chip view (``make chip-view DESIGN=wheatear_dpd_125mhz``).
+and every input presents at most 0.0119 pF. Unless a row names another, the
+figures in this section come from the final database of run ``g125-1`` at
+commit ``c26e489`` and its chip view (``make chip-view
+DESIGN=wheatear_dpd_125mhz``).
 
 The grade's flow holds both clocks' mean arrivals to eco1's. ``clk``'s tree
 root stands beside the pin, and one ``sg13g2_buf_2`` between the pin and the
@@ -3144,32 +3145,38 @@ moves alike.
      - slow
      - 1.240 ns
      - 1.443 ns
-     - 1.729 ns
-     - 0.769 to 0.989 ns
+     - 1.726 ns
+     - 0.769 to 0.988 ns
      - 1.447 ns
    * - ``clk``
      - fast
      - 0.518 ns
      - 0.618 ns
-     - 0.734 ns
-     - 0.357 to 0.436 ns
+     - 0.736 ns
+     - 0.358 to 0.436 ns
      - 0.597 ns
    * - ``ring_clk``
      - slow
-     - 0.649 ns
-     - 0.702 ns
-     - 0.754 ns
+     - 0.650 ns
+     - 0.703 ns
+     - 0.755 ns
      -
      - 0.714 ns
    * - ``ring_clk``
      - fast
      - 0.257 ns
      - 0.282 ns
-     - 0.305 ns
+     - 0.306 ns
      -
      - 0.287 ns
 
-The SRAMs lead the register mean by 0.45 to 0.67 ns at the slow corner.
+The table gives the flow's own extraction, as the eco1 section does.
+Sign-off's mean arrivals of ``clk`` are 1.498 and 0.673 ns, against eco1's
+1.492 and 0.655 ns, and of ``ring_clk`` 0.703 and 0.288 ns, against 0.716
+and 0.293 ns (run ``g125-signoff-2``). The SRAMs lead the register mean by
+0.46 to 0.67 ns at the slow corner. Power at the workload is 33.55 mW at the typical corner, against eco1's
+30.69 mW, and the static drop 0.082% of the supply (run
+``g125-signoff-2``).
 
 Views
 ~~~~~

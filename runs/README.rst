@@ -323,36 +323,6 @@ of each run follows the table.
      - none
      - drc and lvs pass on both
      - 644,288, 644,491
-   * - ``g125-plain-1``
-     - ``ea7e591``
-     - final layout of the 125 MHz grade with 1.0's flow (no port buffers,
-       clock root or trims), 8.000 ns
-     - +0.515 (flow's extraction; +0.810 at global route)
-     - 0
-     - +0.130 (fast)
-     - none
-     - not run
-     - 538,998
-   * - ``g125-1``
-     - ``ea7e591``
-     - final layout of the 125 MHz grade with its own flow, 8.000 ns
-     - +0.424 (flow's extraction; +0.722 at global route)
-     - 0
-     - +0.106 (fast)
-     - none
-     - not run
-     - 543,424
-   * - ``g125-signoff-1``
-     - ``ea7e591``
-     - ``make signoff DESIGN=wheatear_dpd_125mhz SIGNOFF_FLAGS=--record``,
-       ``SIGNOFF OPEN`` (``frozen`` open, a ``tool:`` row), own checks passed
-       but the pin comparison
-     - +0.477
-     - 0
-     - +0.097 (fast)
-     - none
-     - drc and lvs pass
-     - 543,424
 
    * - ``eco1-release-1``
      - ``15481c0``
@@ -409,14 +379,14 @@ of each run follows the table.
      - not run
      - 538,998
    * - ``g125-1``
-     - ``ea7e591``
+     - ``c26e489``
      - final layout of the 125 MHz grade with its own flow, 8.000 ns
      - +0.424 (flow's extraction; +0.722 at global route)
      - 0
-     - +0.106 (fast)
+     - +0.130 (fast)
      - none
      - not run
-     - 543,424
+     - 543,533
    * - ``g125-signoff-1``
      - ``ea7e591``
      - ``make signoff DESIGN=wheatear_dpd_125mhz SIGNOFF_FLAGS=--record``,
@@ -428,10 +398,20 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 543,424
+   * - ``g125-signoff-2``
+     - ``1fb3e39``
+     - the same on ``g125-1``, ``SIGNOFF OPEN`` (``frozen`` open, a
+       ``tool:`` row), own checks passed but the pin comparison (26 figures)
+     - +0.476
+     - 0
+     - +0.120 (fast)
+     - none
+     - drc and lvs pass
+     - 543,533
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
-``d2-signoff-6`` for their ``eco1`` revisions, and of ``g125-signoff-1``
+``d2-signoff-6`` for their ``eco1`` revisions, and of ``g125-signoff-2``
 for the 125 MHz grade, written by the sign-off
 command's ``--record``, which later runs compare against. ``d2-signoff-4``
 wrote the same 17 values as ``d2-signoff-2``, and ``signoff-8`` and
@@ -456,4 +436,4 @@ Records:
 - Release 1.2 in `Releases <release.rst>`_ (``eco1-release-1``,
   ``d2-eco1-release-1``, ``signoff-9``, ``d2-signoff-7``)
 - `125 MHz speed grade <speed_grade.rst>`_ (``g125-plain-1``, ``g125-1``,
-  ``g125-chip-view-1``, ``g125-signoff-1``)
+  ``g125-chip-view-1``, ``g125-signoff-1``, ``g125-signoff-2``)

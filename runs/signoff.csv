@@ -20,20 +20,20 @@ wheatear_dpd_125mhz,bench_build_cycles,77837
 wheatear_dpd_125mhz,bench_lanes,1
 wheatear_dpd_125mhz,bench_update_cycles,105985
 wheatear_dpd_125mhz,build_cycles_per_term,512.086
-wheatear_dpd_125mhz,cell_area_um2,543424
+wheatear_dpd_125mhz,cell_area_um2,543533
 wheatear_dpd_125mhz,core_area_um2,2.53328e+06
 wheatear_dpd_125mhz,die_area_um2,2.59081e+06
 wheatear_dpd_125mhz,excepted_endpoints,23004
 wheatear_dpd_125mhz,exceptions,19
-wheatear_dpd_125mhz,hold_slack_ns,0.097375
+wheatear_dpd_125mhz,hold_slack_ns,0.120403
 wheatear_dpd_125mhz,max_delays_ns,80.695
 wheatear_dpd_125mhz,period_ns,8
-wheatear_dpd_125mhz,power_mw,33.5366
-wheatear_dpd_125mhz,setup_slack_ns,0.476766
+wheatear_dpd_125mhz,power_mw,33.5451
+wheatear_dpd_125mhz,setup_slack_ns,0.476438
 wheatear_dpd_125mhz,synth_cells,29561
 wheatear_dpd_125mhz,timed_endpoints,27149
 wheatear_dpd_125mhz,update_time_us,847.88
-wheatear_dpd_125mhz,wire_length_um,1.91361e+06
+wheatear_dpd_125mhz,wire_length_um,1.91368e+06
 wheatear_dpd_2lane,bench_build_cycles,38927
 wheatear_dpd_2lane,bench_lanes,2
 wheatear_dpd_2lane,bench_update_cycles,58900

@@ -193,8 +193,8 @@ Mean arrival at the registers, ns, slow and fast.
      - ``g125-signoff-2``
 
 The tree builder's insertion delay moved by 0.15 ns at the slow corner
-between layouts that differ only in placement, so no setting of the tree
-could hold it. The ECO stage therefore measures both clocks on the routed
+between layouts that differ only in placement, and no setting of the tree
+builder was tried to hold it. The ECO stage therefore measures both clocks on the routed
 layout and puts one buffer of the size that fits best between a pin and its
 root where the mean is more than 0.02 ns early: an ``sg13g2_buf_2`` on
 ``clk`` in ``g125-1`` (+0.140 ns slow, +0.059 ns fast). Every register and
@@ -205,11 +205,12 @@ Pin timing against eco1
 
 ``make pin-compare-check`` compares the grade's chip view with eco1's at
 every pin and corner: setup at 86 inputs, hold at 84 of them, and the
-latest and earliest output at 53 outputs, 552 figures in all. The ECO stage trims the
-pins towards eco1's figures (``flow/pin_figures.tcl`` gives the flow's own
-pin figures; on the final layout their differences from eco1's are those of
-the chip views to within 0.01 ns for most pins and 0.04 ns in the mean
-square). For each pin worse than eco1's by more than 0.02 ns it tries
+latest and earliest output at 53 outputs, 552 figures in all. The ECO
+stage trims the pins towards eco1's figures. ``flow/pin_figures.tcl`` gives
+the flow's own pin figures; on the layout of ``g125-signoff-1`` their
+differences from eco1's matched those of the chip views to within 0.01 ns
+for most pins, and ``scan_in[7]``'s by 0.7 ns, where the flat layout and the
+views time different paths. For each pin worse than eco1's by more than 0.02 ns it tries
 another size of the buffer beside the pin, another size or kind of a hold
 cell behind an input's buffer, or takes it out, adds a buffer or delay cell,
 and the same ahead of an output's buffer, and keeps the change that leaves

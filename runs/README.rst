@@ -408,6 +408,28 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 543,533
+   * - ``g125-release-1``
+     - ``518721e``
+     - ``signoff run --release`` of ``wheatear_dpd_125mhz`` for release 1.3,
+       ``SIGNOFF FAIL`` on ``frozen`` alone (a ``tool:`` row, which release
+       mode doesn't allow)
+     - +0.476
+     - 0
+     - +0.120 (fast)
+     - none
+     - drc and lvs pass
+     - 543,533
+   * - ``g125-signoff-3``
+     - ``518721e``
+     - ``make signoff DESIGN=wheatear_dpd_125mhz`` from a clean clone of
+       ``v1.3``, ``SIGNOFF OPEN`` as ``g125-signoff-2``, same DEFs and
+       figures
+     - +0.476
+     - 0
+     - +0.120 (fast)
+     - none
+     - drc and lvs pass
+     - 543,533
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
@@ -437,3 +459,5 @@ Records:
   ``d2-eco1-release-1``, ``signoff-9``, ``d2-signoff-7``)
 - `125 MHz speed grade <speed_grade.rst>`_ (``g125-plain-1``, ``g125-1``,
   ``g125-chip-view-1``, ``g125-signoff-1``, ``g125-signoff-2``)
+- Release 1.3 in `Releases <release.rst>`_ (``g125-release-1``,
+  ``g125-signoff-3``)

@@ -1,6 +1,92 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the commit tagged ``v1.3``, ``518721e``. It adds the 125 MHz
+speed grade of the one-lane macro, ``wheatear_dpd_125mhz`` (final DEF MD5
+``0c8f84be589cbffd29493bb1d7dd0c31``), for the place of
+``wheatear_dpd_eco1``. The four revisions of release 1.2 stay as they were
+and rebuild to their released DEFs; the grade's sign-off checks 1.0's
+(``1dbf459aadbc180d575b48cd4e849ff0``) and 1.0 eco1's
+(``f4878343fce2dcff60aacba2d96bd603``), and the derivative's and its eco1's
+were rebuilt to theirs after the last change to the shared ECO script. Since
+1.2 the project gained the grade's top, design description, functional
+constraints, layout settings and sign-off configuration, the ports' buffers,
+clock root and pin load checks of its flow, the clock and pin trims of its
+ECO stage with the pin figures of a reference layout, the pin-by-pin
+comparison of chip views, the outline and pin comparison that stands in for
+sign-off's ``frozen`` check, the specification's section, the design review's
+DR-18 to DR-21, the integration notes' section and the run record (125 MHz
+speed grade). No RTL changed. The figures of the README come from
+``g125-signoff-2`` at ``1fb3e39``, whose layout is that of the tag.
+
+Release run on the tagged commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``g125-release-1`` ran on the build of ``g125-signoff-2``, and its report
+gives ``release: true`` with nothing left unrun.
+
+.. code-block:: text
+
+   g125-release-1: signoff run signoff/wheatear_dpd_125mhz.toml --release (9 min 8 s)
+   ERROR frozen       0 of 1 items passed, 141 s
+           error run: yosys exited with 1: ERROR: Module `wheatear_dpd_125mhz' not found! [open: tool: ...]
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL wheatear_dpd_125mhz (not signed off): 30 passed; failed: frozen; not applicable: rebuilt, levels, faults
+
+Every check passed but ``frozen``. In release mode no item may stay open,
+so the ``tool:`` row of ``tb/pending`` does not carry it, and the verdict is
+``SIGNOFF FAIL``. The check reads its start, 1.0's final DEF, under the
+grade's cell name and stops before it compares anything; ``make
+frozen-outline-check`` compares the die area, rows, ports, pins and pin
+order with that DEF in its place and passes. The grade is therefore
+released with this item open and not signed off by the sign-off command.
+
+Figures compared before the tag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the README's status and its grade column, the integration
+notes' grade section and the run record was compared with the reports of
+``g125-signoff-2``, the final layout's own reports and both chip views. The
+notes' clock table gives the flow's extraction, as eco1's section does,
+while the README gives sign-off's mean arrivals, so the notes now give both.
+The run record claimed that no tree setting could hold the insertion delay,
+which was not tried, and gave the flow's pin figures' match to the chip
+views from another layout; both were corrected before the tag.
+
+Clean clone of v1.3
+~~~~~~~~~~~~~~~~~~~
+
+``g125-signoff-3``: ``make signoff DESIGN=wheatear_dpd_125mhz`` in a clone of
+``v1.3`` with no build folder and an empty home folder (32 min 44 s). It
+rebuilt 1.0 and 1.0 eco1 and found their released MD5s, built the grade to
+the DEF of ``g125-1`` and signed it off with the figures of
+``g125-signoff-2``:
+
+.. code-block:: text
+
+   pass release-def: wheatear_dpd rebuilds to its released DEF, and the changed copy fails
+   pass release-def: wheatear_dpd_eco1 rebuilds to its released DEF, and the changed copy fails
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN wheatear_dpd_125mhz (not signed off): 29 passed; open: frozen; not applicable: lock, rebuilt, levels, faults
+   pass frozen_outline: ... keeps the units, die area, 379 rows and 145 pins ... of build/flow/final/wheatear_dpd.def
+   pass pin_load: all 12 input groups and clock pins within their bounds at both corners
+   pass pin_compare: the wheatear_dpd_125mhz pins worse than eco1 table in doc/integration.rst lists the 26 worse figures
+   FAIL pin_compare: 26 of 552 figures worse than build/chip_view_eco1 by more than 0.05 ns
+   pass pin_compare: a view with one pin 0.051 ns worse fails
+
+The final DEFs' MD5s were ``1dbf459aadbc180d575b48cd4e849ff0`` (1.0),
+``f4878343fce2dcff60aacba2d96bd603`` (1.0 eco1) and
+``0c8f84be589cbffd29493bb1d7dd0c31`` (the grade), those of the README. The
+lock check was not applicable in the clone, which lies outside the project's
+parent folder; it passed in ``g125-signoff-2`` and ``g125-release-1``. Every
+own check passed but the pin comparison, so the target ended with an error,
+as in ``g125-signoff-2``.
+
 Release 1.2
 -----------
 

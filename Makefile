@@ -32,6 +32,13 @@ ECO ?=
 ECO_SUFFIX := $(if $(ECO),_$(ECO))
 CONFIG := signoff/$(TOP)$(ECO_SUFFIX).toml
 
+# An ECO that changes the logic brings a design description of its own, whose
+# RTL (a patched copy) its layout is checked against, and names the layout it
+# is made on. eco2 is the power recovery ECO on eco1.
+ECO_DESIGN := $(if $(wildcard designs/$(TOP)$(ECO_SUFFIX).json),$(TOP)$(ECO_SUFFIX))
+CHECK_RTL_FILES := $(if $(ECO_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(ECO_DESIGN).json"))["files"]))'),$(RTL_FILES))
+ECO_BASE_eco2 := eco1
+
 # stage results, shared by the make includes
 SYNTH_DIR := $(FLOW)/1_synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -65,6 +72,21 @@ $(1): $(2) FORCE
 	@{ echo '$(3)'; sha256sum $(2); } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
 endef
+
+# eco2's RTL: a copy of rtl/ with eco/eco2.patch applied, which eco2's design
+# descriptions name (designs/*_eco2.json). The released RTL is not changed.
+ECO2_RTL := build/eco2/rtl
+ECO2_RTL_FILES := $(patsubst rtl/%,$(ECO2_RTL)/%,$(wildcard rtl/*.sv)) $(ECO2_RTL)/dpd_terms.sv $(ECO2_RTL)/dpd_build_mask.sv
+$(eval $(call content_stamp,build/eco2/rtl.sha,$(wildcard rtl/*.sv) eco/eco2.patch,))
+
+$(ECO2_RTL_FILES) &: build/eco2/rtl.sha
+	rm -rf $(ECO2_RTL)
+	mkdir -p $(ECO2_RTL)
+	cp rtl/*.sv $(ECO2_RTL)/
+	patch -p1 -s -d $(dir $(ECO2_RTL)) < eco/eco2.patch
+
+.PHONY: eco2-rtl
+eco2-rtl: $(ECO2_RTL_FILES)
 
 include $(sort $(wildcard tools/*.mk))
 
@@ -219,10 +241,10 @@ frozen-outline-check: $(MACRO_DEF)
 # on that pin. Every part runs, and any failure fails the target at the end.
 REFERENCE ?= build/chip_view_eco1
 PIN_COMPARE_TOLERANCE := 0.05
-PIN_COMPARE_TABLE = $(TOP) pins worse than eco1
+PIN_COMPARE_TABLE = $(TOP)$(ECO_SUFFIX) pins worse than eco1
 PIN_COMPARE = $(PYTHON) scripts/pin_compare.py --tolerance $(PIN_COMPARE_TOLERANCE)
 PIN_COMPARE_DOC = $(PIN_COMPARE) $(CHIP_VIEW) $(REFERENCE) --doc doc/integration.rst --table "$(PIN_COMPARE_TABLE)" \
-  --source "make pin-compare-doc DESIGN=$(TOP)"
+  --source "make pin-compare-doc$(if $(filter-out wheatear_dpd,$(TOP)), DESIGN=$(TOP))$(if $(ECO), ECO=$(ECO))"
 .PHONY: pin-compare-check pin-compare-doc pin-compare-reference
 pin-compare-reference:
 	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd ECO=eco1 chip-view

@@ -1,0 +1,7 @@
+# eco2's RTL at two lanes, for simulation only
+
+LANES := 2
+TOP := wheatear_dpd_2lane
+BUILD := build/wheatear_dpd_2lane_eco2
+DESIGN_JSON := designs/wheatear_dpd_2lane_eco2.json
+SYNTH_PARAMETERS :=

@@ -21,4 +21,15 @@ if {[info exists ::env(NO_GRID)] && $::env(NO_GRID)} {
     }
   }
 }
-save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}] $::env(PNG)
+# KEEP_NETS=PATTERN keeps the wires of the signal nets that it matches alone
+if {[info exists ::env(KEEP_NETS)]} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![string match $::env(KEEP_NETS) [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# AREA="x0 y0 x1 y1" in um draws that part alone
+set area [expr {[info exists ::env(AREA)] ? [list -area $::env(AREA)] : {}}]
+save_image {*}$area -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 800}] $::env(PNG)

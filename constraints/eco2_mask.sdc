@@ -1,0 +1,17 @@
+# eco2's mask logic alone, between the sequencer and the memory enable gates
+
+# clock
+create_clock -name clk -period 8.695
+set_clock_uncertainty -setup 0.26 [get_clocks clk]
+
+# The inputs come from the state and base registers, whose clock arrives
+# about 0.57 ns after the memories' and whose outputs settle about 0.75 ns
+# later. Each output goes on through a wire to its memory and an enable gate
+# (about 0.6 ns) to a macro pin with 0.51 ns of setup, and keeps the released
+# worst slack of 0.697 ns in hand.
+set_driving_cell -lib_cell sg13g2_sdfrbpq_1 -pin Q [all_inputs]
+set_input_delay -clock clk 1.32 [all_inputs]
+set_output_delay -clock clk 1.81 [all_outputs]
+
+# wire to the farthest memory
+set_load 0.11 [all_outputs]

@@ -96,7 +96,7 @@ four-state: $(DFT_NETLIST_STEP)
 	$(call dft_run,$(DFT_FOUR)/netlist.log,$(DFT_FOUR)/results.txt,four-state netlist,\
 	  $(DFT_POPPY) $(DFT_CELLS) $(DFT_SRAM) $(NETLIST) tests/dft/four_state_tb.sv)
 	$(call dft_run,$(DFT_FOUR)/rtl.log,$(DFT_FOUR)/results.txt,four-state rtl,\
-	  $(DFT_POPPY) +label=rtl $(DFT_CELLS) $(DFT_SRAM) $(RTL_FILES) tests/dft/four_state_tb.sv)
+	  $(DFT_POPPY) +label=rtl $(DFT_CELLS) $(DFT_SRAM) $(CHECK_RTL_FILES) tests/dft/four_state_tb.sv)
 	$(call dft_summary,$(DFT_FOUR)/results.txt)
 
 # Layout figures

@@ -68,10 +68,10 @@ define strip_scan_out
 	  $(1) $(2)
 endef
 
-# $(call scan_out_ref,DIR): the reference without scan_out
+# $(call scan_out_ref,DIR[,RTL_FILES]): the reference without scan_out
 define scan_out_ref
 	gatesyn ref --top $(TOP) $(addprefix -G ,$(SYNTH_PARAMETERS)) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+	  --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(or $(2),$(RTL_FILES)) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
@@ -92,15 +92,16 @@ $(EQUIV_PLACE_DIR)/passed: $(EQUIV_PLACE_DIR)/inputs.sha
 	touch $@
 
 # Final netlist, as the hand-off view gives it: clock tree, repair, routing,
-# antenna diodes and the ECO all in, fill left out. With ECO=NAME, that ECO's.
+# antenna diodes and the ECO all in, fill left out. With ECO=NAME, that ECO's,
+# against that ECO's RTL.
 EQUIV_FINAL_NETLIST := $(HANDOFF)/$(TOP).v
 EQUIV_FINAL_DIR := $(FLOW)/equiv_final$(ECO_SUFFIX)
-$(eval $(call content_stamp,$(EQUIV_FINAL_DIR)/inputs.sha,$(EQUIV_FINAL_NETLIST) $(RTL_FILES) tools/equiv.mk,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
+$(eval $(call content_stamp,$(EQUIV_FINAL_DIR)/inputs.sha,$(EQUIV_FINAL_NETLIST) $(CHECK_RTL_FILES) tools/equiv.mk,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
 
 $(EQUIV_FINAL_DIR)/passed: $(EQUIV_FINAL_DIR)/inputs.sha
 	rm -rf $(EQUIV_FINAL_DIR)/in $@
 	mkdir -p $(EQUIV_FINAL_DIR)/in
-	$(call scan_out_ref,$(EQUIV_FINAL_DIR))
+	$(call scan_out_ref,$(EQUIV_FINAL_DIR),$(CHECK_RTL_FILES))
 	$(call strip_scan_out,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR)/in/net.v)
 	$(call equiv_job,$(EQUIV_FINAL_DIR),)
 	$(call equiv_run,$(EQUIV_FINAL_DIR))
@@ -126,6 +127,51 @@ $(EQUIV_BAD_DIR)/failed: $(EQUIV_FINAL_DIR)/passed
 	  if [ $$status -ne 1 ]; then echo "FAIL: no verdict on the changed netlist (exit $$status)"; exit 1; fi; \
 	  echo "pass: the changed netlist fails (exit $$status)"
 	touch $@
+
+# An ECO of the logic: its final netlist is proved equal to the synthesis
+# netlist of its patched RTL, scan outputs taken off both, and the netlist of
+# the layout that it was made on must fail against the patched RTL.
+ifneq ($(ECO_DESIGN),)
+ECO_SYNTH_NETLIST := $(BUILD)/$(ECO_DESIGN)/flow/1_synth/$(TOP).v
+ECO_BASE_NETLIST := $(BUILD)/$(ECO_BASE_$(ECO))/final/$(TOP).v
+EQUIV_ECO_SYNTH_DIR := $(FLOW)/equiv_synth$(ECO_SUFFIX)
+EQUIV_ECO_BASE_DIR := $(FLOW)/equiv_base$(ECO_SUFFIX)
+
+$(ECO_SYNTH_NETLIST): FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(ECO_DESIGN) synth
+
+$(eval $(call content_stamp,$(EQUIV_ECO_SYNTH_DIR)/inputs.sha,$(EQUIV_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) tools/equiv.mk,WALL=$(EQUIV_WALL_S)))
+
+$(EQUIV_ECO_SYNTH_DIR)/passed: $(EQUIV_ECO_SYNTH_DIR)/inputs.sha
+	rm -rf $(EQUIV_ECO_SYNTH_DIR)/in $@
+	mkdir -p $(EQUIV_ECO_SYNTH_DIR)/in
+	$(call strip_scan_out,$(ECO_SYNTH_NETLIST),$(EQUIV_ECO_SYNTH_DIR)/in/ref.v)
+	echo '// no boxes: the macros are read from their Liberty' > $(EQUIV_ECO_SYNTH_DIR)/in/ref.v.boxes
+	$(call strip_scan_out,$(EQUIV_FINAL_NETLIST),$(EQUIV_ECO_SYNTH_DIR)/in/net.v)
+	$(call equiv_job,$(EQUIV_ECO_SYNTH_DIR),)
+	$(call equiv_run,$(EQUIV_ECO_SYNTH_DIR))
+	touch $@
+
+$(eval $(call content_stamp,$(EQUIV_ECO_BASE_DIR)/inputs.sha,$(ECO_BASE_NETLIST) $(CHECK_RTL_FILES) tools/equiv.mk,LANES=$(LANES) WALL=$(EQUIV_WALL_S)))
+
+$(EQUIV_ECO_BASE_DIR)/failed: $(EQUIV_ECO_BASE_DIR)/inputs.sha
+	rm -rf $(EQUIV_ECO_BASE_DIR)/in $@
+	mkdir -p $(EQUIV_ECO_BASE_DIR)/in
+	$(call scan_out_ref,$(EQUIV_ECO_BASE_DIR),$(CHECK_RTL_FILES))
+	$(call strip_scan_out,$(ECO_BASE_NETLIST),$(EQUIV_ECO_BASE_DIR)/in/net.v)
+	$(call equiv_job,$(EQUIV_ECO_BASE_DIR),)
+	@cd $$(realpath $(EQUIV_ECO_BASE_DIR)) || exit 1; \
+	  status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+	  tail -3 eqcheck.log; \
+	  if [ $$status -eq 0 ]; then echo "FAIL: $(ECO_BASE_$(ECO))'s netlist passed against $(ECO)'s RTL"; exit 1; fi; \
+	  if [ $$status -ne 1 ]; then echo "FAIL: no verdict on $(ECO_BASE_$(ECO))'s netlist (exit $$status)"; exit 1; fi; \
+	  echo "pass: $(ECO_BASE_$(ECO))'s netlist fails against $(ECO)'s RTL (exit $$status)"
+	touch $@
+endif
+
+.PHONY: equiv-eco-synth equiv-eco-base-negative
+equiv-eco-synth: $(EQUIV_ECO_SYNTH_DIR)/passed
+equiv-eco-base-negative: $(EQUIV_ECO_BASE_DIR)/failed
 
 .PHONY: equiv-synth equiv-place equiv-final equiv-final-negative
 equiv-synth: $(EQUIV_SYNTH_DIR)/passed

@@ -77,7 +77,7 @@ ECO_SPEF_FILES := $(if $(ECO_SPEF),$(wildcard $(ECO_SPEF)/*.spef))
 $(eval $(call content_stamp,$(FLOW)/4_cts/cts.sha,$(PNR_COMMON) flow/cts.tcl $(FLOW)/3_place/place.sha,))
 $(eval $(call content_stamp,$(FLOW)/5_route/global.sha,$(PNR_COMMON) flow/global_route.tcl $(FLOW)/4_cts/cts.sha,))
 $(eval $(call content_stamp,$(FLOW)/5_route/route.sha,$(PNR_COMMON) flow/route.tcl $(FLOW)/5_route/global.sha,))
-$(eval $(call content_stamp,$(FLOW)/6_eco/eco.sha,$(PNR_COMMON) flow/eco.tcl $(FLOW)/5_route/route.sha $(ECO_SPEF_FILES) $(PIN_REFERENCE),ECO_SPEF=$(ECO_SPEF)))
+$(eval $(call content_stamp,$(FLOW)/6_eco/eco.sha,$(PNR_COMMON) flow/eco.tcl flow/eco_routes.tcl $(FLOW)/5_route/route.sha $(ECO_SPEF_FILES) $(PIN_REFERENCE),ECO_SPEF=$(ECO_SPEF)))
 $(eval $(call content_stamp,$(FLOW)/final/final.sha,$(PNR_COMMON) flow/final.tcl $(FLOW)/6_eco/eco.sha,))
 
 $(CTS_ODB): $(FLOW)/4_cts/cts.sha $(PLACE_ODB)

@@ -20,8 +20,10 @@ bench:
 # their final DEFs: the design's own and, for a derivative, release 1.0's. A
 # design's settings may name others and its own ECOS. Every part runs, and
 # any failure fails the target at the end.
-ECOS ?= eco1
-RELEASE_CHECKS ?= $(if $(RELEASED_DEF_MD5),$(DESIGN)) $(if $(filter-out wheatear_dpd,$(TOP)),wheatear_dpd)
+ECOS_wheatear_dpd := eco1 eco2
+ECOS ?= $(or $(ECOS_$(DESIGN)),eco1)
+RELEASED_ECOS := $(foreach eco,$(ECOS),$(if $(RELEASED_DEF_MD5_$(TOP)_$(eco)),$(DESIGN):$(eco)))
+RELEASE_CHECKS ?= $(if $(RELEASED_DEF_MD5),$(DESIGN)) $(RELEASED_ECOS) $(if $(filter-out wheatear_dpd,$(TOP)),wheatear_dpd)
 .PHONY: signoff-own signoff-layout-run
 signoff:
 	@status=0; \
@@ -44,8 +46,12 @@ signoff-layout-run: $(SYNTH_NETLIST) $(MACRO_DEF) $(MACRO_GDS) $(HANDOFF_VIEWS) 
 
 # An ECO's layout also has its pin loads checked; the released ones are over
 # the bounds that the ECO was made for. A design's settings may add checks of
-# its layout in LAYOUT_EXTRA_CHECKS.
+# its layout in LAYOUT_EXTRA_CHECKS, and an ECO its own in ECO_CHECKS_NAME:
+# eco2 keeps eco1's pin timing and clock arrivals, is proved equal to its
+# patched synthesis, fails on eco1's netlist, and reads only what each term
+# uses.
 LAYOUT_EXTRA_CHECKS ?=
+ECO_CHECKS_eco2 := pin-compare-check clock-compare-check equiv-eco-synth equiv-eco-base-negative read-enable-check-final
 signoff-own:
 	@status=0; \
 	for check in scan-shift four-state dft-negative equiv-final equiv-final-negative; do \
@@ -55,7 +61,7 @@ signoff-own:
 	$(PYTHON) scripts/check_floorplan.py $(MACRO_DEF) || status=1; \
 	$(MAKE) --no-print-directory pin-order-check || status=1; \
 	$(MAKE) --no-print-directory pin-timing-check || status=1; \
-	for check in $(if $(ECO),pin-load-check) $(LAYOUT_EXTRA_CHECKS); do \
+	for check in $(if $(ECO),pin-load-check) $(LAYOUT_EXTRA_CHECKS) $(ECO_CHECKS_$(ECO)); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -148,6 +148,36 @@ foreach {- master name pins} $module_cells {
   lappend added $inst
 }
 
+# Input buffers
+# The base register's outputs already drive the library's fanout limit, so
+# each input of the mask logic comes through a buffer beside its register.
+# The buffer also takes the register's scan-chain load (SCD), so that the
+# register drives no more pins than before.
+set fanout_limit 8
+set input_buffer sg13g2_buf_2
+dict for {name net} $inputs {
+  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $input_buffer] eco2_input_$suffix]
+  set buffered [odb::dbNet_create $block eco2_input_${suffix}_buffered]
+  set moved {}
+  foreach iterm [$net getITerms] {
+    if {[string match eco2_mask* [[$iterm getInst] getName]] || [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend moved $iterm
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  lappend added $buffer
+  set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
+  if {$loads > $fanout_limit} {
+    error "eco2: $name drives $loads pins with its buffer, over the limit of $fanout_limit"
+  }
+}
+
 # Enable gates
 # Each net that a memory's enable pins share gets its own AND gate with that
 # memory's mask, so that B3, B5 and B7, which share their enable nets, are
@@ -215,9 +245,18 @@ foreach entry $gates {
   $gate setPlacementStatus PLACED
   lappend gate_points $point
 }
-set input_points [lmap net [dict values $inputs] {
-  center [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [iterm_center $iterm] : [continue]} }]
-}]
+set input_points {}
+foreach net [dict values $inputs] {
+  set driver [center [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [iterm_center $iterm] : [continue]} }]]
+  lappend input_points $driver
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match eco2_input_* [$inst getName]]} {
+      $inst setLocation {*}$driver
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 lassign [center [list [center $input_points] [center $gate_points]]] mask_x mask_y
 foreach inst $added {
   if {[string match eco2_mask* [$inst getName]]} {

@@ -96,15 +96,20 @@ all: synth place equiv early bench
 # derivative's checks run the same targets with DESIGN set.
 DERIVATIVE := wheatear_dpd_2lane
 GRADE := wheatear_dpd_125mhz
+ECO2_DESIGN := wheatear_dpd_eco2
 TEST_CHECKS ?= model bench lane-gate synth place equiv early floorplan-check scan-shift four-state \
   $(addprefix $(DERIVATIVE)-,synth place equiv early floorplan-check) \
-  $(addprefix $(GRADE)-,synth place equiv early floorplan-check)
+  $(addprefix $(GRADE)-,synth place equiv early floorplan-check) \
+  eco2-rtl $(ECO2_DESIGN)-synth read-enable-check
 
 $(DERIVATIVE)-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) $*
 
 $(GRADE)-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(GRADE) $*
+
+$(ECO2_DESIGN)-%: FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(ECO2_DESIGN) $*
 
 test:
 	@passed=0; failed=0; \
@@ -270,6 +275,32 @@ pin-compare-check: chip-view pin-compare-reference
 	  echo "pass pin_compare: a view with one pin 0.051 ns worse fails"; \
 	else cat $(BUILD)/pin_compare/results.txt; echo "FAIL pin_compare: a view with one pin 0.051 ns worse did not fail on $$pin"; status=1; fi; \
 	exit $$status
+
+# Mean clock arrivals against the revision the chip closed to
+# Each clock's mean arrival at both corners, from the chip view's clock
+# insertion report, may move by at most the tolerance, over the same sinks.
+# The check is also run on a copy of the report with clk's slow mean moved
+# by 0.001 ns more than that, which must fail.
+CLOCK_COMPARE_TOLERANCE := 0.02
+CLOCK_COMPARE = $(PYTHON) scripts/clock_compare.py --tolerance $(CLOCK_COMPARE_TOLERANCE)
+.PHONY: clock-compare-check
+clock-compare-check: chip-view pin-compare-reference
+	@status=0; \
+	$(CLOCK_COMPARE) $(CHIP_VIEW) $(REFERENCE) || status=1; \
+	mkdir -p $(BUILD)/clock_compare; \
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  found = re.compile(r"^(clk +slow +\d+ +-?\d+\.\d{3} +)(-?\d+\.\d{3})", re.M).search(text); \
+	  open(sys.argv[2], "w").write(text[:found.start(2)] + "%.3f" % (float(found.group(2)) + float(sys.argv[3]) + 0.001) + text[found.end(2):])' \
+	  $(REFERENCE)/clock_insertion.txt $(BUILD)/clock_compare/clock_insertion.txt $(CLOCK_COMPARE_TOLERANCE) || exit 1; \
+	if $(CLOCK_COMPARE) $(BUILD)/clock_compare $(REFERENCE) > $(BUILD)/clock_compare/results.txt 2>&1; then \
+	  cat $(BUILD)/clock_compare/results.txt; echo "FAIL clock_compare: a report with clk moved by $(CLOCK_COMPARE_TOLERANCE) ns and 0.001 passed"; status=1; \
+	else echo "pass clock_compare: a report with clk moved by $(CLOCK_COMPARE_TOLERANCE) ns and 0.001 fails"; fi; \
+	exit $$status
+
+# The read-enable check on the handed-off layout's netlist
+.PHONY: read-enable-check-final
+read-enable-check-final:
+	@$(MAKE) --no-print-directory read-enable-check-netlist RE_NETLIST=$(MACRO_NETLIST)
 
 # Hand-off views of the routed block
 .PHONY: handoff

@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone,
 with concrete cases worked through it. A second reading added three cases on
 resets and the ring crossing (R2-1 to R2-3), and a reading of the signed-off
 block's constraints, flow and records before hand-off added four more (R3-1
-to R3-4). The review of the two-lane derivative added DR-15 to DR-17, and that of the
-125 MHz speed grade DR-18 to DR-21. Each
+to R3-4). The review of the two-lane derivative added DR-15 to DR-17, that of the
+125 MHz speed grade DR-18 to DR-21, and that of the power recovery ECO
+DR-22 to DR-26. Each
 row gives the failing case, its severity, the fix now in the specification or
 the flow (or the reason for none) and the run that covers it. Bench runs are
 named by their plusargs.
@@ -256,6 +257,67 @@ named by their plusargs.
      - The plan gives about 33.4 mW and 0.08% of drop, and the run record
        the measured figures.
      - sign-off's ``power`` and ``ir`` figures of the grade
+   * - DR-22
+     - The plan's read-enable check expected every memory that a term reads
+       to be enabled on all 512 issue cycles of its pass. B1 to B7 are read
+       only while the address lies inside the capture (512 - LAG cycles) and
+       TX only on product cycles (509 - LAG). At LAG 8 in pass 136 (term
+       ``p[0]``) B1 is enabled on 504 cycles and TX on 501, so the check
+       would fail a correct design in every cross pass.
+     - serious
+     - In every cycle the check compares each memory's enable with the
+       released enable ANDed with the term's mask. Per pass it requires the
+       released count for a memory that the term reads and none for one that
+       it does not. The released RTL is its negative.
+     - the read-enable check on the patched RTL in ``make test`` and on the
+       ECO's netlist in ``make signoff``, and its failing run on the released
+       RTL (results pending)
+   * - DR-23
+     - The plan estimated the memories' power in proportion to their reads.
+       Sign-off's report weights a memory's read energy by the product of the
+       probabilities of ``A_MEN`` and ``A_REN``, so it goes with the square of
+       the read duty (in eco1 TX draws 1.46 times B3's power for 1.21 times
+       its reads). Its figure for the five memories after the ECO is about
+       2.1 mW, not 5.0, and for the block about 19.4 mW.
+     - serious
+     - The specification derives both estimates from eco1's figures (22.4
+       and 19.4 mW). The goal of at most 24.0 mW stands, since both meet it.
+       The run record gives the read counts beside sign-off's figures.
+     - sign-off's ``power`` figures before (eco1, 30.69 mW) and after
+       (pending), with the read counts of the read-enable check (pending,
+       and the run record gives counts derived from the sequencer's rule)
+   * - DR-24
+     - B3, B5 and B7 share one enable in the RTL, and each wrapper's
+       ``A_MEN``, ``A_WEN``, ``A_REN`` and ``read_pending`` input come from
+       the same logic, so synthesis drives all three wrappers from one net. A
+       mask on ``A_MEN`` alone leaves ``read_pending`` loading and fails
+       equivalence at ``u_mem_b3.read_pending``. A netlist difference after a
+       whole resynthesis covers most of the sequencer.
+     - serious
+     - The patch gives the sequencer three enable outputs. The ECO gives
+       every net that a memory's enable pins share its own AND gate with
+       that memory's mask, so the shared net is split at every wrapper pin
+       that it reaches. The mask logic is synthesized alone as a small
+       module.
+     - equivalence of the ECO's netlist with the patched synthesis netlist
+       and with the patched RTL, and the ``frozen`` check (results pending)
+   * - DR-25
+     - The plan said that every register outside the enables is unchanged. A
+       skipped memory's read register holds, and the window entries of its
+       order shift that word, so those registers differ from eco1's. A
+       comparison with eco1 or with the released synthesis would show it.
+     - minor
+     - The specification says so, and equivalence is proved against the
+       patched RTL.
+     - the same equivalence checks (results pending)
+   * - DR-26
+     - The plan let repair size the drivers of the new paths. The flow's ECO
+       stage unlocks a resized start cell for detailed placement, so a grown
+       sequencer driver could move and fail the ``placement`` keep.
+     - minor
+     - Repair sizes and buffers only the new cells.
+     - the ``frozen`` check's ``cells_moved`` figure, which must be 0
+       (result pending)
 
 Two-lane derivative
 -------------------
@@ -279,3 +341,13 @@ derivative's run record. Its three serious cases concern what the chip sees
 (DR-20). No target of the requirements is relaxed, and no RTL change has been
 needed, since every class closed at 8.000 ns on the first layout of the
 grade's own flow.
+
+Power recovery ECO
+------------------
+
+The review of the ECO's plan gave DR-22 to DR-26. Its serious cases concern
+the read-enable check (DR-22), the power estimate (DR-23) and the shared
+enable net of the basis memories (DR-24). No target of the requirements is
+relaxed, and the released RTL is not edited, since the change is a patch for
+eco2's build. The runs that cover DR-22 to DR-26 have not been made yet, so
+their results are pending.

@@ -287,3 +287,12 @@ Each reset must last at least 4 cycles of its own clock, with both clocks
 running. Accesses in the first cycle after a reset ends are served: a beat
 offered on a capture port is taken once an update runs, and a ring byte is
 forwarded.
+
+Power recovery ECO
+------------------
+
+Revision eco2 of ``wheatear_dpd`` changes nothing that is seen at the ports
+or in the registers that the ring reads. Its ports and register map are those
+of this document, every cycle count is the same, and an update gives the same
+LAG, SINGULAR, BUILD_CYCLES and coefficients. Only the power at the workload
+changes.

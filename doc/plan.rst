@@ -937,3 +937,230 @@ eco1's the delay-cell change behind or ahead of its buffer that brings it
 nearest, keeping 0.05 ns of hold slack and 0.3 ns of setup slack inside the
 block. Every register of a clock moves alike, so the clock's buffer changes
 no path inside the block.
+
+Power recovery ECO
+------------------
+
+``wheatear_dpd_eco2`` is a functional ECO on the routed database of
+``wheatear_dpd_eco1`` that lowers the power at the testbench's workload from
+30.69 mW to at most 24.0 mW. In a build pass each sample memory is enabled
+only if a term of the pass reads it. The cell name, ports, pins, pin order,
+outline, clock tree and scan chains stay those of eco1, and so do every cycle
+count and every result. The RTL change is the patch ``eco/eco2.patch``, which
+``make eco2-rtl`` applies to a copy of the RTL in ``build/eco2/rtl``. The
+released RTL is not edited.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power report of eco1 at the workload (typical corner, 115 MHz)
+splits as below. The table is that of ``eco1-release-1`` at commit
+``15481c0``, split by ``scripts/power_split.py``, and the run record of eco2
+gives it group by group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - Sample memories TX, B1, B3, B5, B7 (3.10, 3.13, 2.13, 2.13, 2.13)
+     - 12.62
+     - 41%
+   * - Flip-flops (register file 3.71, lane 2.53, solver 2.02, memory read
+       registers 1.23, sequencer 0.96, the rest 0.84)
+     - 11.29
+     - 37%
+   * - Clock buffers and clock gates
+     - 3.94
+     - 13%
+   * - Other logic
+     - 2.82
+     - 9%
+   * - Matrix memory
+     - 0.02
+     - 0%
+   * - Total
+     - 30.69
+     - 100%
+
+A memory draws its read energy on a clock edge with ``A_MEN`` high. In the
+build the sequencer enables B1 to B7 on each issue cycle whose address lies
+inside the capture, which is 512 - LAG cycles of every pass, and TX on each
+product cycle, 509 - LAG of every pass. It does so in all 152 passes, while
+the term of a pass reads at most two orders, and the target only in the 16
+cross terms. B3, B5 and B7 share one enable (``basis_en``).
+
+Build masks
+~~~~~~~~~~~
+
+A select below 16 is window entry 4 x order index + tap and reads the memory
+of that order, and select 16 is the target, which reads TX. The terms of the
+build therefore need these memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term kind
+     - Passes
+     - Memories read
+     - Example
+   * - ``R[i][j]``, both functions of one order
+     - 40
+     - that order's
+     - ``R[0][3]`` reads B1
+   * - ``R[i][j]``, two orders
+     - 96
+     - both orders'
+     - ``R[1][6]`` reads B1 and B3
+   * - ``p[i]``, a function against the target
+     - 16
+     - the order of ``i`` and TX
+     - ``p[9]`` reads B5 and TX
+
+Each of B1, B3, B5 and B7 is read in 62 of the 152 passes (10 of its own
+order, 48 with another order and 4 cross terms), and TX in 16. The mask of a
+memory is 1 in a pass if either select of any lane of the pass reads it, so
+the masks hold at any lane count. Outside the build every mask is 1, so
+capture, alignment and basis generation read and write as before.
+
+One update at one lane reads TX 16,384 times and B1 16,400 times outside the
+build (32 alignment passes of 512 TX reads and 512 - p B1 reads in pass p,
+and 512 B1 reads in basis generation). With the masks a build pass reads only
+its term's memories, on the same cycles as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Reads per update, eco1
+     - Reads per update, eco2
+   * - TX
+     - 16,384 + 152 (509 - LAG)
+     - 16,384 + 16 (509 - LAG)
+   * - B1
+     - 16,400 + 152 (512 - LAG)
+     - 16,400 + 62 (512 - LAG)
+   * - B3, B5, B7 (each)
+     - 152 (512 - LAG)
+     - 62 (512 - LAG)
+
+For example, at LAG 19 TX falls from 90,864 to 24,224 reads and B3 from
+74,936 to 30,566. The writes (512 to each memory in capture or in basis
+generation) do not change.
+
+Expected saving
+~~~~~~~~~~~~~~~
+
+The workload runs three updates at LAG 3, 19 and 26 in 318,808 cycles. Over
+it the reads fall to 0.266 of eco1's for TX, 0.514 for B1 and 0.408 for each
+of B3, B5 and B7. We derive the saving in two ways from eco1's figures at
+115 MHz.
+
+In proportion to the reads, the five memories fall from 12.62 to 5.04 mW.
+
+Sign-off's power report weights a memory's read energy by the product of
+the probabilities of ``A_MEN`` and ``A_REN``. Both are close to the read
+duty, since writes take 0.5% of the cycles, so the report's memory figure
+goes with the square of the duty. The figures of eco1 follow that rule. TX is
+read 1.21 times as often as B3 and draws 1.46 times as much, where the square
+gives 1.47. By the square, the five memories fall to 2.11 mW.
+
+The read registers load only after a read, because their clock gate opens on
+``read_pending``, so they fall in proportion to the reads in both estimates,
+from 1.21 to 0.48 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Memories TX to B7 (mW)
+     - Their read registers (mW)
+     - Block (mW)
+   * - eco1, sign-off
+     - 12.62
+     - 1.21
+     - 30.69
+   * - eco2, in proportion to the reads
+     - 5.04
+     - 0.48
+     - 22.4
+   * - eco2, with the square of the duty
+     - 2.11
+     - 0.48
+     - 19.4
+
+Both meet the goal of 24.0 mW. Sign-off's figure should come near the second
+estimate, since that is how its report counts. Neither estimate counts the
+new gates or the switching saved in the register file, whose window entries
+of a skipped order hold one word through the pass.
+
+The change
+~~~~~~~~~~
+
+The patch gives the sequencer an enable output for each of B3, B5 and B7 in
+place of ``basis_en`` and rewires the top. A new module ``dpd_build_mask``
+forms the five masks from the term index of the pass being issued, through
+the same term decode that feeds the select registers. The select registers
+take those selects one cycle later, so a pass's masks already hold on its
+first issue cycle, when the three reads that fill the taps are issued. Each
+memory's enable becomes the released enable ANDed with its mask. The patch
+adds no register and no clock gate.
+
+The ECO script works on eco1's routed database. It synthesizes the mask
+logic alone as a small module (``eco/eco2_mask.sv``, the state decode and
+``dpd_build_mask`` at one lane) with the released script and settings,
+because a whole resynthesis changes most of the sequencer's gates. The
+module gets constraints of its own place (``constraints/eco2_mask.sdc``):
+the arrival of the state and base registers, the share of the period left
+after the wire, the enable gate and the macro's setup, and the load of the
+wire to the farthest memory. Built for area without them, the logic was 19
+gates deep. Each input of the mask logic comes through a buffer beside its
+register, which also takes over the register's scan-chain load, because the
+base register's outputs already drive the library's fanout limit of 8. In eco1 each wrapper's
+``A_MEN``, ``A_REN``, ``A_WEN`` and ``read_pending`` input come from the same
+enable, and synthesis drives the three basis wrappers from the same nets. For
+each memory, every net that these pins of its wrapper share gets its own AND
+gate with the memory's mask, which splits the nets of B3, B5 and B7. A mask on
+``A_MEN`` alone would leave the read register loading. Each mask gets a
+buffer beside the mask logic, since it crosses the memory strip to its
+gates. The new cells are placed on free sites beside their loads, no placed
+cell moves, only the changed nets are routed, and the fill is restored.
+Repair sizes and buffers only the new cells, because a resized start cell can be moved by detailed
+placement and would fail the ``placement`` keep.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off's frozen check keeps the ports, pins, pin order, outline, placement
+and clock tree of eco1's final DEF. The scan chains are unchanged, since no
+register is added. LAG, SINGULAR, BUILD_CYCLES and the coefficients are
+unchanged, because a mask drops only reads that no lane of the pass uses. A
+reset or ``scan_en`` in the middle of a pass needs nothing new, since the
+masks follow the sequencer's state and ``scan_en`` already holds every
+access off.
+
+Some registers do change. In a pass that does not read a memory, that
+memory's read register holds its last word, and the window entries of its
+order shift that word in place of the samples. Those registers therefore
+differ from eco1's, but no lane selects them in that pass. Equivalence is
+proved against the patched RTL and its synthesis for that reason, and not
+against eco1.
+
+Verification
+~~~~~~~~~~~~
+
+The testbench passes unchanged on the patched RTL, on its synthesis netlist
+and on the ECO's netlist, and at two lanes on the patched RTL. Because the
+masks change no result, a read that the patch drops by mistake is caught by
+the bench's comparison with the model, while a read that it leaves on shows
+only as power. The read-enable check covers the second case. In every cycle
+of a workload simulation it compares each memory's enable with the released
+enable ANDed with the term's mask, and per pass it requires the released
+count for a memory that the term reads (512 - LAG for B1 to B7, 509 - LAG
+for TX) and no read for one that it does not. It runs on the patched RTL in
+``make test`` and on the ECO's netlist in ``make signoff``, and it must fail
+on the released RTL. Equivalence is checked between the ECO's netlist and
+the patched synthesis netlist and between the ECO's netlist and the patched
+RTL. Sign-off's power check gives the figure for the goal, and the run record
+gives the split before and after.

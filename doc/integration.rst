@@ -1404,16 +1404,28 @@ Two-lane macro
 --------------
 
 ``wheatear_dpd_2lane`` is the same engine built at two lanes and delivered as
-a second flat macro with its own cell name and outline. It is signed off
-(whole sign-off ``d2-signoff-2`` at commit ``6609428``, repeated from a clean
-clone as ``d2-signoff-3``) but not released yet. Its ports, clocks, resets, register ring and
-coefficient packets are those described above. The LANES register reads 2,
-and the build takes about half the cycles (BUILD_CYCLES 38,927 in the
-workload run at commit ``0c8aa60``). The figures measured on 1.0's routed
-block (insertion delays, pin loads, view timing, the ``scan_en`` tree, power
-and static drop) do not carry over. The derivative's figures below come
-from ``d2-signoff-2`` and from its chip view ``d2-chip-view-1`` on the same
-final DEF.
+a second flat macro with its own cell name and outline. It was released in
+release 1.1 (tag ``v1.1``, commit ``d0b28cb``), whose release run
+``d2-release-1`` ended ``SIGNOFF PASS``. Its whole sign-off ``d2-signoff-2``
+at commit ``6609428`` was repeated from a clean clone as ``d2-signoff-3``,
+and again for the release as ``d2-signoff-4`` with the same figures. Its
+ports, clocks, resets, register ring and coefficient packets are those
+described above. The LANES register reads 2, and the build takes about half
+the cycles (BUILD_CYCLES 38,927 in the workload run at commit ``0c8aa60``).
+An update takes 58,900 cycles from START to the last coefficient, against
+105,984 at one lane, both at 8.695 ns (the benches of ``d2-signoff-2`` and
+``signoff-5``), and gives the same coefficients, LAG and SINGULAR. The
+figures measured on 1.0's routed block (insertion delays, pin loads, view
+timing, the ``scan_en`` tree, power and static drop) do not carry over. The
+derivative's figures below come from ``d2-signoff-2`` and from its chip view
+``d2-chip-view-1`` on the same final DEF.
+
+.. figure:: layout_2lane_routed.png
+   :width: 600
+
+   The derivative's routed layout, drawn at commit ``f3eb951`` from the
+   final layout that the freeze at ``6609428`` kept (final DEF MD5
+   ``a1af39bdfb5dc9badbaa3f777aff5541``).
 
 .. list-table::
    :header-rows: 1
@@ -2607,6 +2619,13 @@ from the ECO database of run ``eco1-1``
 (``make pin-eco`` at commit ``9b18382``) and its chip view
 ``eco1-chip-view-1``.
 
+.. figure:: layout_eco1_routed.png
+   :width: 600
+
+   Routed layout of revision ``eco1``, the ECO layout of ``eco1-1``, drawn by
+   ``make pin-eco-picture``. At 800 pixels across the die, about 3 um a
+   pixel, each new buffer is under one to two pixels wide.
+
 The ``clk`` pin's buffer is the new root of the clock tree, ahead of the
 tree's old root, so every ``clk`` register and SRAM is clocked about 0.10 ns
 later at the slow corner and 0.04 ns later at the fast one than in 1.0. The
@@ -2883,6 +2902,13 @@ Unless a row names another, the figures in this section come from the ECO
 database of run ``d2-eco1-1`` (``make pin-eco DESIGN=wheatear_dpd_2lane`` at
 commit ``9b18382``) and its chip view ``d2-eco1-chip-view-1``.
 
+.. figure:: layout_2lane_eco1_routed.png
+   :width: 600
+
+   Routed layout of the derivative's revision ``eco1``, the ECO layout of
+   ``d2-eco1-1``, drawn by ``make pin-eco-picture
+   DESIGN=wheatear_dpd_2lane`` at the same scale.
+
 The ``ring_clk`` pin's buffer is the new root of the ring clock's tree, so
 the ring's registers are clocked about 0.10 ns later at the slow corner and
 0.04 ns later at the fast one than in release 1.1. ``clk`` is unchanged.
@@ -3125,6 +3151,20 @@ and every input presents at most 0.0119 pF. Unless a row names another, the
 figures in this section come from the final database of run ``g125-1`` at
 commit ``c26e489`` and its chip view (``make chip-view
 DESIGN=wheatear_dpd_125mhz``).
+
+An update takes 105,985 clk cycles from the START write to the last
+coefficient, 847.88 us at 8.000 ns (run ``g125-signoff-2``), where eco1's
+sign-off counts 105,984 at 8.695 ns (``signoff-8``). The engine's cycles are
+the same. The
+START request crosses from ``ring_clk`` to clk, so the count from a START
+write depends on where the ``ring_clk`` edge falls in the clk cycle, by one
+cycle at most.
+
+.. figure:: layout_125mhz_routed.png
+   :width: 600
+
+   Routed layout of the grade, the final layout of ``g125-1`` at commit
+   ``c26e489``, drawn at ``1fb3e39``.
 
 The grade's flow holds both clocks' mean arrivals to eco1's. ``clk``'s tree
 root stands beside the pin, and one ``sg13g2_buf_2`` between the pin and the
@@ -3547,3 +3587,212 @@ than eco1's, or better.
 
 .. wheatear_dpd_125mhz pins worse than eco1 end
 
+
+Power recovery revision of the one-lane macro
+---------------------------------------------
+
+``wheatear_dpd`` revision ``eco2`` is ``eco1``'s routed layout with the
+build masks of the power recovery ECO added: each sample memory is enabled
+only in the build passes whose term reads it. The cell name, ports, pins,
+pin order, outline, clock tree, scan chains, cycle counts and results are
+those of ``eco1``, so the chip takes eco2's views in place of eco1's and
+needs no other change. The ECO adds cells on free sites beside the memory
+strip and the sequencer, moves none, and changes no path to or from a port.
+
+Views
+~~~~~
+
+``make handoff ECO=eco2`` writes the views of the ECO database into
+``build/handoff_eco2/``, under 1.0's file names, as for ``eco1``. The ECO
+database, DEF and netlist in ``build/eco2/final/`` are written by ``make
+eco2`` (``flow/eco2.tcl`` on eco1's final database), and the GDS from its
+DEF.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The rules for reading the views are those given for 1.0 above.
+
+.. wheatear_dpd_eco2 pin timing begin
+.. generated by scripts/pin_timing.py from make chip-view ECO=eco2; rerun it rather than edit
+
+.. list-table:: Inputs, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tdata``, ``tx_tvalid``
+     - ``clk``
+     - 0.888
+     - 0.925
+     - 0.323
+     - 0.391
+     - 0.0061
+     - 0.0062
+   * - ``fb_tdata``, ``fb_tvalid``
+     - ``clk``
+     - 1.070
+     - 0.955
+     - 0.388
+     - 0.400
+     - 0.0060
+     - 0.0062
+   * - ``coef_tready``
+     - ``clk``
+     - 1.026
+     - 0.780
+     - 0.376
+     - 0.329
+     - 0.0063
+     - 0.0064
+   * - ``rst_n``
+     - ``clk``
+     - -0.782
+     - -
+     - -0.315
+     - -
+     - 0.0108
+     - 0.0116
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - -0.478
+     - 0.937
+     - -0.221
+     - 0.393
+     - 0.0069
+     - 0.0068
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - 1.507
+     - 0.218
+     - 0.555
+     - 0.089
+     - 0.0071
+     - 0.0070
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0.057
+     - -
+     - 0.024
+     - -
+     - 0.0112
+     - 0.0119
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - 0.025
+     - 0.189
+     - 0.006
+     - 0.075
+     - 0.0065
+     - 0.0066
+   * - ``scan_en``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0065
+     - 0.0066
+   * - ``test_mode``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0101
+     - 0.0089
+
+.. list-table:: Outputs, nominal, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Max, slow
+     - Min, slow
+     - Max, fast
+     - Min, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tready``
+     - ``clk``
+     - 2.720
+     - 2.580
+     - 1.065
+     - 1.013
+     - 0.0006
+     - 0.0005
+   * - ``fb_tready``
+     - ``clk``
+     - 2.310
+     - 2.223
+     - 0.914
+     - 0.879
+     - 0.0011
+     - 0.0009
+   * - ``coef_tdata``, ``coef_tvalid``, ``coef_tlast``
+     - ``clk``
+     - 2.252
+     - 2.159
+     - 0.924
+     - 0.881
+     - 0.0030
+     - 0.0024
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - 3.294
+     - 2.232
+     - 1.246
+     - 0.903
+     - 0.0230
+     - 0.0181
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 1.797
+     - 1.510
+     - 0.678
+     - 0.583
+     - 0.0017
+     - 0.0013
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - 1.732
+     - 1.650
+     - 0.648
+     - 0.622
+     - 0.0014
+     - 0.0011
+
+.. list-table:: Clock pins, pF
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``clk``
+     - 0.0126
+     - 0.0130
+   * - ``ring_clk``
+     - 0.0076
+     - 0.0074
+
+.. wheatear_dpd_eco2 pin timing end
+
+Against eco1
+~~~~~~~~~~~~
+
+``make pin-compare-check ECO=eco2`` compares every figure of the chip view
+with eco1's and fails on one that is worse for the chip by more than
+0.05 ns. The figures that are worse are listed here.
+
+.. wheatear_dpd_eco2 pins worse than eco1 begin
+.. generated by scripts/pin_compare.py from make pin-compare-doc ECO=eco2; rerun it rather than edit
+
+No figure is worse than the reference's by more than 0.05 ns.
+
+.. wheatear_dpd_eco2 pins worse than eco1 end

@@ -430,6 +430,18 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 543,533
+   * - ``bench-phase-1``
+     - ``93731da``
+     - workload test of the testbenches that sign-off compiled for
+       ``wheatear_dpd`` and the grade, at 8.000 and 8.695 ns and seeds 1 to
+       7: 105,985 cycles an update at 8.000 ns, 105,984 or 105,985 at
+       8.695 ns by the phase of ``ring_clk``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
@@ -449,15 +461,63 @@ Records:
 - `Outline at RTL freeze <outline_freeze.rst>`_ (``place-2``, ``route-2``)
 - `Second whole sign-off <signoff_second.rst>`_ (``signoff-2``)
 - `Closure at the frozen outline <closure.rst>`_ (``signoff-5``)
-- `Releases 1.1 and 1.0 <release.rst>`_ (``signoff-6``, ``release-1``,
-  ``chip-view-2``)
 - `Two-lane derivative <derivative.rst>`_ (``d2-synth-1`` to
   ``d2-signoff-4``, ``d2-path-detail-1``, ``d2-mutant-equiv-1``)
 - `Pin-load ECO <pin_eco.rst>`_ (``eco1-1``, ``d2-eco1-1``,
   ``eco1-signoff-try-1``, ``signoff-8``, ``d2-signoff-6``)
-- Release 1.2 in `Releases <release.rst>`_ (``eco1-release-1``,
-  ``d2-eco1-release-1``, ``signoff-9``, ``d2-signoff-7``)
 - `125 MHz speed grade <speed_grade.rst>`_ (``g125-plain-1``, ``g125-1``,
   ``g125-chip-view-1``, ``g125-signoff-1``, ``g125-signoff-2``)
-- Release 1.3 in `Releases <release.rst>`_ (``g125-release-1``,
-  ``g125-signoff-3``)
+- `Releases <release.rst>`_: 1.0 (``signoff-6``, ``release-1``,
+  ``chip-view-2``), 1.1 (``d2-release-1``, ``release-2``, ``signoff-7``,
+  ``d2-signoff-5``), 1.2 (``eco1-release-1``, ``d2-eco1-release-1``,
+  ``signoff-9``, ``d2-signoff-7``) and 1.3 (``g125-release-1``,
+  ``g125-signoff-3``, ``bench-phase-1``), with what each release closed,
+  left open and did not check
+
+Pictures
+--------
+
+The layout pictures are in ``doc/``, 800 pixels across the die. Each is
+drawn from a placed, final or ECO layout by the make target beside it, with
+``DESIGN`` set for the derivative and the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Layout
+     - Make target
+     - Committed at
+   * - ``layout_placed.png``
+     - placement of release 1.0, whose routed layout ``signoff-5`` signed
+       off at ``f567346``
+     - ``layout-picture``
+     - ``60e0a6b``
+   * - ``layout_routed.png``
+     - release 1.0's final layout, as ``signoff-5`` signed it off
+     - ``layout-routed-picture``
+     - ``60e0a6b``
+   * - ``layout_2lane_placed.png``
+     - placement of the derivative as frozen at ``6609428``
+     - ``layout-picture``
+     - ``f3eb951``
+   * - ``layout_2lane_routed.png``
+     - the derivative's final layout as frozen at ``6609428``
+     - ``layout-routed-picture``
+     - ``f3eb951``
+   * - ``layout_eco1_routed.png``
+     - ECO layout of ``eco1-1`` (``wheatear_dpd_eco1``)
+     - ``pin-eco-picture``
+     - ``0a9e51e``
+   * - ``layout_2lane_eco1_routed.png``
+     - ECO layout of ``d2-eco1-1`` (``wheatear_dpd_2lane_eco1``)
+     - ``pin-eco-picture``
+     - ``0a9e51e``
+   * - ``layout_125mhz_routed.png``
+     - final layout of ``g125-1`` at ``c26e489``
+     - ``layout-routed-picture``
+     - ``1fb3e39``
+
+The README shows ``layout_routed.png``, and the integration notes show the
+routed pictures of the derivative, both ``eco1`` revisions and the 125 MHz
+grade.

@@ -22,6 +22,51 @@ DR-18 to DR-21, the integration notes' section and the run record (125 MHz
 speed grade). No RTL changed. The figures of the README come from
 ``g125-signoff-2`` at ``1fb3e39``, whose layout is that of the tag.
 
+The grade as released
+~~~~~~~~~~~~~~~~~~~~~
+
+The grade is release 1.0's RTL laid out anew at 8.000 ns, with the same
+ports, outline, pins and pin order under its own cell name. Its flow
+buffers every port beside its pin, moves the ``clk`` tree's root beside its
+pin, checks the pin loads, and on the routed layout trims the clock arrival
+and each pin towards eco1's pin timing. ``make signoff
+DESIGN=wheatear_dpd_125mhz`` checks the final DEFs of release 1.0 and of 1.0
+eco1, builds the grade and signs it off with every own check.
+
+The grade's whole sign-off ``g125-signoff-2`` (``make signoff
+DESIGN=wheatear_dpd_125mhz SIGNOFF_FLAGS=--record`` at commit ``1fb3e39``)
+ended ``SIGNOFF OPEN wheatear_dpd_125mhz (not signed off): 29 passed; open:
+frozen``, with setup slack +0.476 ns at 8.000 ns, hold slack +0.120 ns and
+all three goals met. An update takes 105,985 cycles, or 847.88 us against
+the goal of at most 850 us, and the other two goals are the die area and
+the build cycles a term. By sign-off's mean arrivals ``clk`` arrives
+0.006 ns later than in eco1 at the slow corner and 0.018 ns later at the
+fast one, and ``ring_clk`` 0.013 and 0.005 ns earlier. Every input presents
+at most 0.0119 pF.
+
+Closed for the grade: every target of the README's table at 8.000 ns, the
+three goals, the pin loads, the mean clock arrivals within 0.05 ns of
+eco1's, and every own check but the pin comparison.
+
+Open for the grade:
+
+- 26 of the 552 pin figures of its chip view are worse for the chip than
+  eco1's by more than 0.05 ns, so ``make pin-compare-check`` fails. The
+  integration notes list them for the chip to re-time. The worst is
+  ``scan_out[2]``, 0.56 ns later at the slow corner, and the worst
+  functional ones are ``tx_tvalid``'s, whose setup and hold are 0.31 and
+  0.18 ns larger at the slow corner.
+- ``frozen`` stays open, because sign-off's check reads the start, release
+  1.0's final DEF of cell ``wheatear_dpd``, under the grade's cell name and
+  stops. The row in ``tb/pending`` gives the reason, and ``make
+  frozen-outline-check`` compares the die area, rows, ports, pins and pin
+  order with 1.0's in its place, and passes.
+- Sign-off's mutant draw leaves three survivors (13, 106 and 108) in the
+  unchanged RTL, within both bars.
+
+The run record (125 MHz speed grade) gives the causes and how far each trim
+went.
+
 Release run on the tagged commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -81,11 +126,80 @@ the DEF of ``g125-1`` and signed it off with the figures of
 
 The final DEFs' MD5s were ``1dbf459aadbc180d575b48cd4e849ff0`` (1.0),
 ``f4878343fce2dcff60aacba2d96bd603`` (1.0 eco1) and
-``0c8f84be589cbffd29493bb1d7dd0c31`` (the grade), those of the README. The
+``0c8f84be589cbffd29493bb1d7dd0c31`` (the grade), the released ones. The
 lock check was not applicable in the clone, which lies outside the project's
 parent folder; it passed in ``g125-signoff-2`` and ``g125-release-1``. Every
 own check passed but the pin comparison, so the target ended with an error,
 as in ``g125-signoff-2``.
+
+Update cycles of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README gave the grade's update as 105,984 cycles at 8.000 ns, which is
+1.0's count. The grade's sign-off bench counts 105,985
+(``bench_update_cycles`` of ``g125-signoff-2`` in ``runs/signoff.csv``), and
+105,985 cycles of 8.000 ns are the 847.88 us of its goal, so the README, the
+integration notes and this record now give 105,985. The update time and the goal's verdict don't
+change.
+
+The RTL and the testbench are the same for both, and the cycle comes from
+the START crossing. The testbench takes the clk cycle count at the
+``ring_clk`` edge that drives the START frame's last byte and stops at the
+last coefficient beat. The ring node sees that byte one ``ring_clk`` edge
+later and sets its request on the next (``start_accepted`` into
+``request``), 80 ns after the drive, and the request reaches clk through a
+two-flop synchronizer. Everything after that runs on clk in a fixed number
+of cycles, so the count holds a constant plus every clk edge of those 80 ns.
+At 8.000 ns the 80 ns are exactly ten clk cycles, so there are always ten.
+At 8.695 ns they are 9.2 cycles, so there are ten when the first clk edge
+comes within 1.745 ns of the drive and nine otherwise. The synchronizers
+back into ``ring_clk`` (the acknowledge, READY and DONE) don't enter the
+count.
+
+To check this, ``bench-phase-1`` ran the workload test of the two
+testbenches that the sign-off command had compiled in ``build/signoff/``,
+that of ``wheatear_dpd`` (built by ``signoff-8`` at ``f5722f4``) and that of
+the grade (built by ``g125-release-1`` at ``518721e``), at both periods. The
+RTL and the testbench have not changed since either build (commit
+``93731da``). The seed sets the phase of ``ring_clk``, and every run ended
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Testbench
+     - Period (ns)
+     - Seed, ``ring_clk`` from (ns)
+     - Cycles from START to the last beat, three updates
+   * - ``wheatear_dpd``
+     - 8.000
+     - 1, 10.97
+     - 105,985 each
+   * - ``wheatear_dpd``
+     - 8.695
+     - 1, 10.97
+     - 105,984 each, as in sign-off
+   * - ``wheatear_dpd_125mhz``
+     - 8.000
+     - 1 to 7
+     - 105,985 each, as in sign-off for seed 1
+   * - ``wheatear_dpd_125mhz``
+     - 8.695
+     - 1, 2, 4, 5, 6 (10.97, 28.77, 29.69, 19.71, 19.30)
+     - 105,984 each
+   * - ``wheatear_dpd_125mhz``
+     - 8.695
+     - 3, 25.21
+     - 105,985, 105,985, 105,984
+   * - ``wheatear_dpd_125mhz``
+     - 8.695
+     - 7, 7.04
+     - 105,985, 105,984, 105,984
+
+At 8.695 ns, 3 of the 18 updates counted 105,985, close to the fifth of
+the cycle (1.745 of 8.695 ns) in which ten edges fit. Sign-off runs the
+workload test at seed 1, so 1.0 and eco1 record 105,984 and the grade
+105,985.
 
 Release 1.2
 -----------
@@ -111,6 +225,67 @@ revisions and the run record (Pin-load ECO). No RTL, constraint, layout
 script or setting of the bases changed; the bases' sign-off configurations
 now take their shared part from an included file, with the same content.
 The figures of the README come from ``signoff-8`` and ``d2-signoff-6``.
+
+The eco1 revisions as released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ``eco1`` revision is the routed layout of its base with a buffer beside
+every input pin whose load was over its bound (the specification's "Pin
+loads": 0.015 pF for a data input, 0.025 pF for a clock pin). The cell
+names, outlines, pins, pin order and logic are those of the bases, which
+are unchanged and still build to their released final DEFs. ``make
+signoff`` for either design rebuilds the base, checks its DEF's MD5, applies
+the ECO (``make pin-eco``) and signs off both layouts, so two runs cover the
+configurations ``wheatear_dpd``, ``wheatear_dpd_eco1``,
+``wheatear_dpd_2lane`` and ``wheatear_dpd_2lane_eco1``.
+
+``wheatear_dpd_eco1`` adds 30 buffers to release 1.0's layout, beside
+``clk``, ``fb_tdata[0]``, ``fb_tdata[3]`` to ``fb_tdata[29]`` and
+``scan_in[0]`` (``make pin-eco``, run ``eco1-1`` at commit ``9b18382``).
+``clk`` now presents 0.0126 pF at the slow corner and 0.0130 pF at the fast
+one (0.125 and 0.104 pF before), and no other input more than 0.0119 pF
+(0.049 pF before). Its whole sign-off in ``signoff-8`` (``make signoff
+SIGNOFF_FLAGS=--record`` at commit ``f5722f4``) ended ``SIGNOFF PASS
+wheatear_dpd_eco1: 30 passed``. ``frozen`` passed (30 cells added, none
+moved, removed or resized, 63 nets rerouted), and so did both equivalence
+checks, against the released synthesis netlist and against the RTL. Every
+own check passed on its layout, the pin-load check and its negative
+included. The new root buffer makes ``clk`` 0.106 ns later at the slow
+corner and 0.052 ns later at the fast one by sign-off's mean arrival. The
+slacks moved by 6 ps or less and the power by 0.05 mW.
+
+``wheatear_dpd_2lane_eco1`` adds ten buffers to release 1.1's derivative,
+beside ``ring_clk``, ``ring_rst_n``, ``scan_in[3]`` and ``tx_tdata[3]``,
+``[6]`` and ``[11]`` to ``[15]`` (run ``d2-eco1-1``). ``ring_clk`` now
+presents 0.0134 and 0.0137 pF (0.108 and 0.091 pF before), and no data
+input more than 0.0146 pF (``test_mode``, unchanged), against 0.088 pF
+before. ``d2-signoff-6`` (``make signoff DESIGN=wheatear_dpd_2lane
+SIGNOFF_FLAGS=--record`` at ``f7fb691``) ended ``SIGNOFF PASS
+wheatear_dpd_2lane_eco1: 30 passed``, with ``frozen`` passing (10 cells
+added, 22 nets rerouted), the outline goal met (2,773,386 um2 against at
+most 2,774,000) and every own check passed. ``ring_clk`` is 0.108 ns later
+at the slow corner, and hold slack at the slow corner fell by 3 ps.
+
+Both runs signed off the bases again with their released DEFs and the same
+figures (``SIGNOFF PASS``, 29 passed each). The run record (Pin-load ECO)
+tables the sign-off figures of all four layouts under "Before and after,
+each macro", and gives the cause of each overloaded pin and what the layout
+scripts must change so that a later layout needs no such ECO.
+
+Closed for both ``eco1`` revisions: every target of the README's table (as
+for the bases), the pin loads of the specification at both corners, the
+outline, pins and pin order unchanged, the frozen placement and clock tree,
+equivalence with the released netlist and the RTL, and the hand-off views
+and integration notes of the ECO layouts.
+
+Open for both:
+
+- The survivors of sign-off's mutant draw listed for the bases under
+  release 1.1 below, unchanged since the RTL is.
+- The outputs whose drivers sit far from their pins, a scan output of each
+  macro at 160 to 263 um, listed in the run record and not changed.
+- The layout scripts' own fix of the causes, which is written down for a
+  later layout and not made in the frozen scripts.
 
 Release runs on the tagged commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -147,9 +322,10 @@ views as the 0.10 ns of the insertion delay, where the views show 0.18 ns
 at the slow corner (they have no driver on the clock pin, so the new root
 buffer's whole delay counts), and the run record gave the hold cells'
 distances from the south-edge pins as 290 to 365 um, where they are 205 to
-365 um. The README's table gave sign-off's port register figure, which is
-its worst over the modes, under a label that did not say so; the label now
-does.
+365 um. The README's table of the four revisions, whose copy is in the run
+record (Pin-load ECO), gave sign-off's port register figure, which is its
+worst over the modes, under a label that did not say so, and the label now
+says so in both.
 
 Clean clone of v1.2
 ~~~~~~~~~~~~~~~~~~~
@@ -172,7 +348,7 @@ the release runs above.
    d2-signoff-7: SIGNOFF PASS wheatear_dpd_2lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
    d2-signoff-7: SIGNOFF PASS wheatear_dpd_2lane_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
 
-The four final DEFs in the clone have the MD5s of the README:
+The four final DEFs in the clone have the released MD5s:
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +390,57 @@ not use, more checks (the derivative's fault runs, lane equality, the FMA
 gate rule, the equivalence runs of two mutants, the pin timing tables) and
 the documents. The tag is commit ``d0b28cb``.
 
+The two macros as released
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``wheatear_dpd`` is as released in 1.0 (commit ``60e0a6b``). Its RTL has
+been frozen since commit ``8fef429``. Its whole sign-off ``signoff-5`` at
+commit ``f567346`` ended ``SIGNOFF PASS`` and wrote ``runs/signoff.csv``,
+and every build since rebuilds its final DEF to MD5
+``1dbf459aadbc180d575b48cd4e849ff0``.
+
+``wheatear_dpd_2lane`` is the same engine at two lanes, a second macro with
+its own cell name and a taller south arm (2,300 x 1,205.82 um). Both macros
+are built from the same RTL and constraints by the same make targets, the
+derivative with ``DESIGN=wheatear_dpd_2lane``, and its ``make signoff``
+first rebuilds 1.0 and checks the MD5 of 1.0's final DEF. It is frozen at
+commit ``6609428``. Its whole sign-off ``d2-signoff-4``, ``make signoff
+DESIGN=wheatear_dpd_2lane`` with ``--record`` at commit ``39ea06c``, ended
+``SIGNOFF PASS`` with the outline goal met (2,773,386 um2 against at most
+2,774,000), and every own check of the routed layout passed. It rebuilt 1.0
+to the MD5 above and the derivative to its final DEF of the freeze (MD5
+``a1af39bdfb5dc9badbaa3f777aff5541``), and the figures it recorded equal
+those of ``d2-signoff-2``. No fault showed only at two lanes, so no patch of
+the RTL was needed.
+
+Closed for 1.0: every target of the README's table, the equivalence proof of
+the hand-off netlist, the timing of ``scan_en`` in shift mode, the hand-off
+views, the integration notes and their pin timing table, which is now
+generated from the chip view.
+
+Closed for the derivative: every target of the README's table, the outline
+goal, its pin timing from the chip view, its hand-off views, the fault runs
+on its own two-lane core, the lane equality of its results with the
+one-lane macro's in every run (the updates that a reset cuts included), and
+a cause for lane 1's slower multiplier path (in the run record, Two-lane
+derivative).
+
+Open for 1.0: sign-off's mutant draw leaves five survivors, within both
+bars. Mutants 90 and 102 break the clock gating rules of the specification,
+which only the enables inside the block show. Sign-off's bench may not reach
+inside the design, and the project's own gate checker catches both (``make
+lane-gate``). The other three change nothing that an input can show. The
+reasons are in the verification document.
+
+Open for the derivative: three survivors of sign-off's mutant draw, within
+both bars. Mutant 13 breaks the FMA's clock gating rule and is caught by
+the project's gate checker. Mutants 107 and 109 change no output of the
+sequencer with its converter, which ``make mutant-equiv`` proves after a
+reset (the reasons are in the verification document). Its ``ring_clk`` pin
+presents 0.108 pF and seven transmit data pins up to 0.088 pF (integration
+notes), which a later revision should buffer at the pins. Release 1.2's
+``eco1`` revision does.
+
 Release runs on the tagged commit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -251,7 +478,7 @@ the release runs above.
    d2-signoff-5: pass release-def: 1.0 rebuilds to its DEF, and the changed copy fails
    d2-signoff-5: SIGNOFF PASS wheatear_dpd_2lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-Both final DEFs came out with the README's MD5s
+Both final DEFs came out with the released MD5s
 (``1dbf459aadbc180d575b48cd4e849ff0`` and
 ``a1af39bdfb5dc9badbaa3f777aff5541``). ``signoff-7``'s record check matched
 all 19 figures of 1.0. ``d2-signoff-5`` wrote the derivative's 17 figures
@@ -402,3 +629,27 @@ What the release leaves open
 - The SRAMs are the kit's black boxes in DRC and LVS, the static drop is fed
   ideally at the TopMetal1 straps, glitch power is left out, and the
   stricter antenna deck was not run.
+
+Not checked
+-----------
+
+These hold for every release so far.
+
+- The six SRAMs are the kit's black boxes in DRC and LVS, which check only
+  their edges.
+- The density rules and the stricter antenna deck were not run.
+- The static drop is fed ideally at the block's TopMetal1 straps, so it is
+  the block's own share of the chip's 3%.
+- Glitch power is left out, since the activity comes from a simulation
+  without cell delays.
+- The flow's own router check marks the 69 pins on the notch's two edges,
+  where each pin shape touches the outline. Sign-off's routing check and
+  the kit's DRC deck pass them, and the integration notes ask for the deck
+  to run along the notch in the chip's GDS.
+- Sign-off's ``frozen`` check of the 125 MHz grade can't read its start,
+  whose cell name differs, and stays open with a ``tool:`` row in
+  ``tb/pending``. ``make frozen-outline-check`` stands in for it.
+- Sign-off's RTL check leaves 357 of 12,471 compare points to random cycles
+  for 1.0, and 340 for the 125 MHz grade (497 of 14,106 for the derivative,
+  in the run record, Two-lane derivative). The equivalence proofs of the
+  synthesized, placed and hand-off netlists cover them.

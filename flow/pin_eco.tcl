@@ -1,21 +1,12 @@
 # Pin-load ECO on a routed, signed-off database
-#
-# Every input port whose net presents more than its bound at either corner
-# gets a buffer beside its pin, which takes over all the net's loads but the
-# pin's antenna diode. A clock port's buffer becomes the new root of its tree.
-# The start cells stay where they are: fillers are taken out only where a new
-# buffer sits, and only the nets whose pins changed are routed again.
-#
-# Environment: RESULTS, the released flow's folder (final/DESIGN.odb is the
-# start); ECO_DIR, the ECO's folder; PIN_LOAD_MAX and CLOCK_PIN_LOAD_MAX, the
-# bounds in pF. The steps' databases go to ECO_DIR/steps, the reports to
-# ECO_DIR/reports and the ECO database, DEF and netlist to ECO_DIR/final.
 
 set corners {slow fast}
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/port_registers.tcl
 
+# The start is RESULTS/final/DESIGN.odb. Steps, reports and the ECO's
+# database, DEF and netlist go to ECO_DIR; the bounds are in pF.
 set eco $::env(ECO_DIR)
 set bound(data) $::env(PIN_LOAD_MAX)
 set bound(clock) $::env(CLOCK_PIN_LOAD_MAX)

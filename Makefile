@@ -35,7 +35,7 @@ CONFIG := signoff/$(TOP)$(ECO_SUFFIX).toml
 # An ECO that changes the logic brings a design description of its own, whose
 # RTL (a patched copy) its layout is checked against, and names the layout it
 # is made on. eco2 is the power recovery ECO on eco1.
-ECO_DESIGN := $(if $(wildcard designs/$(TOP)$(ECO_SUFFIX).json),$(TOP)$(ECO_SUFFIX))
+ECO_DESIGN := $(if $(ECO),$(if $(wildcard designs/$(TOP)$(ECO_SUFFIX).json),$(TOP)$(ECO_SUFFIX)))
 CHECK_RTL_FILES := $(if $(ECO_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(ECO_DESIGN).json"))["files"]))'),$(RTL_FILES))
 ECO_BASE_eco2 := eco1
 

@@ -22,7 +22,7 @@ bench:
 # any failure fails the target at the end.
 ECOS_wheatear_dpd := eco1 eco2
 ECOS ?= $(or $(ECOS_$(DESIGN)),eco1)
-RELEASED_ECOS := $(foreach eco,$(ECOS),$(if $(RELEASED_DEF_MD5_$(TOP)_$(eco)),$(DESIGN):$(eco)))
+RELEASED_ECOS = $(foreach eco,$(ECOS),$(if $(RELEASED_DEF_MD5_$(TOP)_$(eco)),$(DESIGN):$(eco)))
 RELEASE_CHECKS ?= $(if $(RELEASED_DEF_MD5),$(DESIGN)) $(RELEASED_ECOS) $(if $(filter-out wheatear_dpd,$(TOP)),wheatear_dpd)
 .PHONY: signoff-own signoff-layout-run
 signoff:

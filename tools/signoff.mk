@@ -38,7 +38,7 @@ signoff:
 	exit $$status
 
 # one layout: the released one, or with ECO=NAME that ECO's
-signoff-layout-run: $(SYNTH_NETLIST) $(MACRO_DEF) $(MACRO_GDS) $(HANDOFF_VIEWS) $(SCAN_ENABLE_REPORT)
+signoff-layout-run: $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(MACRO_DEF) $(MACRO_GDS) $(HANDOFF_VIEWS) $(SCAN_ENABLE_REPORT)
 	@status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \

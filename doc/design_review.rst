@@ -271,7 +271,7 @@ named by their plusargs.
        it does not. The released RTL is its negative.
      - the read-enable check on the patched RTL in ``make test`` and on the
        ECO's netlist in ``make signoff``, and its failing run on the released
-       RTL (results pending)
+       RTL (all three as required in ``eco2-signoff-1``)
    * - DR-23
      - The plan estimated the memories' power in proportion to their reads.
        Sign-off's report weights a memory's read energy by the product of the
@@ -284,8 +284,9 @@ named by their plusargs.
        and 19.4 mW). The goal of at most 24.0 mW stands, since both meet it.
        The run record gives the read counts beside sign-off's figures.
      - sign-off's ``power`` figures before (eco1, 30.69 mW) and after
-       (pending), with the read counts of the read-enable check (pending,
-       and the run record gives counts derived from the sequencer's rule)
+       (eco2, 18.16 mW, memories 2.21 mW, ``eco2-signoff-1``), with the read
+       counts of the read-enable check, which equal those derived from the
+       sequencer's rule
    * - DR-24
      - B3, B5 and B7 share one enable in the RTL, and each wrapper's
        ``A_MEN``, ``A_WEN``, ``A_REN`` and ``read_pending`` input come from
@@ -300,7 +301,8 @@ named by their plusargs.
        that it reaches. The mask logic is synthesized alone as a small
        module.
      - equivalence of the ECO's netlist with the patched synthesis netlist
-       and with the patched RTL, and the ``frozen`` check (results pending)
+       and with the patched RTL, and the ``frozen`` check (all passed in
+       ``eco2-signoff-1``)
    * - DR-25
      - The plan said that every register outside the enables is unchanged. A
        skipped memory's read register holds, and the window entries of its
@@ -309,15 +311,15 @@ named by their plusargs.
      - minor
      - The specification says so, and equivalence is proved against the
        patched RTL.
-     - the same equivalence checks (results pending)
+     - the same equivalence checks (passed in ``eco2-signoff-1``)
    * - DR-26
      - The plan let repair size the drivers of the new paths. The flow's ECO
        stage unlocks a resized start cell for detailed placement, so a grown
        sequencer driver could move and fail the ``placement`` keep.
      - minor
      - Repair sizes and buffers only the new cells.
-     - the ``frozen`` check's ``cells_moved`` figure, which must be 0
-       (result pending)
+     - the ``frozen`` check's ``cells_moved`` figure, which must be 0 (0 in
+       ``eco2-signoff-1``, with 0 resized)
 
 Two-lane derivative
 -------------------
@@ -349,5 +351,5 @@ The review of the ECO's plan gave DR-22 to DR-26. Its serious cases concern
 the read-enable check (DR-22), the power estimate (DR-23) and the shared
 enable net of the basis memories (DR-24). No target of the requirements is
 relaxed, and the released RTL is not edited, since the change is a patch for
-eco2's build. The runs that cover DR-22 to DR-26 have not been made yet, so
-their results are pending.
+eco2's build. ``eco2-signoff-1`` covers DR-22 to DR-26, and the run record (Power
+recovery ECO eco2) gives its figures.

@@ -17,9 +17,13 @@ Revisions
 ---------
 
 Release 1.2 mends the input pin loads of both macros by an ECO on their
-routed databases. The chip should take the ``eco1`` revision of each macro.
-It keeps the cell name, outline, pins, pin order and logic of the revision
-that it mends, and its views have the same names. What differs is a buffer
+routed databases, and release 1.4 lowers the one-lane macro's power by a
+second ECO, ``eco2``, on ``eco1``'s routed database (section `Power recovery
+revision of the one-lane macro`_). The chip should take ``eco2`` of the
+one-lane macro and ``eco1`` of the two-lane one.
+
+An ``eco1`` revision keeps the cell name, outline, pins, pin order and logic
+of the revision that it mends, and its views have the same names. What differs is a buffer
 beside each input pin that was over its bound, the wires to it, and the
 figures that follow: the pin loads, the timing at those pins and the
 insertion delay of the clock whose pin got a buffer. A chip that balanced
@@ -45,7 +49,12 @@ takes. The sections `Pin-load revision of the one-lane macro`_ and
      - ``eco1``
      - 1.2
      - none
-     - take this one
+     - superseded by ``eco2``
+   * - ``wheatear_dpd``
+     - ``eco2``, the power recovery ECO on ``eco1``
+     - 1.4
+     - none
+     - take this one, with eco1's pin timing
    * - ``wheatear_dpd_2lane``
      - routed layout of release 1.1
      - 1.1
@@ -3598,6 +3607,19 @@ pin order, outline, clock tree, scan chains, cycle counts and results are
 those of ``eco1``, so the chip takes eco2's views in place of eco1's and
 needs no other change. The ECO adds cells on free sites beside the memory
 strip and the sequencer, moves none, and changes no path to or from a port.
+
+To take eco2, the chip replaces eco1's views with eco2's, under the same
+file names, and changes nothing else: no pin, no budget, no clock balance.
+Every figure of eco2's chip view is within 0.05 ns of eco1's (the largest
+difference is 0.007 ns, ``scan_in[1]`` setup at the slow corner), and the mean clock arrivals within 0.001 ns of eco1's
+(``make pin-compare-check ECO=eco2`` and ``make clock-compare-check
+ECO=eco2``, run ``eco2-signoff-1``). At the testbench's workload the block
+takes 18.16 mW at the typical corner, against 30.69 mW for eco1, and
+the static drop is 0.064% (0.77 mV) of the supply on the worse rail, fed ideally at
+the TopMetal1 straps (``eco2-signoff-1``). What the sequencer does at the
+register ring, the ports and in every cycle count is unchanged. Only the
+sample memories' enables in the build differ, and with them their read
+registers, which no port shows.
 
 Views
 ~~~~~

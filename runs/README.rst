@@ -442,11 +442,93 @@ of each run follows the table.
      - n/a
      - n/a
      - n/a
+   * - ``eco2-1``
+     - not committed
+     - eco2 on eco1's final database, masks from the select registers' D pins, built for area
+     - -0.448 (new path, routed, own extraction)
+     - n/a
+     - +0.336 (new paths, fast)
+     - none
+     - 69 router markers, as eco1
+     - n/a
+   * - ``eco2-2``
+     - not committed
+     - eco2, masks from the term index (base), built for area
+     - +0.867 (new paths)
+     - 0
+     - +0.336 (new paths, fast)
+     - none
+     - as eco1
+     - n/a
+   * - ``eco2-3``
+     - ``3a12512``
+     - eco2, mask logic against its own constraints, a buffer on each mask
+     - +1.854 (new paths)
+     - 0
+     - +0.337 (new paths, fast)
+     - none
+     - as eco1
+     - n/a
+   * - ``eco2-whole-1``
+     - ``3a12512``
+     - whole sign-off of ``eco2-3``, ``SIGNOFF FAIL``: ``electrical`` (fan-out of ``u_ctrl.base`` up to 15, limit 8) and ``record``; power 18.157 mW
+     - +0.696
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 528,870
+   * - ``eco2-4``
+     - ``d99822c``
+     - eco2 with an input buffer beside each mask input register
+     - +2.390 (new paths)
+     - 0
+     - +0.337 (new paths, fast)
+     - none
+     - as eco1
+     - n/a
+   * - ``eco2-e2``
+     - ``d99822c``
+     - ``--only electrical,frozen,equiv,slack`` on ``eco2-4``, all pass
+     - +0.696
+     - 0
+     - +0.109 (fast)
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco2-own-1``
+     - ``d99822c``
+     - every own check of eco2's layout (``make ECO=eco2 signoff-own``), all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``g125-frozen-retry-1``
+     - ``1ed6471``
+     - ``--only frozen`` of the grade, the ``tool:`` row tried again: the same stop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco2-signoff-1``
+     - ``1ed6471``
+     - ``make signoff SIGNOFF_FLAGS=--record``: 1.0 ``SIGNOFF PASS`` (29), eco1 ``SIGNOFF PASS`` (30), eco2 ``SIGNOFF PASS wheatear_dpd_eco2: 30 passed``, power 18.158 mW, every own check passed
+     - +0.696
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 528,983
+
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
-``d2-signoff-6`` for their ``eco1`` revisions, and of ``g125-signoff-2``
-for the 125 MHz grade, written by the sign-off
+``d2-signoff-6`` for their ``eco1`` revisions, of ``g125-signoff-2``
+for the 125 MHz grade and of ``eco2-signoff-1`` for eco2, written by the sign-off
 command's ``--record``, which later runs compare against. ``d2-signoff-4``
 wrote the same 17 values as ``d2-signoff-2``, and ``signoff-8`` and
 ``d2-signoff-6`` the same values for the bases, so those rows did not
@@ -467,6 +549,8 @@ Records:
   ``eco1-signoff-try-1``, ``signoff-8``, ``d2-signoff-6``)
 - `125 MHz speed grade <speed_grade.rst>`_ (``g125-plain-1``, ``g125-1``,
   ``g125-chip-view-1``, ``g125-signoff-1``, ``g125-signoff-2``)
+- `Power recovery ECO eco2 <power_eco2.rst>`_ (``eco2-1`` to ``eco2-4``,
+  ``eco2-whole-1``, ``eco2-e2``, ``eco2-own-1``, ``eco2-signoff-1``)
 - `Releases <release.rst>`_: 1.0 (``signoff-6``, ``release-1``,
   ``chip-view-2``), 1.1 (``d2-release-1``, ``release-2``, ``signoff-7``,
   ``d2-signoff-5``), 1.2 (``eco1-release-1``, ``d2-eco1-release-1``,
@@ -517,6 +601,16 @@ drawn from a placed, final or ECO layout by the make target beside it, with
      - final layout of ``g125-1`` at ``c26e489``
      - ``layout-routed-picture``
      - ``1fb3e39``
+   * - ``layout_eco2_routed.png``
+     - ECO layout of ``eco2-4`` (``wheatear_dpd_eco2``), as ``eco2-signoff-1``
+       signed it off
+     - ``eco2-picture``
+     - tag ``v1.4``
+   * - ``layout_eco2_close.png``
+     - the same, 200 x 110 um above B3 with the mask logic, the new nets'
+       wires alone
+     - ``eco2-picture``
+     - tag ``v1.4``
 
 The README shows ``layout_routed.png``, and the integration notes show the
 routed pictures of the derivative, both ``eco1`` revisions and the 125 MHz

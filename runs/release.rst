@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is the commit tagged ``v1.4``. It adds
+``wheatear_dpd_eco2``, the power recovery ECO of the one-lane macro on
+``eco1``'s routed database (final DEF MD5 ``c3f5038c737b600e5248969ecd53793e``), for the place of
+``wheatear_dpd_eco1``. In a build pass each sample memory is now enabled
+only if the pass's term reads it, and the power at the workload falls from
+30.69 to 18.16 mW. Release 1.0 and 1.0 eco1 rebuild to their released
+DEFs (``1dbf459aadbc180d575b48cd4e849ff0`` and
+``f4878343fce2dcff60aacba2d96bd603``), and ``make signoff`` checks both
+before it builds eco2. Since 1.3 the project gained the patch
+``eco/eco2.patch`` with eco2's design descriptions, the mask module's
+source and constraints, the ECO script and its make include, eco2's
+sign-off configuration with its locked limits, the read-enable check, the
+clock arrival comparison, eco2's equivalence checks, the power split script,
+the specification's section, the design review's DR-22 to DR-26, the
+integration notes' section and the run record (Power recovery ECO eco2).
+The released RTL did not change. The figures of the README come from
+``eco2-signoff-1`` (``make signoff SIGNOFF_FLAGS=--record`` at
+``1ed6471``), whose eco2 layout is that of the tag.
+
+``eco2-signoff-1`` ended ``SIGNOFF PASS wheatear_dpd: 29 passed``,
+``SIGNOFF PASS wheatear_dpd_eco1: 30 passed`` and ``SIGNOFF PASS
+wheatear_dpd_eco2: 30 passed; not applicable: rebuilt, levels, faults,
+record``, with the power goal met (18.158 mW against at most 24.0), and
+every own check of the three layouts passed. It rebuilt 1.0 to its released
+DEF and checked it; eco1's final DEF was rebuilt with the same MD5, checked
+by hand after the run, since the run's make files missed eco1's check
+(mended in ``1d4d6f2``, so that ``make signoff`` now checks 1.0, eco1 and
+eco2 first).
+
+Closed for eco2: the power goal, every target of the specification, eco1's
+ports, pins, pin order, outline, placement and clock tree (``frozen``),
+every pin figure within 0.05 ns of eco1's and the mean clock arrivals within
+0.02 ns, equivalence with the patched RTL and its synthesis netlist, the
+read-enable check on the patched RTL and the ECO's netlist, and the bench
+at one and two lanes on the patched RTL.
+
+Open for eco2: eco1's netlist fails against the patched RTL only as
+eqcheck's inconclusive difference at the 20 enable pins, with no trace; the
+new paths' slack comes from the flow's own extraction; sign-off's mutant
+draw leaves six survivors in unchanged RTL, within both bars. The grade
+keeps its two open items (``frozen``, tried again in
+``g125-frozen-retry-1`` with the same stop, and the 26 pin figures now
+named in ``tb/pending``).
+
+The release run and the clean clone follow below once made.
+
+
 Release 1.3
 -----------
 

@@ -85,3 +85,20 @@ wheatear_dpd_eco1,setup_slack_ns,0.696591
 wheatear_dpd_eco1,synth_cells,29259
 wheatear_dpd_eco1,timed_endpoints,27149
 wheatear_dpd_eco1,wire_length_um,1.84349e+06
+wheatear_dpd_eco2,bench_build_cycles,77837
+wheatear_dpd_eco2,bench_lanes,1
+wheatear_dpd_eco2,bench_update_cycles,105984
+wheatear_dpd_eco2,build_cycles_per_term,512.086
+wheatear_dpd_eco2,cell_area_um2,528983
+wheatear_dpd_eco2,core_area_um2,2.53328e+06
+wheatear_dpd_eco2,die_area_um2,2.59081e+06
+wheatear_dpd_eco2,excepted_endpoints,23004
+wheatear_dpd_eco2,exceptions,19
+wheatear_dpd_eco2,hold_slack_ns,0.108925
+wheatear_dpd_eco2,max_delays_ns,72.695
+wheatear_dpd_eco2,period_ns,8.695
+wheatear_dpd_eco2,power_mw,18.1577
+wheatear_dpd_eco2,setup_slack_ns,0.69623
+wheatear_dpd_eco2,synth_cells,29306
+wheatear_dpd_eco2,timed_endpoints,27149
+wheatear_dpd_eco2,wire_length_um,1.85404e+06

@@ -523,6 +523,27 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 528,983
+   * - ``eco2-release-1``
+     - ``dcde214``
+     - ``signoff run --release`` of ``wheatear_dpd_eco2`` for release 1.4,
+       ``SIGNOFF PASS``, 31 passed
+     - +0.696
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 528,983
+   * - ``eco2-signoff-2``
+     - ``dcde214``
+     - ``make signoff`` from a clean clone of ``v1.4``: three DEF MD5s
+       reproduced, 1.0, eco1 and eco2 ``SIGNOFF PASS``, own checks passed,
+       figures as ``eco2-signoff-1``
+     - +0.696
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 528,983
 
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
@@ -554,9 +575,10 @@ Records:
 - `Releases <release.rst>`_: 1.0 (``signoff-6``, ``release-1``,
   ``chip-view-2``), 1.1 (``d2-release-1``, ``release-2``, ``signoff-7``,
   ``d2-signoff-5``), 1.2 (``eco1-release-1``, ``d2-eco1-release-1``,
-  ``signoff-9``, ``d2-signoff-7``) and 1.3 (``g125-release-1``,
-  ``g125-signoff-3``, ``bench-phase-1``), with what each release closed,
-  left open and did not check
+  ``signoff-9``, ``d2-signoff-7``), 1.3 (``g125-release-1``,
+  ``g125-signoff-3``, ``bench-phase-1``) and 1.4 (``eco2-release-1``,
+  ``eco2-signoff-2``, ``g125-frozen-retry-1``), with what each release
+  closed, left open and did not check
 
 Pictures
 --------

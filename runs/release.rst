@@ -48,7 +48,38 @@ keeps its two open items (``frozen``, tried again in
 ``g125-frozen-retry-1`` with the same stop, and the 26 pin figures now
 named in ``tb/pending``).
 
-The release run and the clean clone follow below once made.
+The bench also ran at two lanes on the patched RTL, under Verilator and
+Poppy (``make DESIGN=wheatear_dpd_2lane_eco2 sim-verilator sim-poppy`` at
+``dcde214``): all eight runs passed in both.
+
+Release run
+~~~~~~~~~~~
+
+``eco2-release-1``, ``signoff run signoff/wheatear_dpd_eco2.toml --release``
+on the tag ``v1.4`` (``dcde214``), 581 s: ``SIGNOFF PASS wheatear_dpd_eco2:
+31 passed; not applicable: rebuilt, levels, faults``. Its figures equal
+``eco2-signoff-1``'s (power 18.158 mW, setup +0.69623 ns, hold +0.10892 ns,
+``record`` passed), so every figure of the README and the integration notes
+taken from ``eco2-signoff-1`` stands for the tag.
+
+Clean clone
+~~~~~~~~~~~
+
+``eco2-signoff-2``, ``make signoff`` in a clean clone of ``v1.4`` with an
+empty build folder and an empty home folder (91 min). It rebuilt 1.0, eco1
+and eco2 to their released DEFs and checked each
+(``1dbf459aadbc180d575b48cd4e849ff0``,
+``f4878343fce2dcff60aacba2d96bd603`` and
+``c3f5038c737b600e5248969ecd53793e``, each changed copy failing), then
+ended ``SIGNOFF PASS wheatear_dpd: 29 passed``, ``SIGNOFF PASS
+wheatear_dpd_eco1: 30 passed`` and ``SIGNOFF PASS wheatear_dpd_eco2: 30
+passed; not applicable: lock, rebuilt, levels, faults``, with every own
+check of the three layouts passed and make's exit 0. eco2's figures equal
+``eco2-signoff-1``'s (``record`` passed against ``runs/signoff.csv``: power
+18.158 mW, setup +0.69623 ns, hold +0.10892 ns), so every figure of the
+README and the integration notes holds for the tag. ``lock`` is not
+applicable in the clone only because it lies outside the project's parent
+folder; it passed in ``eco2-signoff-1`` and ``eco2-release-1``.
 
 
 Release 1.3

@@ -130,12 +130,12 @@ $(EQUIV_BAD_DIR)/failed: $(EQUIV_FINAL_DIR)/passed
 
 # An ECO of the logic: its final netlist is proved equal to the synthesis
 # netlist of its patched RTL, scan outputs taken off both, and the netlist of
-# the layout that it was made on must fail against the patched RTL. eco2's
+# the layout that it was made on (its base) must fail against the patched RTL. eco2's
 # difference shows only in the build, some 100,000 cycles after reset, so
 # eqcheck finds no trace and ends inconclusive (exit 2). The negative then
 # needs the difference found at the memory enable pins.
 ifneq ($(ECO_DESIGN),)
-ECO_SYNTH_NETLIST := $(BUILD)/$(ECO_DESIGN)/flow/1_synth/$(TOP).v
+ECO_SYNTH_NETLIST := build/$(ECO_DESIGN)/flow/1_synth/$(TOP).v
 ECO_BASE_NETLIST := $(BUILD)/$(ECO_BASE_$(ECO))/final/$(TOP).v
 EQUIV_ECO_SYNTH_DIR := $(FLOW)/equiv_synth$(ECO_SUFFIX)
 EQUIV_ECO_BASE_DIR := $(FLOW)/equiv_base$(ECO_SUFFIX)
@@ -166,12 +166,12 @@ $(EQUIV_ECO_BASE_DIR)/failed: $(EQUIV_ECO_BASE_DIR)/inputs.sha
 	@cd $$(realpath $(EQUIV_ECO_BASE_DIR)) || exit 1; \
 	  status=0; eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 	  tail -3 eqcheck.log; \
-	  if [ $$status -eq 0 ]; then echo "FAIL: $(ECO_BASE_$(ECO))'s netlist passed against $(ECO)'s RTL"; exit 1; fi; \
+	  if [ $$status -eq 0 ]; then echo "FAIL: the base's netlist $(ECO_BASE_NETLIST) passed against $(ECO)'s RTL"; exit 1; fi; \
 	  points=$$(grep -o 'points that differ[^:]*: .*' eqcheck.log | head -1); \
 	  if [ $$status -eq 2 ] && grep -q 'Found difference' eqcheck.log && echo "$$points" | grep -q 'u_mem_[a-z0-9]*\.u_macro\.A_MEN'; then \
-	    echo "pass: $(ECO_BASE_$(ECO))'s netlist differs from $(ECO)'s RTL at the memory enables, with no trace (exit 2): $$(echo $$points | cut -c1-200)"; \
-	  elif [ $$status -eq 1 ]; then echo "pass: $(ECO_BASE_$(ECO))'s netlist fails against $(ECO)'s RTL (exit 1)"; \
-	  else echo "FAIL: no difference found on $(ECO_BASE_$(ECO))'s netlist (exit $$status)"; exit 1; fi
+	    echo "pass: the base's netlist differs from $(ECO)'s RTL at the memory enables, with no trace (exit 2): $$(echo $$points | cut -c1-200)"; \
+	  elif [ $$status -eq 1 ]; then echo "pass: the base's netlist fails against $(ECO)'s RTL (exit 1)"; \
+	  else echo "FAIL: no difference found on the base's netlist (exit $$status)"; exit 1; fi
 	touch $@
 endif
 

@@ -1,38 +1,42 @@
 # Read-enable check of the sample memories (DR-22), with Poppy
 
-RE_DIR := build/read_enable
+RE_DIR := $(BUILD)/read_enable
 RE_TIME := $(RE_DIR)/time
 RE_PROBE := tests/read_enable/read_enable_probe.sv
 RE_SCRIPT := scripts/read_enable.py
 RE_SEED ?= 1
 RE_PLUSARGS ?= +test=workload +seed=$(RE_SEED)
 
-# RE_LANES=2 checks the two-lane derivative, whose top holds the core as u_core.
-RE_LANES ?= 1
-RE_SUFFIX := $(if $(filter-out 1,$(RE_LANES)),_$(RE_LANES)lane)
-RE_RELEASED_JSON := $(if $(RE_SUFFIX),designs/wheatear_dpd_2lane.json,design.json)
-RE_ECO2_JSON := $(if $(RE_SUFFIX),designs/wheatear_dpd_2lane_eco2.json,designs/wheatear_dpd_eco2.json)
+# The two-lane and 125 MHz tops wrap the engine as u_core, so their probe names start there.
+RE_PREFIX := $(if $(filter wheatear_dpd,$(TOP)),,u_core.)
+RE_OF := $(if $(filter wheatear_dpd,$(DESIGN)),, of $(DESIGN))
 
 # released design and its bench
+RE_RELEASED_JSON := $(DESIGN_JSON)
 RE_JSON = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))$(2)))')
 RE_RELEASED_FILES = $(call RE_JSON,$(RE_RELEASED_JSON),["files"])
 RE_BENCH_FILES = $(call RE_JSON,$(RE_RELEASED_JSON),["bench"]["files"])
 RE_BENCH_INCLUDES = $(call RE_JSON,$(RE_RELEASED_JSON),["bench"]["inc"])
 RE_BENCH_SOURCES = $(RE_BENCH_FILES) $(wildcard $(addsuffix /*.svh,$(RE_BENCH_INCLUDES))) $(RE_PROBE)
-RE_DEFINES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(RE_RELEASED_JSON)"))["bench"].get("defines", {}); \
-  print(" ".join("+define+" + k + ("" if v in (None, "") else "=" + str(v)) for k, v in sorted(d.items())))') \
-  $(if $(RE_SUFFIX),+define+READ_ENABLE_CORE=tb_wheatear_dpd.dut.u_core)
+RE_DEFINES = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(1)"))["bench"].get("defines", {}); \
+  print(" ".join("+define+" + k + ("" if v in (None, "") else "=" + str(v)) for k, v in sorted(d.items())))')
+
+# Every run takes the released design's clk period, because the traces are
+# compared cycle by cycle.
+RE_PERIOD_NS = $(shell $(PYTHON) -c 'import json; \
+  print(next(c["period_ns"] for c in json.load(open("$(RE_RELEASED_JSON)"))["clocks"] if c["port"] == "clk"))')
 
 # Design under test on the RTL side: eco2's patched copy, or RE_RTL=DIR for another copy
 # of it (a mutant), which must hold the same files
+RE_ECO2_JSON := designs/$(TOP)_eco2.json
 RE_RTL ?= $(ECO2_RTL)
 RE_RTL_FILES = $(patsubst $(ECO2_RTL)/%,$(RE_RTL)/%,$(call RE_JSON,$(RE_ECO2_JSON),["files"]))
-RE_RTL_NAME := rtl_$(subst /,_,$(patsubst build/%,%,$(RE_RTL)))$(RE_SUFFIX)
+RE_RTL_NAME := rtl_$(subst /,_,$(patsubst build/%,%,$(RE_RTL)))
 RE_RTL_STEP := $(if $(filter $(ECO2_RTL),$(RE_RTL)),$(ECO2_RTL_FILES))
-RE_RELEASED := released$(RE_SUFFIX)
+RE_RELEASED := released
 
 RE_NETLIST ?=
-RE_NETLIST_NAME := netlist_$(subst /,_,$(patsubst build/%,%,$(basename $(RE_NETLIST))))$(RE_SUFFIX)
+RE_NETLIST_NAME := netlist_$(subst /,_,$(patsubst build/%,%,$(basename $(RE_NETLIST))))
 
 RE_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RE_CELLS := $(RE_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(RE_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -51,14 +55,18 @@ endef
 # log and exit code in $(RE_DIR)/NAME. A failing run is still compared, so that
 # a mutant that the bench catches also gets the comparator's verdict, and the
 # comparator fails it on the exit code.
+# The run takes a copy of the probe with RE_PREFIX put in after dut., because a
+# macro cannot splice into an escaped netlist name (\u_core.u_ctrl.state[3] ).
 define re_sim
 	@mkdir -p $(RE_DIR)/$(1)
 	@rm -f $(RE_DIR)/$(1)/trace.txt $(RE_DIR)/$(1)/bench.log $(RE_DIR)/$(1)/exit.txt
-	@printf '%s\n' $(addprefix +incdir+,$(RE_BENCH_INCLUDES)) $(3) $(RE_CELLS) $(RE_SRAM) $(2) $(RE_BENCH_FILES) $(RE_PROBE) \
-	  > $(RE_DIR)/$(1)/files.f
+	@test -n "$(RE_PERIOD_NS)" || { echo "FAIL read-enable: no clk period_ns in $(RE_RELEASED_JSON)"; exit 1; }
+	@sed 's/\(tb_wheatear_dpd\.dut\.\\\?\)/\1$(RE_PREFIX)/g' $(RE_PROBE) > $(RE_DIR)/$(1)/read_enable_probe.sv
+	@printf '%s\n' $(addprefix +incdir+,$(RE_BENCH_INCLUDES)) $(3) $(RE_CELLS) $(RE_SRAM) $(2) $(RE_BENCH_FILES) \
+	  $(RE_DIR)/$(1)/read_enable_probe.sv > $(RE_DIR)/$(1)/files.f
 	@echo "simulating $(1)"
 	@started=$$(date +%s); rc=0; \
-	$(RE_POPPY) -f $(RE_DIR)/$(1)/files.f --cache $(RE_DIR)/cache/$(1) $(RE_PLUSARGS) +period_ns=$(SIM_PERIOD_NS) \
+	$(RE_POPPY) -f $(RE_DIR)/$(1)/files.f --cache $(RE_DIR)/cache/$(1) $(RE_PLUSARGS) +period_ns=$(RE_PERIOD_NS) \
 	  +read_enable_trace=$(RE_DIR)/$(1)/trace.txt > $(RE_DIR)/$(1)/bench.log 2>&1 || rc=$$?; \
 	echo $$rc > $(RE_DIR)/$(1)/exit.txt; \
 	echo "$(1) $$(( $$(date +%s) - started )) s, exit $$rc" >> $(RE_TIME); \
@@ -69,7 +77,7 @@ endef
 # released run; WANT pass needs exit 0, WANT fail a FAIL line of the mask rule
 define re_compare
 	@rc=0; $(PYTHON) $(RE_SCRIPT) $(RE_DIR)/$(RE_RELEASED)/trace.txt $(RE_DIR)/$(RE_RELEASED)/bench.log \
-	  $(RE_DIR)/$(1)/trace.txt $(RE_DIR)/$(1)/bench.log --label "$(2)" --counts $(RE_DIR)/$(1)/counts.csv --lanes $(RE_LANES) \
+	  $(RE_DIR)/$(1)/trace.txt $(RE_DIR)/$(1)/bench.log --label "$(2)" --counts $(RE_DIR)/$(1)/counts.csv --lanes $(LANES) \
 	  --exits "$$(cat $(RE_DIR)/$(RE_RELEASED)/exit.txt 2>/dev/null)" "$$(cat $(RE_DIR)/$(1)/exit.txt 2>/dev/null)" \
 	  > $(RE_DIR)/$(1)/compare.txt 2>&1 || rc=$$?; \
 	if [ $(3) = pass ]; then \
@@ -86,9 +94,9 @@ endef
 .PHONY: read-enable-check read-enable-check-netlist read-enable-released
 
 read-enable-released:
-	$(call re_need,$(RE_RELEASED_FILES) $(RE_BENCH_SOURCES) $(RE_CELLS) $(RE_SRAM))
+	$(call re_need,$(RE_RELEASED_JSON) $(RE_RELEASED_FILES) $(RE_BENCH_SOURCES) $(RE_CELLS) $(RE_SRAM))
 	@rm -f $(RE_TIME)
-	$(call re_sim,$(RE_RELEASED),$(RE_RELEASED_FILES),$(RE_DEFINES))
+	$(call re_sim,$(RE_RELEASED),$(RE_RELEASED_FILES),$(call RE_DEFINES,$(RE_RELEASED_JSON)))
 
 # The released run is also compared with itself, which must fail.
 read-enable-check: $(RE_RTL_STEP)
@@ -96,32 +104,31 @@ read-enable-check: $(RE_RTL_STEP)
 	$(MAKE) --no-print-directory read-enable-released || exit 1; \
 	$(MAKE) --no-print-directory read-enable-rtl-run || exit 1; \
 	status=0; \
-	$(MAKE) --no-print-directory read-enable-compare RE_RUN=$(RE_RTL_NAME) RE_LABEL="patched RTL in $(RE_RTL)" RE_WANT=pass || status=1; \
-	$(MAKE) --no-print-directory read-enable-compare RE_RUN=$(RE_RELEASED) RE_LABEL="released RTL$(if $(RE_SUFFIX), at $(RE_LANES) lanes)" RE_WANT=fail || status=1; \
+	$(MAKE) --no-print-directory read-enable-compare RE_RUN=$(RE_RTL_NAME) RE_LABEL="patched RTL$(RE_OF) in $(RE_RTL)" RE_WANT=pass || status=1; \
+	$(MAKE) --no-print-directory read-enable-compare RE_RUN=$(RE_RELEASED) RE_LABEL="released RTL$(RE_OF)" RE_WANT=fail || status=1; \
 	cat $(RE_TIME); echo "read-enable-check took $$(( $$(date +%s) - started )) s"; \
 	exit $$status
 
-# The probe knows the one-lane netlist's names only.
+# A netlist of DESIGN's top, against the same design's released RTL
 read-enable-check-netlist:
 	@test -n "$(RE_NETLIST)" || { echo "FAIL read-enable: no RE_NETLIST=FILE"; exit 1; }
-	@test -z "$(RE_SUFFIX)" || { echo "FAIL read-enable: a netlist is checked at one lane only"; exit 1; }
 	@started=$$(date +%s); \
 	$(MAKE) --no-print-directory read-enable-released || exit 1; \
 	$(MAKE) --no-print-directory read-enable-netlist-run || exit 1; \
 	status=0; \
 	$(MAKE) --no-print-directory read-enable-compare RE_RUN=$(RE_NETLIST_NAME) RE_LABEL="netlist $(RE_NETLIST)" RE_WANT=pass || status=1; \
-	$(MAKE) --no-print-directory read-enable-compare RE_RUN=$(RE_RELEASED) RE_LABEL="released RTL$(if $(RE_SUFFIX), at $(RE_LANES) lanes)" RE_WANT=fail || status=1; \
+	$(MAKE) --no-print-directory read-enable-compare RE_RUN=$(RE_RELEASED) RE_LABEL="released RTL$(RE_OF)" RE_WANT=fail || status=1; \
 	cat $(RE_TIME); echo "read-enable-check-netlist took $$(( $$(date +%s) - started )) s"; \
 	exit $$status
 
 .PHONY: read-enable-rtl-run read-enable-netlist-run read-enable-compare
 read-enable-rtl-run:
-	$(call re_need,$(RE_RTL_FILES))
-	$(call re_sim,$(RE_RTL_NAME),$(RE_RTL_FILES),$(RE_DEFINES))
+	$(call re_need,$(RE_ECO2_JSON) $(RE_RTL_FILES))
+	$(call re_sim,$(RE_RTL_NAME),$(RE_RTL_FILES),$(call RE_DEFINES,$(RE_ECO2_JSON)))
 
 read-enable-netlist-run:
 	$(call re_need,$(RE_NETLIST))
-	$(call re_sim,$(RE_NETLIST_NAME),$(RE_NETLIST),$(RE_DEFINES) -nospecify +define+READ_ENABLE_NETLIST)
+	$(call re_sim,$(RE_NETLIST_NAME),$(RE_NETLIST),$(call RE_DEFINES,$(RE_RELEASED_JSON)) -nospecify +define+READ_ENABLE_NETLIST)
 
 read-enable-compare:
 	$(call re_compare,$(RE_RUN),$(RE_LABEL),$(RE_WANT))

@@ -104,6 +104,30 @@ def doc_table(worse, args):
     return "\n".join(lines) + "\n"
 
 
+def read_listed(path, table):
+    """(corner, kind, port) of every figure in a document's table of worse figures."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        sys.exit(f"pin_compare: {error}")
+    start, stop = text.find(f".. {table} begin\n"), text.find(f".. {table} end\n")
+    if start < 0 or stop < start:
+        sys.exit(f"pin_compare: no {table} markers in {path}")
+    body = text[start:stop]
+    if "No figure is worse" in body:
+        return set()
+    kinds = {name: kind for kind, name in KIND_NAMES.items()}
+    rows = re.findall(r"^   \* - ``(\S+)``\n     - (\w+)\n     - ([\w ]+)\n(?:     - \S+\n){3}", body, re.M)
+    if len(rows) != body.count("   * - ``") or not rows:
+        sys.exit(f"pin_compare: the {table} table in {path} has rows that can't be read")
+    listed = set()
+    for port, corner, name in rows:
+        if corner not in CORNERS or name not in kinds:
+            sys.exit(f"pin_compare: the {table} table in {path} has an unknown corner or figure: {port} {corner} {name}")
+        listed.add((corner, kinds[name], port))
+    return listed
+
+
 def write_doc(args, worse):
     try:
         text = open(args.doc).read()
@@ -136,9 +160,14 @@ def main():
     parser.add_argument("--table", help="the name in the table's begin and end markers")
     parser.add_argument("--source", default="make pin-compare-doc", help="what the table is generated from")
     parser.add_argument("--check", action="store_true", help="only check that the document's table is current")
+    parser.add_argument("--listed", nargs=2, metavar=("DOC", "TABLE"),
+                        help="let the worse figures that this document's table lists pass")
     args = parser.parse_args()
     if bool(args.doc) != bool(args.table) or (args.check and not args.doc):
         parser.error("a table needs --doc and --table")
+    if args.listed and args.doc:
+        parser.error("--listed checks figures and writes no table")
+    listed = read_listed(*args.listed) if args.listed else set()
 
     tables = {(side, corner): read_pins(folder / f"chip_view_{corner}_pins.csv")
               for side, folder in (("new", args.new), ("reference", args.reference)) for corner in CORNERS}
@@ -170,12 +199,20 @@ def main():
         return
 
     for corner, kind, port, ours, theirs, difference in worse:
+        if (corner, kind, port) in listed:
+            print(f"listed pin_compare {corner} {kind} {port}: {ours} ns against {theirs} ns, {difference} ns worse")
+    if listed:
+        print(f"pin_compare: {sum((row[0], row[1], row[2]) in listed for row in worse)} worse figures are among "
+              f"the {len(listed)} that {args.listed[1]} lists")
+        worse = [row for row in worse if (row[0], row[1], row[2]) not in listed]
+    for corner, kind, port, ours, theirs, difference in worse:
         print(f"FAIL pin_compare {corner} {kind} {port}: {ours} ns against {theirs} ns, {difference} ns worse")
     if worse:
         sys.exit(f"FAIL pin_compare: {len(worse)} of {count} figures worse than {args.reference} by more than "
                  f"{args.tolerance} ns")
     print(f"pass pin_compare: none of the {len(tables['new', 'slow'])} pins of {args.new} is worse than "
-          f"{args.reference} by more than {args.tolerance} ns at either corner")
+          f"{args.reference} by more than {args.tolerance} ns at either corner"
+          + (", outside the listed figures" if listed else ""))
 
 
 if __name__ == "__main__":

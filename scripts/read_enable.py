@@ -338,7 +338,7 @@ def main(argv=None):
     parser.add_argument("dut_trace")
     parser.add_argument("dut_log")
     parser.add_argument("--states", default="rtl/dpd_ctrl.sv", help="the released sequencer, for its state names")
-    parser.add_argument("--lanes", type=int, default=1)
+    parser.add_argument("--lanes", type=int, default=1, help="terms per build pass, the design's lane count")
     parser.add_argument("--label", default="design under test")
     parser.add_argument("--counts", help="write the read counts per update to this CSV")
     parser.add_argument("--exits", nargs=2, type=int, required=True, metavar=("RELEASED", "DUT"),

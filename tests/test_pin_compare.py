@@ -119,3 +119,46 @@ def test_empty_file_fails(tmp_path):
     result = compare(tmp_path, slow="")
     assert result.returncode == 1
     assert "is not a chip view pin table" in result.stderr
+
+
+def listed_doc(tmp_path, rows):
+    """A document whose table lists figures (port, corner, figure name) as worse."""
+    lines = [".. grade pins worse than eco1 begin", "", ".. list-table:: Worse", "   :header-rows: 1", "",
+             "   * - Pin", "     - Corner", "     - Figure", "     - This macro", "     - Reference", "     - Worse by"]
+    for port, corner, name in rows:
+        lines += [f"   * - ``{port}``", f"     - {corner}", f"     - {name}", "     - 1.000", "     - 0.900",
+                  "     - 0.100"]
+    doc = tmp_path / "notes.rst"
+    doc.write_text("\n".join(lines + ["", ".. grade pins worse than eco1 end", ""]))
+    return doc
+
+
+def compare_listed(tmp_path, doc, slow):
+    for side, text in (("new", slow), ("reference", None)):
+        folder = tmp_path / side
+        folder.mkdir(exist_ok=True)
+        (folder / "chip_view_slow_pins.csv").write_text(table() if text is None else text)
+        (folder / "chip_view_fast_pins.csv").write_text(table())
+    return subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "new"), str(tmp_path / "reference"),
+                           "--listed", str(doc), "grade pins worse than eco1"], capture_output=True, text=True)
+
+
+def test_listed_figure_passes(tmp_path):
+    doc = listed_doc(tmp_path, [("tx_tdata[0]", "slow", "setup")])
+    result = compare_listed(tmp_path, doc, table({("tx_tdata[0]", "setup"): "-0.500"}))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "listed pin_compare slow setup tx_tdata[0]" in result.stdout
+
+
+def test_unlisted_figure_fails(tmp_path):
+    doc = listed_doc(tmp_path, [("tx_tdata[0]", "slow", "hold")])
+    result = compare_listed(tmp_path, doc, table({("tx_tdata[0]", "setup"): "-0.500"}))
+    assert result.returncode != 0
+    assert "FAIL pin_compare slow setup tx_tdata[0]" in result.stdout
+
+
+def test_unread_listed_table_fails(tmp_path):
+    doc = listed_doc(tmp_path, [("tx_tdata[0]", "slow", "setup")])
+    doc.write_text(doc.read_text().replace("     - slow", "     - warm"))
+    result = compare_listed(tmp_path, doc, table())
+    assert result.returncode != 0

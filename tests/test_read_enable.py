@@ -1,4 +1,4 @@
-"""scripts/read_enable.py on traces made here: one update with a whole build at one lane."""
+"""scripts/read_enable.py on traces made here: one update with a whole build at one and at two lanes."""
 
 import importlib.util
 from pathlib import Path
@@ -16,8 +16,10 @@ LAG = 5
 MEMORIES = read_enable.MEMORIES
 
 
-def cycles(masked):
+def cycles(masked, lanes=1, reads=None):
     """(men, ren, wen, state, pass) of every cycle of one update, with or without the build masks."""
+    reads = reads or read_enable.pass_memories
+    passes = read_enable.build_passes(lanes)
     rows = []
 
     def add(state, build_pass=0, enabled="", written=""):
@@ -35,16 +37,16 @@ def cycles(masked):
         add("ALIGN", enabled=("tx", "b1"))
     for count in range(8):
         add("BASIS", enabled=("b1",) if count % 2 == 0 else ())
-    for build_pass in range(152):
-        reads = read_enable.pass_memories(build_pass)
+    for build_pass in range(passes):
+        read = reads(build_pass, lanes)
         for count in range(512):
             enabled = [memory for memory in MEMORIES if count <= 511 - LAG and (memory != "tx" or count >= 3)]
             if masked:
-                enabled = [memory for memory in enabled if memory in reads]
+                enabled = [memory for memory in enabled if memory in read]
             add("BUILD", build_pass, enabled)
     for state in ("BUILD_TAIL", "SOLVE", "OUTPUT", "FINISH", "IDLE"):
         for _ in range(5):
-            add(state, 152)
+            add(state, passes)
     return rows
 
 
@@ -80,9 +82,9 @@ def files(tmp_path_factory, traces):
             "log": write_log(folder / "bench.log")}
 
 
-def run(capsys, released, dut, released_log, dut_log, exits=("0", "0")):
+def run(capsys, released, dut, released_log, dut_log, exits=("0", "0"), lanes=1):
     code = read_enable.main([str(released), str(released_log), str(dut), str(dut_log),
-                             "--states", str(ROOT / "rtl" / "dpd_ctrl.sv"), "--exits", *exits])
+                             "--states", str(ROOT / "rtl" / "dpd_ctrl.sv"), "--exits", *exits, "--lanes", str(lanes)])
     return code, capsys.readouterr().out
 
 
@@ -216,3 +218,75 @@ def test_no_build_fails(capsys, tmp_path, traces, files):
     short = write_trace(tmp_path / "short.txt", traces["masked"][:1000])
     code, out = run(capsys, short, short, files["log"], files["log"])
     assert code == 1 and "too few for one build" in out
+
+
+# Two lanes
+
+def first_term_only(build_pass, lanes):
+    """A mask that reads like one lane: the pass's first term alone."""
+    return read_enable.pass_memories(build_pass * lanes)
+
+
+@pytest.fixture(scope="module")
+def two_lanes(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("read_enable_2lane")
+    return {"released": write_trace(folder / "released.txt", cycles(False, lanes=2)),
+            "masked": write_trace(folder / "masked.txt", cycles(True, lanes=2)),
+            "first": write_trace(folder / "first.txt", cycles(True, lanes=2, reads=first_term_only)),
+            "log": write_log(folder / "bench.log")}
+
+
+def two_lane_passes():
+    """Build passes per memory at two lanes, from the terms' selects."""
+    passes = range(read_enable.build_passes(lanes=2))
+    return {memory: sum(memory in read_enable.pass_memories(build_pass, lanes=2) for build_pass in passes)
+            for memory in MEMORIES}
+
+
+def test_two_lane_passes():
+    assert read_enable.build_passes(lanes=2) == 76
+    for build_pass in range(76):
+        assert read_enable.pass_terms(build_pass, lanes=2) == [2 * build_pass, 2 * build_pass + 1]
+        assert read_enable.pass_memories(build_pass, lanes=2) == (read_enable.pass_memories(2 * build_pass)
+                                                                  | read_enable.pass_memories(2 * build_pass + 1))
+    assert [two_lane_passes()[memory] for memory in MEMORIES] == [8, 31, 33, 35, 37]
+
+
+def test_two_lanes_masked_passes(capsys, two_lanes):
+    code, out = run(capsys, two_lanes["released"], two_lanes["masked"], two_lanes["log"], two_lanes["log"], lanes=2)
+    assert code == 0, out
+    assert "FAIL" not in out
+    assert "runs passes 0 to 75 in order" in out
+    # count rows: update, case, LAG, lag, memory, align, basis, build, other, total, build by the rule
+    rows = {line.split()[4]: line.split() for line in out.splitlines() if line.startswith(f"1 workload_a LAG {LAG} ")}
+    for memory, passes in two_lane_passes().items():
+        per_pass = 512 - LAG - (3 if memory == "tx" else 0)
+        assert rows[memory][7] == f"{76 * per_pass}/{passes * per_pass}"
+        assert rows[memory][10] == str(passes * per_pass)
+
+
+def test_two_lanes_released_fails(capsys, two_lanes):
+    code, out = run(capsys, two_lanes["released"], two_lanes["released"], two_lanes["log"], two_lanes["log"],
+                    lanes=2)
+    assert code == 1
+    spread = ", ".join(f"{memory} in {76 - passes}" for memory, passes in two_lane_passes().items())
+    assert f"({spread} passes)" in out
+    assert "first pass 0 term [0, 1]" in out
+
+
+def test_two_lanes_first_term_only_fails(capsys, two_lanes):
+    missing = [(build_pass, memory) for build_pass in range(76) for memory in MEMORIES
+               if memory in read_enable.pass_memories(build_pass, lanes=2) - first_term_only(build_pass, 2)]
+    code, out = run(capsys, two_lanes["released"], two_lanes["first"], two_lanes["log"], two_lanes["log"], lanes=2)
+    assert code == 1
+    assert missing
+    assert (f"FAIL pass: update 1 (workload_a, LAG {LAG}) each memory a term reads has the released count, "
+            f"first pass {missing[0][0]} {missing[0][1]} men has 0") in out
+    assert "FAIL unread:" not in out
+
+
+def test_wrong_lane_count_fails(capsys, two_lanes, files):
+    code, out = run(capsys, two_lanes["released"], two_lanes["masked"], two_lanes["log"], two_lanes["log"])
+    assert code == 1 and "too few for one build" in out
+    code, out = run(capsys, files["released"], files["masked"], files["log"], files["log"], lanes=2)
+    assert code == 1 and "FAIL build: update 1 runs passes 0 to 75 in order" in out

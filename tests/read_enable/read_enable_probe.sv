@@ -1,10 +1,9 @@
 // Per-cycle record of the sample memories' enables, bound into the top-level testbench
 `timescale 1ns/1ps
 
-// the one-lane core; the two-lane top holds it as u_core
-`ifndef READ_ENABLE_CORE
-`define READ_ENABLE_CORE tb_wheatear_dpd.dut
-`endif
+// Names are the one-lane macro's. For a top that wraps the engine, make runs a copy
+// with u_core. put in after dut., because a macro cannot reach into an escaped
+// netlist name.
 
 module read_enable_probe;
 
@@ -34,17 +33,17 @@ module read_enable_probe;
                  tb_wheatear_dpd.dut.\u_ctrl.pass[3] , tb_wheatear_dpd.dut.\u_ctrl.pass[2] ,
                  tb_wheatear_dpd.dut.\u_ctrl.pass[1] , tb_wheatear_dpd.dut.\u_ctrl.pass[0] };
 `else
-  assign men = {`READ_ENABLE_CORE.u_mem_tx.u_macro.A_MEN, `READ_ENABLE_CORE.u_mem_b1.u_macro.A_MEN,
-                `READ_ENABLE_CORE.u_mem_b3.u_macro.A_MEN, `READ_ENABLE_CORE.u_mem_b5.u_macro.A_MEN,
-                `READ_ENABLE_CORE.u_mem_b7.u_macro.A_MEN};
-  assign ren = {`READ_ENABLE_CORE.u_mem_tx.u_macro.A_REN, `READ_ENABLE_CORE.u_mem_b1.u_macro.A_REN,
-                `READ_ENABLE_CORE.u_mem_b3.u_macro.A_REN, `READ_ENABLE_CORE.u_mem_b5.u_macro.A_REN,
-                `READ_ENABLE_CORE.u_mem_b7.u_macro.A_REN};
-  assign wen = {`READ_ENABLE_CORE.u_mem_tx.u_macro.A_WEN, `READ_ENABLE_CORE.u_mem_b1.u_macro.A_WEN,
-                `READ_ENABLE_CORE.u_mem_b3.u_macro.A_WEN, `READ_ENABLE_CORE.u_mem_b5.u_macro.A_WEN,
-                `READ_ENABLE_CORE.u_mem_b7.u_macro.A_WEN};
-  assign state = `READ_ENABLE_CORE.u_ctrl.state;
-  assign pass  = `READ_ENABLE_CORE.u_ctrl.pass;
+  assign men = {tb_wheatear_dpd.dut.u_mem_tx.u_macro.A_MEN, tb_wheatear_dpd.dut.u_mem_b1.u_macro.A_MEN,
+                tb_wheatear_dpd.dut.u_mem_b3.u_macro.A_MEN, tb_wheatear_dpd.dut.u_mem_b5.u_macro.A_MEN,
+                tb_wheatear_dpd.dut.u_mem_b7.u_macro.A_MEN};
+  assign ren = {tb_wheatear_dpd.dut.u_mem_tx.u_macro.A_REN, tb_wheatear_dpd.dut.u_mem_b1.u_macro.A_REN,
+                tb_wheatear_dpd.dut.u_mem_b3.u_macro.A_REN, tb_wheatear_dpd.dut.u_mem_b5.u_macro.A_REN,
+                tb_wheatear_dpd.dut.u_mem_b7.u_macro.A_REN};
+  assign wen = {tb_wheatear_dpd.dut.u_mem_tx.u_macro.A_WEN, tb_wheatear_dpd.dut.u_mem_b1.u_macro.A_WEN,
+                tb_wheatear_dpd.dut.u_mem_b3.u_macro.A_WEN, tb_wheatear_dpd.dut.u_mem_b5.u_macro.A_WEN,
+                tb_wheatear_dpd.dut.u_mem_b7.u_macro.A_WEN};
+  assign state = tb_wheatear_dpd.dut.u_ctrl.state;
+  assign pass  = tb_wheatear_dpd.dut.u_ctrl.pass;
 `endif
 
   assign ports = {tb_wheatear_dpd.tx_tready, tb_wheatear_dpd.fb_tready, tb_wheatear_dpd.coef_tvalid,

@@ -34,10 +34,12 @@ CONFIG := signoff/$(TOP)$(ECO_SUFFIX).toml
 
 # An ECO that changes the logic brings a design description of its own, whose
 # RTL (a patched copy) its layout is checked against, and names the layout it
-# is made on. eco2 is the power recovery ECO on eco1.
+# is made on. eco2 is the power recovery ECO on eco1, or on the flow's final
+# layout for a design without eco1 (ECO2_BASE = flow).
 ECO_DESIGN := $(if $(ECO),$(if $(wildcard designs/$(TOP)$(ECO_SUFFIX).json),$(TOP)$(ECO_SUFFIX)))
 CHECK_RTL_FILES := $(if $(ECO_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(ECO_DESIGN).json"))["files"]))'),$(RTL_FILES))
-ECO_BASE_eco2 := eco1
+ECO2_BASE ?= eco1
+ECO_BASE_eco2 = $(ECO2_BASE)
 
 # stage results, shared by the make includes
 SYNTH_DIR := $(FLOW)/1_synth
@@ -100,7 +102,8 @@ ECO2_DESIGN := wheatear_dpd_eco2
 TEST_CHECKS ?= model bench lane-gate synth place equiv early floorplan-check scan-shift four-state \
   $(addprefix $(DERIVATIVE)-,synth place equiv early floorplan-check) \
   $(addprefix $(GRADE)-,synth place equiv early floorplan-check) \
-  eco2-rtl $(ECO2_DESIGN)-synth read-enable-check
+  eco2-rtl $(ECO2_DESIGN)-synth read-enable-check \
+  $(DERIVATIVE)_eco2-synth $(DERIVATIVE)-read-enable-check
 
 $(DERIVATIVE)-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) $*
@@ -110,6 +113,9 @@ $(GRADE)-%: FORCE
 
 $(ECO2_DESIGN)-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(ECO2_DESIGN) $*
+
+$(DERIVATIVE)_eco2-%: FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE)_eco2 $*
 
 test:
 	@passed=0; failed=0; \
@@ -181,6 +187,7 @@ RELEASED_DEF_MD5_wheatear_dpd_2lane := a1af39bdfb5dc9badbaa3f777aff5541
 RELEASED_DEF_MD5_wheatear_dpd_eco1 := f4878343fce2dcff60aacba2d96bd603
 RELEASED_DEF_MD5_wheatear_dpd_2lane_eco1 := 3aba9e46eb0cfef9fe998e2333367cee
 RELEASED_DEF_MD5_wheatear_dpd_eco2 := c3f5038c737b600e5248969ecd53793e
+RELEASED_DEF_MD5_wheatear_dpd_125mhz := 0c8f84be589cbffd29493bb1d7dd0c31
 RELEASED_DEF_MD5 := $(RELEASED_DEF_MD5_$(TOP)$(ECO_SUFFIX))
 RELEASE_DEF_DIR := $(BUILD)/release_def$(ECO_SUFFIX)
 .PHONY: release-def-check
@@ -241,19 +248,25 @@ frozen-outline-check: $(MACRO_DEF)
 # Pin timing against the revision the chip closed to
 # Every pin of this design's chip view is compared at both corners with the
 # reference's, and may be worse for the chip by at most the tolerance. The
-# figures that are worse are listed in the integration notes, whose table
-# must be current. The check is also run on a copy of the slow corner's table
-# with one input's setup 0.051 ns worse than the reference's, which must fail
-# on that pin. Every part runs, and any failure fails the target at the end.
-REFERENCE ?= build/chip_view_eco1
+# reference of an ECO of the logic is its base, and that of a new layout 1.0
+# eco1. The figures that are worse are listed in the integration notes, whose
+# table must be current. The check is also run on a copy of the slow corner's
+# table with one input's setup 0.051 ns worse than the reference's, which must
+# fail on that pin. Every part runs, and any failure fails the target at the end.
+ECO_BASE_ECO := $(if $(ECO_DESIGN),$(filter-out flow,$(ECO_BASE_$(ECO))))
+REFERENCE_DESIGN := $(if $(ECO_DESIGN),$(DESIGN),wheatear_dpd)
+REFERENCE_ECO := $(if $(ECO_DESIGN),$(ECO_BASE_ECO),eco1)
+REFERENCE_LABEL := $(if $(ECO_DESIGN),$(or $(ECO_BASE_ECO),$(TOP)),eco1)
+REFERENCE ?= $(if $(ECO_DESIGN),$(BUILD)/chip_view$(if $(ECO_BASE_ECO),_$(ECO_BASE_ECO)),build/chip_view_eco1)
 PIN_COMPARE_TOLERANCE := 0.05
-PIN_COMPARE_TABLE = $(TOP)$(ECO_SUFFIX) pins worse than eco1
+PIN_COMPARE_TABLE = $(TOP)$(ECO_SUFFIX) pins worse than $(REFERENCE_LABEL)
 PIN_COMPARE = $(PYTHON) scripts/pin_compare.py --tolerance $(PIN_COMPARE_TOLERANCE)
+PIN_COMPARE_SOURCE = make pin-compare-doc$(if $(filter-out wheatear_dpd,$(TOP)), DESIGN=$(TOP))$(if $(ECO), ECO=$(ECO))
 PIN_COMPARE_DOC = $(PIN_COMPARE) $(CHIP_VIEW) $(REFERENCE) --doc doc/integration.rst --table "$(PIN_COMPARE_TABLE)" \
-  --source "make pin-compare-doc$(if $(filter-out wheatear_dpd,$(TOP)), DESIGN=$(TOP))$(if $(ECO), ECO=$(ECO))"
+  --source "$(PIN_COMPARE_SOURCE)"
 .PHONY: pin-compare-check pin-compare-doc pin-compare-reference
 pin-compare-reference:
-	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd ECO=eco1 chip-view
+	@$(MAKE) --no-print-directory DESIGN=$(REFERENCE_DESIGN) ECO=$(REFERENCE_ECO) chip-view
 
 pin-compare-doc: chip-view pin-compare-reference
 	$(PIN_COMPARE_DOC)
@@ -275,6 +288,44 @@ pin-compare-check: chip-view pin-compare-reference
 	if [ $$negative -ne 0 ] && grep -qF "FAIL pin_compare slow setup $$pin: " $(BUILD)/pin_compare/results.txt; then \
 	  echo "pass pin_compare: a view with one pin 0.051 ns worse fails"; \
 	else cat $(BUILD)/pin_compare/results.txt; echo "FAIL pin_compare: a view with one pin 0.051 ns worse did not fail on $$pin"; status=1; fi; \
+	exit $$status
+
+# A new layout's ECO against 1.0 eco1
+# The figures of the base that were already worse than eco1's are listed for
+# the chip to re-time. The ECO may move those, but no other figure may become
+# worse than eco1's by more than the tolerance. The ECO's own list of worse
+# figures is generated again, and its table must be current. The check is
+# also run on a copy of the slow corner's table with the setup of one input
+# outside the list 0.051 ns worse than eco1's, which must fail on that pin.
+LISTED_TABLE = $(TOP) pins worse than eco1
+LISTED_COMPARE_TABLE = $(TOP)$(ECO_SUFFIX) pins worse than eco1
+LISTED_COMPARE_DOC = $(PIN_COMPARE) $(CHIP_VIEW) build/chip_view_eco1 --doc doc/integration.rst --table "$(LISTED_COMPARE_TABLE)" \
+  --source "make pin-compare-listed-doc DESIGN=$(TOP) ECO=$(ECO)"
+LISTED_COMPARE = $(PIN_COMPARE) --listed doc/integration.rst "$(LISTED_TABLE)"
+.PHONY: pin-compare-listed-check pin-compare-listed-doc
+pin-compare-listed-doc: chip-view
+	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd ECO=eco1 chip-view
+	$(LISTED_COMPARE_DOC)
+
+pin-compare-listed-check: chip-view
+	@$(MAKE) --no-print-directory DESIGN=wheatear_dpd ECO=eco1 chip-view
+	@status=0; \
+	$(LISTED_COMPARE_DOC) --check || status=1; \
+	$(LISTED_COMPARE) $(CHIP_VIEW) build/chip_view_eco1 || status=1; \
+	mkdir -p $(BUILD)/pin_compare_listed; \
+	cp $(CHIP_VIEW)/chip_view_fast_pins.csv $(BUILD)/pin_compare_listed/; \
+	pin=$$($(PYTHON) -c 'import csv, re, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+	  setups = {row[0]: row[3] for row in csv.reader(open(sys.argv[2])) if row[1] == "input" and row[3] != "-"}; \
+	  text = open(sys.argv[4]).read(); listed = text[text.index(".. " + sys.argv[5] + " begin"):text.index(".. " + sys.argv[5] + " end")]; \
+	  row = next(row for row in rows if row[1] == "input" and row[0] in setups and "``" + row[0] + "``" not in listed); \
+	  row[3] = "%.3f" % (float(setups[row[0]]) + 0.051); \
+	  csv.writer(open(sys.argv[3], "w"), lineterminator="\n").writerows(rows); print(row[0])' \
+	  $(CHIP_VIEW)/chip_view_slow_pins.csv build/chip_view_eco1/chip_view_slow_pins.csv $(BUILD)/pin_compare_listed/chip_view_slow_pins.csv \
+	  doc/integration.rst "$(LISTED_TABLE)") || exit 1; \
+	$(LISTED_COMPARE) $(BUILD)/pin_compare_listed build/chip_view_eco1 > $(BUILD)/pin_compare_listed/results.txt 2>&1; negative=$$?; \
+	if [ $$negative -ne 0 ] && grep -qF "FAIL pin_compare slow setup $$pin: " $(BUILD)/pin_compare_listed/results.txt; then \
+	  echo "pass pin_compare: a view with $$pin, which is not listed, 0.051 ns worse than eco1 fails"; \
+	else cat $(BUILD)/pin_compare_listed/results.txt; echo "FAIL pin_compare: a view with one unlisted pin 0.051 ns worse did not fail on $$pin"; status=1; fi; \
 	exit $$status
 
 # Mean clock arrivals against the revision the chip closed to

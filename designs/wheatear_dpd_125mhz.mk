@@ -10,12 +10,18 @@ PIN_TABLE := pin order
 PICTURE := layout_125mhz
 SYNTH_PARAMETERS :=
 
-# Sign-off: the grade has no ECO and no released layout of its own. It checks
-# release 1.0's and 1.0 eco1's final DEFs, and its own layout's pin loads and
-# pin timing against 1.0 eco1's.
-ECOS :=
-RELEASE_CHECKS := wheatear_dpd wheatear_dpd:eco1
-LAYOUT_EXTRA_CHECKS := frozen-outline-check pin-load-check pin-compare-check
+# Sign-off: the grade's own final DEF, release 1.0's and 1.0 eco1's, then the
+# grade and its power recovery ECO eco2, which is made on the grade's final
+# layout. The grade's pin loads and pin timing are checked against 1.0 eco1's,
+# and eco2's pins against the grade's and against 1.0 eco1's outside the
+# grade's listed figures.
+ECOS := eco2
+ECO2_BASE := flow
+ECO2_BASE_SETUP_SLACK := 0.476
+RELEASE_CHECKS = $(DESIGN) $(RELEASED_ECOS) wheatear_dpd wheatear_dpd:eco1
+LAYOUT_EXTRA_CHECKS = frozen-outline-check $(if $(ECO),pin-compare-listed-check,pin-load-check pin-compare-check)
+# the close view of eco2's mask logic and B3's enable gates
+ECO2_CLOSE_AREA := 940 200 1160 320
 
 # The layout's ECO stage trims its pins to the pin figures of 1.0 eco1.
 PIN_REFERENCE_DESIGN := wheatear_dpd

@@ -1,4 +1,4 @@
-# eco2's RTL at two lanes, for simulation only
+# eco2's RTL at two lanes
 
 LANES := 2
 TOP := wheatear_dpd_2lane

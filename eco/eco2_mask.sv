@@ -1,5 +1,7 @@
-// eco2's mask logic alone, at one lane, as the ECO inserts it
-module eco2_mask (
+// eco2's mask logic alone, as the ECO inserts it
+module eco2_mask #(
+  parameter int LANES = 1
+) (
   input  logic [3:0] state,
   input  logic [7:0] base,
   output logic       tx_mask,
@@ -13,7 +15,7 @@ module eco2_mask (
   localparam logic [3:0] BUILD = 4'd8;
 
   dpd_build_mask #(
-    .LANES (1)
+    .LANES (LANES)
   ) u_build_mask (
     .build    (state == BUILD),
     .term     (base),

@@ -1,4 +1,4 @@
-# Power recovery ECO eco2 on eco1's routed database
+# Power recovery ECO eco2 on a released routed database
 
 set corners {slow fast}
 set clock_tree_built 1
@@ -12,6 +12,8 @@ file mkdir $reports $steps $eco/final
 set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set and_cell sg13g2_and2_1
 set memories {tx b1 b3 b5 b7}
+# the engine's instances, under the top's own prefix in the derivative and the grade
+set prefix [expr {[info exists instance_prefix] ? $instance_prefix : ""}]
 # the wrapper pins that a memory's enable reaches
 set enable_pins {u_macro/A_MEN u_macro/A_REN u_macro/A_WEN read_pending/D}
 
@@ -26,22 +28,27 @@ proc save_step {name} {
 # Instances by their netlist names, which the database keeps escaped
 proc find_instance {name} {
   foreach inst [$::block getInsts] {
-    if {[string map {\\ {}} [$inst getName]] eq $name} {
+    if {[string map {\\ {}} [$inst getName]] eq "$::prefix$name"} {
       return $inst
     }
   }
   error "eco2: no instance $name"
 }
 
-proc find_register {name} {
+proc registers {name} {
   set found {}
   foreach inst [$::block getInsts] {
-    if {[string first "$name\$_" [string map {\\ {}} [$inst getName]]] == 0} {
+    if {[string first "$::prefix$name\$_" [string map {\\ {}} [$inst getName]]] == 0} {
       lappend found $inst
     }
   }
+  return $found
+}
+
+proc find_register {name} {
+  set found [registers $name]
   if {[llength $found] != 1} {
-    error "eco2: [llength $found] registers named $name"
+    error "eco2: [llength $found] registers named $::prefix$name"
   }
   lindex $found 0
 }
@@ -76,15 +83,27 @@ proc path_slacks {label pins file} {
   close $handle
 }
 
-# Start: eco1 extracted, and the select logic's own paths
-corner_parasitics $reports/eco1
+# Worst setup slack of the whole block at the slow corner
+proc block_setup_slack {} {
+  set paths [find_timing_paths -path_delay max -scene slow -group_path_count 1]
+  if {![llength $paths]} {
+    error "eco2: no setup path at the slow corner"
+  }
+  tcl::mathfunc::min {*}[lmap path $paths { get_property $path slack }]
+}
+
+# Start: the base extracted, its worst setup slack, and the select logic's own paths
+corner_parasitics $reports/base
 set path_handle [open $reports/paths.txt w]
-set select_pins [concat {*}[lmap bit {0 1 2 3 4} {
-  list [get_pins -of_objects [get_cells [[find_register u_ctrl.select_a\[$bit\]] getName]] -filter "name == D"] \
-    [get_pins -of_objects [get_cells [[find_register u_ctrl.select_b\[$bit\]] getName]] -filter "name == D"]
-}]]
+set base_setup [block_setup_slack]
+set select_pins {}
+for {set bit 0} {[llength [registers u_ctrl.select_a\[$bit\]]]} {incr bit} {
+  foreach select {select_a select_b} {
+    lappend select_pins [get_pins -of_objects [get_cells [[find_register u_ctrl.$select\[$bit\]] getName]] -filter "name == D"]
+  }
+}
 file delete $reports/slacks.txt
-path_slacks "select registers, eco1" $select_pins $reports/slacks.txt
+path_slacks "select registers, base" $select_pins $reports/slacks.txt
 set enable_targets {}
 foreach memory $memories {
   foreach pin $enable_pins {
@@ -93,7 +112,7 @@ foreach memory $memories {
     lappend enable_targets [get_pins -of_objects [get_cells [$inst getName]] -filter "name == $port"]
   }
 }
-path_slacks "memory enable pins, eco1" $enable_targets $reports/slacks.txt
+path_slacks "memory enable pins, base" $enable_targets $reports/slacks.txt
 
 # Mask logic
 # The mask module's netlist is copied in cell by cell. Its inputs are the
@@ -109,17 +128,42 @@ if {[regexp {\massign\M} $text]} {
   error "eco2: $::env(MASK_NETLIST) has an assignment, which the copy does not take"
 }
 
+# Synthesis removes a register that never leaves its reset value of 0 (at
+# two lanes the pass's first term is even, so base[0] may go). Such an input
+# is tied low.
 set inputs {}
-foreach bit {0 1 2 3} {
-  dict set inputs state\[$bit\] [pin_net [find_register u_ctrl.state\[$bit\]] Q]
+set tied {}
+foreach {- width port} [regexp -all -inline -line {^\s*input\s+\[(\d+):0\]\s+(\w+)\s*;} $text] {
+  for {set bit 0} {$bit <= $width} {incr bit} {
+    set found [registers u_ctrl.$port\[$bit\]]
+    if {[llength $found] > 1} {
+      error "eco2: [llength $found] registers named $prefix\u_ctrl.$port\[$bit\]"
+    }
+    if {[llength $found]} {
+      dict set inputs $port\[$bit\] [pin_net [lindex $found 0] Q]
+    } else {
+      lappend tied $port\[$bit\]
+    }
+  }
 }
-foreach bit {0 1 2 3 4 5 6 7} {
-  dict set inputs base\[$bit\] [pin_net [find_register u_ctrl.base\[$bit\]] Q]
+if {![dict exists $inputs state\[3\]] || ![dict exists $inputs base\[7\]]} {
+  error "eco2: the mask logic's inputs state\[3:0\] and base\[7:0\] were not found in $::env(MASK_NETLIST)"
 }
 
 proc module_net {name} {
   if {[dict exists $::inputs $name]} {
     return [dict get $::inputs $name]
+  }
+  if {$name in $::tied} {
+    set net [$::block findNet eco2_tie_low]
+    if {$net eq "NULL"} {
+      set tie [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_tielo] eco2_mask_tie_low]
+      set net [odb::dbNet_create $::block eco2_tie_low]
+      [$tie findITerm L_LO] connect $net
+      lappend ::added $tie
+      puts "eco2: $name has no register, and is tied low"
+    }
+    return $net
   }
   set net_name eco2_[regsub -all {[^A-Za-z0-9]+} $name _]
   set net [$::block findNet $net_name]
@@ -226,7 +270,10 @@ global_connect
 # Places
 # An enable gate starts at the middle of the pins that it drives. The mask
 # logic starts where its inputs and the enable gates balance, and the
-# legalizer puts each new cell on the nearest free sites.
+# legalizer puts each new cell on the nearest free sites. A design's settings
+# may start the mask logic (eco2_mask_location) and some mask buffers
+# (eco2_buffer_locations) at places of their own, in um, to keep the new
+# wires out of a critical area.
 proc center {points} {
   set x 0
   set y 0
@@ -258,10 +305,18 @@ foreach net [dict values $inputs] {
   }
 }
 lassign [center [list [center $input_points] [center $gate_points]]] mask_x mask_y
+if {[info exists eco2_mask_location]} {
+  lassign [lmap value $eco2_mask_location { expr {round($value * $dbu)} }] mask_x mask_y
+}
 foreach inst $added {
   if {[string match eco2_mask* [$inst getName]]} {
     $inst setLocation $mask_x $mask_y
     $inst setPlacementStatus PLACED
+  }
+}
+if {[info exists eco2_buffer_locations]} {
+  dict for {memory location} $eco2_buffer_locations {
+    [$block findInst eco2_mask_buffer_$memory] setLocation {*}[lmap value $location { expr {round($value * $dbu)} }]
   }
 }
 place_changes $masters
@@ -355,7 +410,11 @@ puts $slacks
 if {![regexp -line {^new paths, final\s+setup slow (\S+)$} $slacks -> new_setup]} {
   error "eco2: no setup slack of the new paths at the slow corner"
 }
-set target 0.697
+
+# The new paths stay above the base's worst setup slack, the released one
+# or this extraction's, whichever is higher, and the whole block's worst
+# moves by 0.02 ns at most.
+set target [expr {max($::env(BASE_SETUP_SLACK), $base_setup)}]
 if {$new_setup <= $target} {
   error "eco2: the new paths' setup slack at the slow corner, $new_setup ns, is not above +$target ns"
 }
@@ -363,6 +422,15 @@ foreach {- side corner slack} [regexp -all -inline -line {^new paths, final\s+(\
   if {$slack < 0} {
     error "eco2: the new paths miss $side at the $corner corner by $slack ns"
   }
+}
+set final_setup [block_setup_slack]
+set handle [open $reports/slacks.txt a]
+puts $handle [format "%-34s %-5s %-4s %.3f" "whole block, base" setup slow $base_setup]
+puts $handle [format "%-34s %-5s %-4s %.3f" "whole block, final" setup slow $final_setup]
+puts $handle [format "%-34s %-5s %-4s %.3f" "new paths' target" setup slow $target]
+close $handle
+if {$final_setup < $base_setup - 0.02} {
+  error "eco2: the block's worst setup slack at the slow corner fell from $base_setup to $final_setup ns"
 }
 
 # ECO database, DEF and netlist

@@ -43,3 +43,12 @@ proc clock_root {} {
   $buffer setPlacementStatus PLACED
   puts "cts: clk_root_buffer beside the clk pin"
 }
+
+# Power recovery ECO
+# Lane 1's multiplier lies between the base-term registers and the mask
+# logic's balanced place, and its worst path (+0.375 ns) carries half of its
+# load in coupling. The mask logic starts east of it, in the free row under
+# TX, and the strip's mask buffers at the strip's east end, so that the mask
+# wires reach the enable gates along the strip, below the multiplier.
+set eco2_mask_location {2200 410}
+set eco2_buffer_locations {b1 {2200 245} b3 {2200 245} b5 {2200 245} b7 {2200 245}}

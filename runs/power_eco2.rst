@@ -494,10 +494,10 @@ Not checked
 - The new paths' slack is given by the flow's own extraction, which reads
   the whole block about 0.07 ns worse than sign-off; sign-off times the
   whole block and does not report these paths apart.
-- eqcheck gives no trace for eco1's netlist against the patched RTL: the
-  difference shows only in the build, about 100,000 cycles after reset. The
-  negative passes on the 20 enable pins that it names as points that differ
-  (exit 2), not on a counterexample.
+- The equivalence checker gives no trace for eco1's netlist against the
+  patched RTL, since the difference shows only in the build, about 100,000
+  cycles after reset. The negative passes on the 20 enable pins that it
+  names as points that differ (exit 2), not on a counterexample.
 - The read-enable check runs the workload test at seed 1 alone, and at one
   lane on netlists.
 - Sign-off's mutant draw on the patched RTL leaves 3 of 30 and 3 of 20

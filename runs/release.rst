@@ -40,17 +40,18 @@ every pin figure within 0.05 ns of eco1's and the mean clock arrivals within
 read-enable check on the patched RTL and the ECO's netlist, and the bench
 at one and two lanes on the patched RTL.
 
-Open for eco2: eco1's netlist fails against the patched RTL only as
-eqcheck's inconclusive difference at the 20 enable pins, with no trace; the
-new paths' slack comes from the flow's own extraction; sign-off's mutant
-draw leaves six survivors in unchanged RTL, within both bars. The grade
-keeps its two open items (``frozen``, tried again in
-``g125-frozen-retry-1`` with the same stop, and the 26 pin figures now
-named in ``tb/pending``).
+Open for eco2: eco1's netlist fails against the patched RTL only as the
+equivalence checker's inconclusive difference at the 20 enable pins, with
+no trace; the new paths' slack comes from the flow's own extraction;
+sign-off's mutant draw leaves six survivors in unchanged RTL, within both
+bars. The grade keeps its two open items (``frozen``, tried again in
+``g125-frozen-retry-1`` with the same stop, and the 26 pin figures now named
+in ``tb/pending``).
 
-The bench also ran at two lanes on the patched RTL, under Verilator and
-Poppy (``make DESIGN=wheatear_dpd_2lane_eco2 sim-verilator sim-poppy`` at
-``dcde214``): all eight runs passed in both.
+The bench also ran at two lanes on the patched RTL at ``dcde214``, under
+Verilator and under the four-state simulator, with ``DESIGN`` set to
+``wheatear_dpd_2lane_eco2``. All eight runs passed in both. The make target
+of each simulator is listed with the tools.
 
 Release run
 ~~~~~~~~~~~

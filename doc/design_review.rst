@@ -6,8 +6,9 @@ with concrete cases worked through it. A second reading added three cases on
 resets and the ring crossing (R2-1 to R2-3), and a reading of the signed-off
 block's constraints, flow and records before hand-off added four more (R3-1
 to R3-4). The review of the two-lane derivative added DR-15 to DR-17, that of the
-125 MHz speed grade DR-18 to DR-21, and that of the power recovery ECO
-DR-22 to DR-26. Each
+125 MHz speed grade DR-18 to DR-21, that of the power recovery ECO
+DR-22 to DR-26, and that of the same ECO on the two-lane macro and the grade
+DR-27 to DR-32. Each
 row gives the failing case, its severity, the fix now in the specification or
 the flow (or the reason for none) and the run that covers it. Bench runs are
 named by their plusargs.
@@ -320,6 +321,67 @@ named by their plusargs.
      - Repair sizes and buffers only the new cells.
      - the ``frozen`` check's ``cells_moved`` figure, which must be 0 (0 in
        ``eco2-signoff-1``, with 0 resized)
+   * - DR-27
+     - The plan said that the mask logic takes the union over every lane. The
+       patched RTL does, but the module that the ECO synthesizes alone and
+       inserts was fixed at one lane and constrained at 8.695 ns. At two lanes
+       pass 9 issues ``R[1][3]`` (B1) and ``R[1][4]`` (B1 and B3), and a mask
+       of the first term alone leaves B3 off, so entry 4 shifts a held word
+       into ``R[1][4]``. Twelve of the 76 passes lose a memory.
+     - serious
+     - The mask module takes the design's lane count and clock period, and
+       ``make eco2-mask-check`` evaluates its gates for every build pass
+       before the ECO inserts it.
+     - ``make eco2-mask-check`` at two lanes, with the one-lane mask failing
+       it (B3 off in 2 passes, B5 in 4, B7 in 6), and the bench and
+       equivalence on the ECO's netlist (``d2-eco2-signoff-1``)
+   * - DR-28
+     - The read-enable check refused a netlist at any lane count but one, its
+       probe named instances without the ``u_core`` prefix of the derivative
+       and the grade, and its released run was the one-lane macro's, so both
+       ECOs would fail a check that can't run.
+     - serious
+     - The check takes the design's lane count, instance prefix and clock
+       period, and compares with the same design's released RTL, which is
+       also its negative.
+     - the read-enable check on each ECO netlist and its failing run on each
+       released RTL (``d2-eco2-signoff-1``, ``g125-eco2-signoff-1``), and on
+       the two-lane patched RTL in ``make test``
+   * - DR-29
+     - The plan kept the grade's 26 listed pin figures unchanged, and several
+       figures lie within 3 ps of the 0.05 ns bound, so a correct ECO that
+       moves one by 1 ps fails.
+     - minor
+     - Every figure within 0.05 ns of the grade's, none outside the list more
+       than 0.05 ns worse than eco1's, and the list generated again.
+     - ``make pin-compare-check`` and ``make pin-compare-listed-check``
+       on the grade's ECO (``g125-eco2-signoff-1``)
+   * - DR-30
+     - The proportional estimate at two lanes is about 28 to 29.5 mW, not
+       27.5, since B3, B5 and B7 are enabled in 33, 35 and 37 passes, not 31.
+     - minor
+     - The specification says that the goal of 28.0 mW rests on sign-off's
+       square-of-duty model, about 25.5 mW.
+     - sign-off's ``power`` figure and the split before and after
+       (``d2-eco2-signoff-1``)
+   * - DR-31
+     - The grade's estimate counted the clock tree's frequency scaling twice
+       (0.35 mW where 0.07 is right), and the derivative's eco1 draws
+       35.37 mW, not 35.36, with about 1.35 mW of register savings rather
+       than 1.6.
+     - minor
+     - Figures corrected (grade about 19.9 mW, derivative about 25.5 mW).
+     - the power splits (``d2-eco2-signoff-1``, ``g125-eco2-signoff-1``)
+   * - DR-32
+     - The derivative's worst path (lane 1's multiplier, +0.374 ns, half of
+       its load in coupling) lies where the new mask wires can run, and the
+       plan held only the new paths.
+     - minor
+     - The block's worst setup slack at the slow corner stays within 0.02 ns
+       of its base's. The ECO script checks it by its own extraction, and
+       the derivative starts its mask logic east of the multiplier.
+     - the before-and-after table of sign-off's worst paths
+       (``d2-eco2-signoff-1``)
 
 Two-lane derivative
 -------------------
@@ -353,3 +415,16 @@ enable net of the basis memories (DR-24). No target of the requirements is
 relaxed, and the released RTL is not edited, since the change is a patch for
 eco2's build. ``eco2-signoff-1`` covers DR-22 to DR-26, and the run record (Power
 recovery ECO eco2) gives its figures.
+
+Power recovery on the two-lane macro and the grade
+--------------------------------------------------
+
+The review of the plan for the two further ECOs gave DR-27 to DR-32. Its
+serious cases concern the layout side of eco2, which had been written for the
+one-lane macro alone: the inserted mask module (DR-27) and the read-enable
+check on netlists (DR-28). A case found by reasoning is covered in the same
+change. The ECO script took a register by name, and at two lanes synthesis may
+remove the lowest bit of the base term as a constant. It also named the
+one-lane macro's slack target and pin and clock references. It now takes all
+of these from the base.
+

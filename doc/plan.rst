@@ -1164,3 +1164,122 @@ on the released RTL. Equivalence is checked between the ECO's netlist and
 the patched synthesis netlist and between the ECO's netlist and the patched
 RTL. Sign-off's power check gives the figure for the goal, and the run record
 gives the split before and after.
+
+Power recovery on the two-lane macro and the grade
+--------------------------------------------------
+
+The same patch goes on two more released layouts as functional ECOs:
+``wheatear_dpd_2lane_eco2`` on the routed database of
+``wheatear_dpd_2lane_eco1`` (35.37 mW at the workload, goal at most
+28.0 mW), and ``wheatear_dpd_125mhz_eco2`` on that of ``wheatear_dpd_125mhz``
+(33.55 mW, goal at most 22.0 mW). Both tops wrap ``wheatear_dpd`` as
+``u_core``, so ``eco/eco2.patch`` applies unchanged, and the patched RTL's
+masks already take every lane of a pass. Ports, pin timing, clock trees,
+placement, cycle counts and results stay those of each base.
+
+Reads at two lanes
+~~~~~~~~~~~~~~~~~~
+
+At two lanes pass p issues terms 2p and 2p + 1, and since 136 is even no
+pass mixes a matrix term with a cross term. A memory's mask in a pass is the
+union of both terms' reads. ``python3 scripts/build_mask.py passes --lanes 1
+2`` counts the passes from the term selects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Passes enabled, one lane (of 152)
+     - Passes enabled, two lanes (of 76)
+   * - TX
+     - 16
+     - 8
+   * - B1
+     - 62
+     - 31
+   * - B3
+     - 62
+     - 33
+   * - B5
+     - 62
+     - 35
+   * - B7
+     - 62
+     - 37
+
+Alignment and basis generation are unchanged. Over the three updates of the
+workload the read-enable check counts 136,980 TX reads in eco1 and 36,408
+with the masks (0.266 of eco1's), 138,480 and 71,520 for B1 (0.516), and
+113,088 for each of B3, B5 and B7 against 49,104, 52,080 and 55,056 (0.434,
+0.461 and 0.487).
+
+Expected power
+~~~~~~~~~~~~~~
+
+The one-lane ECO showed that sign-off weights a memory's read energy by the
+square of its read duty (18.16 mW measured, against 19.4 mW estimated that
+way and 22.4 mW in proportion to the reads). Applied to the derivative's
+eco1 split (memories TX to B7 10.30 mW, their read registers 1.17 mW), the
+square of the ratios above takes the five memories to 1.97 mW, and the read
+registers fall in proportion to 0.50 mW. That gives about 26.4 mW before
+the register file's saving, which at two lanes is smaller than at one lane
+because fewer order slots of a pass are skipped, so about 25.5 to 26 mW. In
+proportion to the reads the memories fall only to 4.40 mW and the block to
+about 28 to 29 mW. The goal of 28.0 mW therefore rests on sign-off's own
+model, the square of the duty.
+
+The grade runs eco2's RTL and workload at 125 MHz. Eco2's groups scaled by
+125/115, with the ring clock's part unscaled, give 19.73 mW, and the grade's
+own clock tree and logic add about 0.07 and 0.10 mW, so about 19.9 mW
+against the goal of 22.0 mW. The run record gives each base's split from its
+released sign-off report and the split after the ECO.
+
+Layout
+~~~~~~
+
+One script (``flow/eco2.tcl``) makes all three eco2 layouts. It finds the
+registers, memories and pins under the design's instance prefix, and its
+base is eco1 or, for the grade, the flow's final layout. The mask module is
+synthesized at the design's lane count and clock period (8.695 ns for the
+derivative, 8.000 ns for the grade). Before it is inserted, ``make
+eco2-mask-check`` evaluates its gates for every build pass and requires
+each mask to be on in exactly the passes of the table above, and every mask
+on outside the build. A mask synthesized at the other lane count must fail
+the same check. At two lanes the one-lane mask leaves a memory off in 12 of
+the 76 passes (B3 in two, B5 in four and B7 in six), for example pass 9,
+whose second term ``R[1][4]`` reads B3. An input register that synthesis
+removed as a constant (it can happen to ``base[0]`` at two lanes, since the
+first term of a pass is even) is tied low.
+
+The new paths must keep above the base's released worst setup slack at the
+slow corner (+0.375 ns for the derivative, +0.476 ns for the grade, +0.697
+ns for the one-lane macro) by the flow's own extraction, or above the worst
+that the extraction reads on the base, whichever is higher. The block's
+worst setup slack at the slow corner must also stay within 0.02 ns of its
+base's, because the derivative's worst path, in lane 1's multiplier, carries
+half of its load in coupling. In the derivative the multiplier lies between
+the base-term registers and the place where the mask logic would balance its
+inputs and loads, and a first ECO placed there ran the base registers' wires
+across it and cost that path 0.035 ns. The derivative's settings therefore
+start the mask logic in the free row under TX, east of the multiplier, and
+the strip memories' mask buffers at the strip's east end, so that the mask
+wires reach the gates along the strip below the multiplier.
+
+Pins and checks
+~~~~~~~~~~~~~~~
+
+Each ECO's chip view must match its base's at every pin within 0.05 ns, and
+the mean clock arrivals within 0.02 ns. The grade's figures were already
+compared with 1.0 eco1's, and 26 of them were more than 0.05 ns worse and
+listed for the chip to re-time. For the grade's ECO no figure outside those
+26 may become more than 0.05 ns worse than eco1's, and the list of worse
+figures is generated again from the ECO's chip view, since several figures
+lie within a few picoseconds of the bound.
+
+The testbench passes unchanged on each patched RTL, patched synthesis netlist
+and ECO netlist. The read-enable check runs at the design's lane count
+under its instance prefix, on the patched RTL and on the ECO's netlist,
+against the same design's released RTL, which is also its negative.
+Equivalence is proved against the patched RTL and the patched synthesis
+netlist, and the base's netlist must differ from the patched RTL at the
+memory enable pins.

@@ -291,8 +291,9 @@ forwarded.
 Power recovery ECO
 ------------------
 
-Revision eco2 of ``wheatear_dpd`` changes nothing that is seen at the ports
-or in the registers that the ring reads. Its ports and register map are those
-of this document, every cycle count is the same, and an update gives the same
+Revision eco2 of ``wheatear_dpd``, of ``wheatear_dpd_2lane`` (made on its
+eco1) and of ``wheatear_dpd_125mhz`` changes nothing that is seen at the
+ports or in the registers that the ring reads. Each keeps its base's ports and
+register map, every cycle count is the same, and an update gives the same
 LAG, SINGULAR, BUILD_CYCLES and coefficients. Only the power at the workload
 changes.

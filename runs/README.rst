@@ -545,11 +545,68 @@ of each run follows the table.
      - drc and lvs pass
      - 528,983
 
+   * - ``d2-eco2-1``
+     - ``06287c1``
+     - ``make DESIGN=wheatear_dpd_2lane eco2``, mask logic at its balanced
+       place inside lane 1's multiplier: new paths +2.658 by own
+       extraction, stopped on the block's slack (0.333 to 0.298)
+     - +0.298 own extraction
+     - n/a
+     - +0.431 new paths (fast)
+     - none
+     - not routed to the end (no database written)
+     - n/a
+   * - ``g125-eco2-1``
+     - ``06287c1``
+     - ``make DESIGN=wheatear_dpd_125mhz eco2``: new paths +1.714, block
+       +0.424 before and after by own extraction
+     - +0.424 own extraction
+     - n/a
+     - +0.301 new paths (fast)
+     - none
+     - router clean
+     - n/a
+   * - ``d2-eco2-2``
+     - ``f269f05``
+     - the derivative's ECO with its mask logic under TX and the strip's
+       mask buffers at its east end: new paths +2.847, block +0.333 before
+       and after, final DEF ``7725c1db``
+     - +0.333 own extraction
+     - n/a
+     - +0.432 new paths (fast)
+     - none
+     - router clean
+     - n/a
+   * - ``d2-eco2-signoff-1``
+     - ``738f87a``
+     - ``make DESIGN=wheatear_dpd_2lane ECO=eco2 signoff-layout-run
+       SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS wheatear_dpd_2lane_eco2: 30
+       passed``, power 24.826 mW, every own check passed
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 645,510
+   * - ``g125-eco2-signoff-1``
+     - ``738f87a``
+     - ``make DESIGN=wheatear_dpd_125mhz ECO=eco2 signoff-layout-run
+       SIGNOFF_FLAGS=--record``: ``SIGNOFF PASS wheatear_dpd_125mhz_eco2: 30
+       passed``, power 19.849 mW, every own check passed but
+       ``pin-compare-listed-check`` (``scan_out[1]``, listed in
+       ``tb/pending``)
+     - +0.476
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 544,456
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
 ``d2-signoff-6`` for their ``eco1`` revisions, of ``g125-signoff-2``
-for the 125 MHz grade and of ``eco2-signoff-1`` for eco2, written by the sign-off
+for the 125 MHz grade, of ``eco2-signoff-1`` for eco2 and of ``d2-eco2-signoff-1``
+and ``g125-eco2-signoff-1`` for the two-lane macro's and the grade's eco2, written by the sign-off
 command's ``--record``, which later runs compare against. ``d2-signoff-4``
 wrote the same 17 values as ``d2-signoff-2``, and ``signoff-8`` and
 ``d2-signoff-6`` the same values for the bases, so those rows did not
@@ -572,6 +629,9 @@ Records:
   ``g125-chip-view-1``, ``g125-signoff-1``, ``g125-signoff-2``)
 - `Power recovery ECO eco2 <power_eco2.rst>`_ (``eco2-1`` to ``eco2-4``,
   ``eco2-whole-1``, ``eco2-e2``, ``eco2-own-1``, ``eco2-signoff-1``)
+- `Power recovery ECO on the two-lane macro and the grade
+  <power_eco2_2lane_grade.rst>`_ (``d2-eco2-1``, ``g125-eco2-1``,
+  ``d2-eco2-2``, ``d2-eco2-signoff-1``, ``g125-eco2-signoff-1``)
 - `Releases <release.rst>`_: 1.0 (``signoff-6``, ``release-1``,
   ``chip-view-2``), 1.1 (``d2-release-1``, ``release-2``, ``signoff-7``,
   ``d2-signoff-5``), 1.2 (``eco1-release-1``, ``d2-eco1-release-1``,
@@ -633,6 +693,27 @@ drawn from a placed, final or ECO layout by the make target beside it, with
        wires alone
      - ``eco2-picture``
      - tag ``v1.4``
+
+   * - ``layout_2lane_eco2_routed.png``
+     - ECO layout of ``d2-eco2-2`` (``wheatear_dpd_2lane_eco2``), as
+       ``d2-eco2-signoff-1`` signed it off
+     - ``eco2-picture``
+     - tag ``v1.5``
+   * - ``layout_2lane_eco2_close.png``
+     - the same, 260 x 260 um at the east end of the strip with the mask
+       logic under TX, the new nets' wires alone
+     - ``eco2-picture``
+     - tag ``v1.5``
+   * - ``layout_125mhz_eco2_routed.png``
+     - the grade's ECO layout (``wheatear_dpd_125mhz_eco2``), as
+       ``g125-eco2-signoff-1`` signed it off
+     - ``eco2-picture``
+     - tag ``v1.5``
+   * - ``layout_125mhz_eco2_close.png``
+     - the same, 220 x 120 um above B3 with the mask logic, the new nets'
+       wires alone
+     - ``eco2-picture``
+     - tag ``v1.5``
 
 The README shows ``layout_routed.png``, and the integration notes show the
 routed pictures of the derivative, both ``eco1`` revisions and the 125 MHz

@@ -34,6 +34,24 @@ wheatear_dpd_125mhz,synth_cells,29561
 wheatear_dpd_125mhz,timed_endpoints,27149
 wheatear_dpd_125mhz,update_time_us,847.88
 wheatear_dpd_125mhz,wire_length_um,1.91368e+06
+wheatear_dpd_125mhz_eco2,bench_build_cycles,77837
+wheatear_dpd_125mhz_eco2,bench_lanes,1
+wheatear_dpd_125mhz_eco2,bench_update_cycles,105985
+wheatear_dpd_125mhz_eco2,build_cycles_per_term,512.086
+wheatear_dpd_125mhz_eco2,cell_area_um2,544456
+wheatear_dpd_125mhz_eco2,core_area_um2,2.53328e+06
+wheatear_dpd_125mhz_eco2,die_area_um2,2.59081e+06
+wheatear_dpd_125mhz_eco2,excepted_endpoints,23004
+wheatear_dpd_125mhz_eco2,exceptions,19
+wheatear_dpd_125mhz_eco2,hold_slack_ns,0.120669
+wheatear_dpd_125mhz_eco2,max_delays_ns,80.695
+wheatear_dpd_125mhz_eco2,period_ns,8
+wheatear_dpd_125mhz_eco2,power_mw,19.8495
+wheatear_dpd_125mhz_eco2,setup_slack_ns,0.476303
+wheatear_dpd_125mhz_eco2,synth_cells,29617
+wheatear_dpd_125mhz_eco2,timed_endpoints,27149
+wheatear_dpd_125mhz_eco2,update_time_us,847.88
+wheatear_dpd_125mhz_eco2,wire_length_um,1.92435e+06
 wheatear_dpd_2lane,bench_build_cycles,38927
 wheatear_dpd_2lane,bench_lanes,2
 wheatear_dpd_2lane,bench_update_cycles,58900
@@ -68,6 +86,23 @@ wheatear_dpd_2lane_eco1,setup_slack_ns,0.374879
 wheatear_dpd_2lane_eco1,synth_cells,36202
 wheatear_dpd_2lane_eco1,timed_endpoints,30970
 wheatear_dpd_2lane_eco1,wire_length_um,2.98712e+06
+wheatear_dpd_2lane_eco2,bench_build_cycles,38927
+wheatear_dpd_2lane_eco2,bench_lanes,2
+wheatear_dpd_2lane_eco2,bench_update_cycles,58900
+wheatear_dpd_2lane_eco2,build_cycles_per_term,512.197
+wheatear_dpd_2lane_eco2,cell_area_um2,645509
+wheatear_dpd_2lane_eco2,core_area_um2,2.71422e+06
+wheatear_dpd_2lane_eco2,die_area_um2,2.77339e+06
+wheatear_dpd_2lane_eco2,excepted_endpoints,26282
+wheatear_dpd_2lane_eco2,exceptions,19
+wheatear_dpd_2lane_eco2,hold_slack_ns,0.120952
+wheatear_dpd_2lane_eco2,max_delays_ns,72.695
+wheatear_dpd_2lane_eco2,period_ns,8.695
+wheatear_dpd_2lane_eco2,power_mw,24.8263
+wheatear_dpd_2lane_eco2,setup_slack_ns,0.374879
+wheatear_dpd_2lane_eco2,synth_cells,36381
+wheatear_dpd_2lane_eco2,timed_endpoints,30970
+wheatear_dpd_2lane_eco2,wire_length_um,2.99859e+06
 wheatear_dpd_eco1,bench_build_cycles,77837
 wheatear_dpd_eco1,bench_lanes,1
 wheatear_dpd_eco1,bench_update_cycles,105984

@@ -355,7 +355,10 @@ named by their plusargs.
      - Every figure within 0.05 ns of the grade's, none outside the list more
        than 0.05 ns worse than eco1's, and the list generated again.
      - ``make pin-compare-check`` and ``make pin-compare-listed-check``
-       on the grade's ECO (``g125-eco2-signoff-1``)
+       on the grade's ECO (``g125-eco2-signoff-1``): every figure within
+       0.007 ns of the grade's, and one figure outside the list,
+       ``scan_out[1]``, 0.051 ns worse than eco1's where the grade had
+       0.050, which fails the second check and is listed in ``tb/pending``
    * - DR-30
      - The proportional estimate at two lanes is about 28 to 29.5 mW, not
        27.5, since B3, B5 and B7 are enabled in 33, 35 and 37 passes, not 31.

@@ -601,6 +601,51 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 544,456
+   * - ``d2-eco2-release-1``
+     - ``0646e5b``
+     - ``signoff run --release`` of ``wheatear_dpd_2lane_eco2`` for release
+       1.5, ``SIGNOFF PASS``, 31 passed, same figures as
+       ``d2-eco2-signoff-1``
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 645,510
+   * - ``g125-eco2-release-1``
+     - ``0646e5b``
+     - ``signoff run --release`` of ``wheatear_dpd_125mhz_eco2`` for release
+       1.5, ``SIGNOFF PASS``, 31 passed, same figures as
+       ``g125-eco2-signoff-1``
+     - +0.476
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 544,456
+   * - ``d2-eco2-signoff-2``
+     - ``0646e5b``
+     - ``make signoff DESIGN=wheatear_dpd_2lane`` in a clean clone of
+       ``v1.5``: the four released DEFs rebuilt, derivative, eco1 and eco2
+       ``SIGNOFF PASS``, every own check passed, exit 0, 94 min
+     - +0.375
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 645,510
+   * - ``g125-eco2-signoff-2``
+     - ``0646e5b``
+     - ``make signoff DESIGN=wheatear_dpd_125mhz`` in a clean clone of
+       ``v1.5``: the four released DEFs rebuilt, grade ``SIGNOFF OPEN``
+       (``frozen``, tool row), eco2 ``SIGNOFF PASS``, own checks passed but
+       the two listed pin comparisons, exit 2, 52 min
+     - +0.476
+     - 0
+     - +0.121 (fast)
+     - none
+     - drc and lvs pass
+     - 544,456
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
@@ -636,9 +681,11 @@ Records:
   ``chip-view-2``), 1.1 (``d2-release-1``, ``release-2``, ``signoff-7``,
   ``d2-signoff-5``), 1.2 (``eco1-release-1``, ``d2-eco1-release-1``,
   ``signoff-9``, ``d2-signoff-7``), 1.3 (``g125-release-1``,
-  ``g125-signoff-3``, ``bench-phase-1``) and 1.4 (``eco2-release-1``,
-  ``eco2-signoff-2``, ``g125-frozen-retry-1``), with what each release
-  closed, left open and did not check
+  ``g125-signoff-3``, ``bench-phase-1``), 1.4 (``eco2-release-1``,
+  ``eco2-signoff-2``, ``g125-frozen-retry-1``) and 1.5
+  (``d2-eco2-release-1``, ``g125-eco2-release-1``, ``d2-eco2-signoff-2``,
+  ``g125-eco2-signoff-2``, ``ci-1.5``), with what each release closed, left
+  open and did not check
 
 Pictures
 --------

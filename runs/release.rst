@@ -1,6 +1,111 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is the commit tagged ``v1.5``, ``0646e5b``. It adds the power
+recovery ECO on two more released layouts: ``wheatear_dpd_2lane_eco2`` on
+the derivative's eco1 (final DEF MD5 ``7725c1dbfe06600312fc9d8126ba6731``),
+for the place of ``wheatear_dpd_2lane_eco1``, and
+``wheatear_dpd_125mhz_eco2`` on the 125 MHz grade
+(``5f92638c79b2d01fe161ef5bf313b0a9``), for the place of the grade. Every
+earlier revision rebuilds to its released DEF, and ``make signoff`` now
+checks the grade's own final DEF (``0c8f84be589cbffd29493bb1d7dd0c31``) as
+well. Since 1.4 the ECO script, the mask module and its constraints, the
+read-enable check and the ECO's equivalence checks were made general over
+the three designs, and the project gained the mask check of the build
+passes (``scripts/build_mask.py``), the pin comparison that lets listed
+figures pass, the two sign-off configurations with their locked limits, the
+derivative's placement settings for the mask logic, the specification's
+section, the design review's DR-27 to DR-32, the integration notes'
+sections and the run record (Power recovery ECO on the two-lane macro and
+the grade). The released RTL and the patch did not change. The figures of
+the README come from ``d2-eco2-signoff-1`` and ``g125-eco2-signoff-1``
+(``make DESIGN=... ECO=eco2 signoff-layout-run SIGNOFF_FLAGS=--record`` at
+``738f87a``), whose layouts are those of the tag.
+
+Closed for both: the power goals (24.83 mW against at most 28.0, and
+19.85 mW against at most 22.0), every target of the specification at the
+base's clock, the base's ports, pins, pin order, outline, placement and
+clock tree (``frozen``), every pin figure within 0.05 ns of the base's and
+the mean clock arrivals within 0.02 ns, the block's worst setup slack within
+0.02 ns of the base's (the same paths, within 0.2 ps), the mask check before
+insertion, equivalence with the patched RTL and its synthesis netlist, the
+base's netlist differing at the enable pins, and the read-enable check on
+the two-lane patched RTL and on both ECO netlists.
+
+Open: the grade's ECO has one figure outside the grade's 26 listed ones that
+is more than 0.05 ns worse than 1.0 eco1's (``scan_out[1]``'s latest output
+at the fast corner, 0.051 ns, 0.050 at the grade), listed in ``tb/pending``
+and in the integration notes' regenerated list, so ``make signoff
+DESIGN=wheatear_dpd_125mhz`` ends with make's exit 2 on that check. The base's
+netlists differ from the patched RTL only as the equivalence checker's
+inconclusive difference at the 20 enable pins, with no trace. The new paths
+are timed apart by the flow's extraction alone. Sign-off's mutant draws
+leave survivors 15, 107 and 109 at two lanes and 15, 106 and 108 in the
+grade, none in the mask logic, within both bars. The grade's ``frozen``
+against 1.0 and its 26 pin figures stay open as in 1.3.
+
+CI (``ci-1.5``): ``.ci/run`` on a clean clone of ``738f87a`` with an empty
+home folder gave 25 passed, 0 failed in 1,356 s, with a sign-off running
+beside it. It now adds the two-lane patched RTL's synthesis and its
+read-enable check.
+
+Release runs
+~~~~~~~~~~~~
+
+On the tag ``v1.5``:
+
+- ``d2-eco2-release-1``, ``signoff run signoff/wheatear_dpd_2lane_eco2.toml
+  --release``, 585 s: ``SIGNOFF PASS wheatear_dpd_2lane_eco2: 31 passed; not
+  applicable: rebuilt, levels, faults`` (``frozen`` 6 of 6, goals 5 of 5,
+  ``record`` 19 of 19).
+- ``g125-eco2-release-1``, ``signoff run
+  signoff/wheatear_dpd_125mhz_eco2.toml --release``, 548 s: ``SIGNOFF PASS
+  wheatear_dpd_125mhz_eco2: 31 passed; not applicable: rebuilt, levels,
+  faults`` (``frozen`` 6 of 6, ``record`` 20 of 20).
+
+``record`` passed in both, so their figures equal those of the recorded
+runs, and every figure of the README and the integration notes taken from
+those runs stands for the tag.
+
+Clean clone
+~~~~~~~~~~~
+
+In a clean clone of ``v1.5`` with an empty build folder and an empty home
+folder:
+
+- ``d2-eco2-signoff-2``, ``make signoff DESIGN=wheatear_dpd_2lane`` (94 min,
+  make's exit 0). It rebuilt the derivative, its eco1, its eco2 and 1.0 to
+  their released DEFs and checked each (``a1af39bdfb5dc9badbaa3f777aff5541``,
+  ``3aba9e46eb0cfef9fe998e2333367cee``,
+  ``7725c1dbfe06600312fc9d8126ba6731`` and
+  ``1dbf459aadbc180d575b48cd4e849ff0``, each changed copy failing), then
+  ended ``SIGNOFF PASS wheatear_dpd_2lane: 29 passed``, ``SIGNOFF PASS
+  wheatear_dpd_2lane_eco1: 30 passed`` and ``SIGNOFF PASS
+  wheatear_dpd_2lane_eco2: 30 passed; not applicable: lock, rebuilt, levels,
+  faults``, with every own check of the three layouts passed. ``record``
+  passed for all three (eco2: power 24.826 mW, setup +0.37488 ns, hold
+  +0.12095 ns).
+- ``g125-eco2-signoff-2``, ``make signoff DESIGN=wheatear_dpd_125mhz``
+  (52 min, make's exit 2). It rebuilt the grade, its eco2, 1.0 and 1.0 eco1
+  to their released DEFs and checked each
+  (``0c8f84be589cbffd29493bb1d7dd0c31``,
+  ``5f92638c79b2d01fe161ef5bf313b0a9``, and 1.0's and eco1's as above), then
+  ended ``SIGNOFF OPEN wheatear_dpd_125mhz (not signed off): 29 passed;
+  open: frozen`` (the grade's tool row, as in 1.3) and ``SIGNOFF PASS
+  wheatear_dpd_125mhz_eco2: 30 passed; not applicable: lock, rebuilt,
+  levels, faults``, with ``record`` passed for both (eco2: power 19.849 mW,
+  setup +0.4763 ns, hold +0.12067 ns). Every own check passed but the two
+  listed in ``tb/pending``: the grade's ``pin-compare-check`` (its 26
+  figures) and eco2's ``pin-compare-listed-check`` (``scan_out[1]``).
+
+The README's and the integration notes' figures were compared with these
+runs and are equal. ``lock`` is not applicable in the clone only because it
+lies outside the project's parent folder; it passed in the recorded and
+release runs.
+
 Release 1.4
 -----------
 

@@ -646,6 +646,17 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 544,456
+   * - ``g125-frozen-retry-2``
+     - ``cfc4035``
+     - ``--only frozen`` of the grade with sign-off 1.6d, the ``tool:`` row
+       tried again: the same stop (``Module `wheatear_dpd_125mhz' not
+       found``), row kept
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
@@ -684,7 +695,7 @@ Records:
   ``g125-signoff-3``, ``bench-phase-1``), 1.4 (``eco2-release-1``,
   ``eco2-signoff-2``, ``g125-frozen-retry-1``) and 1.5
   (``d2-eco2-release-1``, ``g125-eco2-release-1``, ``d2-eco2-signoff-2``,
-  ``g125-eco2-signoff-2``, ``ci-1.5``), with what each release closed, left
+  ``g125-eco2-signoff-2``, ``ci-1.5``, ``g125-frozen-retry-2``), with what each release closed, left
   open and did not check
 
 Pictures

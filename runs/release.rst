@@ -45,7 +45,11 @@ inconclusive difference at the 20 enable pins, with no trace. The new paths
 are timed apart by the flow's extraction alone. Sign-off's mutant draws
 leave survivors 15, 107 and 109 at two lanes and 15, 106 and 108 in the
 grade, none in the mask logic, within both bars. The grade's ``frozen``
-against 1.0 and its 26 pin figures stay open as in 1.3.
+against 1.0 and its 26 pin figures stay open as in 1.3. The ``tool:`` row
+was tried again after the release with sign-off 1.6d
+(``g125-frozen-retry-2``, ``signoff run signoff/wheatear_dpd_125mhz.toml
+--only frozen`` at ``cfc4035``): the same stop, ``Module
+`wheatear_dpd_125mhz' not found``, so the row stays.
 
 CI (``ci-1.5``): ``.ci/run`` on a clean clone of ``738f87a`` with an empty
 home folder gave 25 passed, 0 failed in 1,356 s, with a sign-off running

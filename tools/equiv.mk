@@ -134,6 +134,14 @@ $(EQUIV_BAD_DIR)/failed: $(EQUIV_FINAL_DIR)/passed
 # difference shows only in the build, some 100,000 cycles after reset, so
 # eqcheck finds no trace and ends inconclusive (exit 2). The negative then
 # needs the difference found at the memory enable pins.
+# eco4's difference, STATUS bit 4, needs a completed update too, and shows as
+# the one point at the ring's output register bit 4, whose read net is the
+# suspect.
+ECO_BASE_DIFFERENCE_eco2 := points that differ[^:]*: .*u_mem_[a-z0-9]*\.u_macro\.A_MEN
+ECO_BASE_DIFFERENCE_AT_eco2 := the memory enables
+ECO_BASE_DIFFERENCE_eco4 := suspect: u_ring\.ring_out_data\[4\]
+ECO_BASE_DIFFERENCE_AT_eco4 := the ring's output register bit 4 (STATUS bit 4)
+
 ifneq ($(ECO_DESIGN),)
 ECO_SYNTH_NETLIST := build/$(ECO_DESIGN)/flow/1_synth/$(TOP).v
 ECO_BASE_NETLIST := $(BUILD)/$(ECO_BASE_$(ECO))/final/$(TOP).v
@@ -168,8 +176,8 @@ $(EQUIV_ECO_BASE_DIR)/failed: $(EQUIV_ECO_BASE_DIR)/inputs.sha
 	  tail -3 eqcheck.log; \
 	  if [ $$status -eq 0 ]; then echo "FAIL: the base's netlist $(ECO_BASE_NETLIST) passed against $(ECO)'s RTL"; exit 1; fi; \
 	  points=$$(grep -o 'points that differ[^:]*: .*' eqcheck.log | head -1); \
-	  if [ $$status -eq 2 ] && grep -q 'Found difference' eqcheck.log && echo "$$points" | grep -q 'u_mem_[a-z0-9]*\.u_macro\.A_MEN'; then \
-	    echo "pass: the base's netlist differs from $(ECO)'s RTL at the memory enables, with no trace (exit 2): $$(echo $$points | cut -c1-200)"; \
+	  if [ $$status -eq 2 ] && grep -q 'Found difference' eqcheck.log && grep -q -E '$(ECO_BASE_DIFFERENCE_$(ECO))' eqcheck.log; then \
+	    echo "pass: the base's netlist differs from $(ECO)'s RTL at $(ECO_BASE_DIFFERENCE_AT_$(ECO)), with no trace (exit 2): $$(echo $$points | cut -c1-200)"; \
 	  elif [ $$status -eq 1 ]; then echo "pass: the base's netlist fails against $(ECO)'s RTL (exit 1)"; \
 	  else echo "FAIL: no difference found on the base's netlist (exit $$status)"; exit 1; fi
 	touch $@

@@ -32,3 +32,13 @@ $(ECO3_FINAL).gds: flow/gds.py $(ECO3_FINAL).def
 
 .PHONY: eco3
 eco3: $(ECO3_FINAL).def $(ECO3_FINAL).gds
+
+# The whole layout with the spare cells and their tie wires alone, beside the
+# macros
+doc/$(PICTURE)_eco3_spares.png: flow/picture.tcl $(ECO3_FINAL).def
+	@mkdir -p $(PNR_LOGS)
+	DEF=$(ECO3_FINAL).def PNG=$@ NO_GRID=1 KEEP_NETS="spare_*" KEEP_CELLS="spare_*" WIDTH=1000 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit flow/picture.tcl > $(PNR_LOGS)/9_12_eco3_picture.log 2>&1
+
+.PHONY: eco3-picture
+eco3-picture: doc/$(PICTURE)_eco3_spares.png

@@ -22,3 +22,14 @@ $(ECO4_FINAL).gds: flow/gds.py $(ECO4_FINAL).def
 
 .PHONY: eco4
 eco4: $(ECO4_FINAL).def $(ECO4_FINAL).gds
+
+# A close view of the two groups beside the ring node, with the changed nets'
+# wires alone
+ECO4_CLOSE_AREA ?= 70 250 200 310
+doc/$(PICTURE)_eco4_close.png: flow/picture.tcl $(ECO4_FINAL).def
+	@mkdir -p $(PNR_LOGS)
+	DEF=$(ECO4_FINAL).def PNG=$@ NO_GRID=1 KEEP_NET_LIST=$(ECO4_DIR)/reports/changed_nets.txt AREA="$(ECO4_CLOSE_AREA)" WIDTH=1000 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit flow/picture.tcl > $(PNR_LOGS)/9_13_eco4_picture.log 2>&1
+
+.PHONY: eco4-picture
+eco4-picture: doc/$(PICTURE)_eco4_close.png

@@ -21,11 +21,30 @@ if {[info exists ::env(NO_GRID)] && $::env(NO_GRID)} {
     }
   }
 }
-# KEEP_NETS=PATTERN keeps the wires of the signal nets that it matches alone
-if {[info exists ::env(KEEP_NETS)]} {
+# KEEP_NETS=PATTERN keeps the wires of the signal nets that it matches
+# alone, and KEEP_NET_LIST=FILE those of the nets that the file names
+if {[info exists ::env(KEEP_NET_LIST)]} {
+  set handle [open $::env(KEEP_NET_LIST)]
+  set kept [split [string trim [read $handle]] \n]
+  close $handle
+}
+if {[info exists ::env(KEEP_NETS)] || [info exists kept]} {
   foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![string match $::env(KEEP_NETS) [$net getName]] && [$net getWire] ne "NULL"} {
+    set name [$net getName]
+    if {[info exists ::env(KEEP_NETS)] && [string match $::env(KEEP_NETS) $name]} continue
+    if {[info exists kept] && $name in $kept} continue
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# KEEP_CELLS=PATTERN keeps the standard cells that it matches alone, with
+# the macros, to show where they lie
+if {[info exists ::env(KEEP_CELLS)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(KEEP_CELLS) [$inst getName]]} {
+      odb::dbInst_destroy $inst
     }
   }
 }

@@ -28,9 +28,11 @@ puts $handle "budget: mean_clock_arrival, which the port budgets count from"
 
 # Register insertion
 # The sinks are those that the port budgets count from. In this session
-# they come with the SRAM clock pins, which are taken out here.
+# they come with the SRAM clock pins, which are taken out here. Each sink's
+# arrival also goes to clock_sinks.csv, for the comparison by sink.
 puts $handle ""
 puts $handle [format "%-10s %-6s %6s %8s %8s %8s %8s" clock corner sinks min mean max budget]
+set sink_rows [list clock,corner,sink,arrival_ns]
 foreach clock {clk ring_clk} {
   set sinks [::clock_arrival::sinks $clock]
   foreach corner $corners {
@@ -38,8 +40,10 @@ foreach clock {clk ring_clk} {
     set middle {}
     set late {}
     dict for {pin time} [dict get $sinks $corner] {
-      if {[lindex [split [get_full_name $pin] /] 0] in $srams} continue
+      set name [get_full_name $pin]
+      if {[lindex [split $name /] 0] in $srams} continue
       lappend middle $time
+      lappend sink_rows [join [list $clock $corner $name [format %.6f $time]] ,]
       lassign [arrivals $pin $clock $corner] rise_early rise_late
       lappend early $rise_early
       lappend late $rise_late
@@ -50,6 +54,10 @@ foreach clock {clk ring_clk} {
       [tcl::mathfunc::max {*}$late] [mean_clock_arrival $clock $corner]]
   }
 }
+
+set sink_handle [open $reports/clock_sinks.csv w]
+puts $sink_handle [join $sink_rows \n]
+close $sink_handle
 
 # SRAM clock pins
 # The lead is the registers' mean less the SRAM's midway arrival.

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_flops import plain as unescaped, read_not_scanned, sort_off_chain, unused_problems
+
 BASIS_ROW = ["u_mem_b1", "u_mem_b3", "u_mem_b5", "u_mem_b7"]
 SIDE_HALO = 5.0
 PIN_HALO = 20.0
@@ -16,6 +18,8 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_CLOCKS = {k: "clk" for k in range(7)} | {7: "ring_clk"}
 PASS_THROUGH = {"A": ("X", "Y")}
 EDGE_TOLERANCE = 1.0
+TIES = {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}
+TREE_CELL = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp)")
 
 failures = []
 
@@ -292,7 +296,7 @@ def check_layers(design, flow):
     print(f"layers: signals {ranges[0][0]}-{ranges[0][1]}, grid on {sorted(design['special_layers'])}")
 
 
-def check_scan(design, masters):
+def check_scan(design, masters, listed):
     drivers, loads = {}, defaultdict(list)
     for name, net in design["nets"].items():
         for inst, pin in net["pins"]:
@@ -346,6 +350,33 @@ def check_scan(design, masters):
             net = net_of.get((cell, "CLK")) or net_of.get((cell, "A"))
         return None
 
+    def on_clock_tree(net):
+        for _ in range(64):
+            if any(inst == "PIN" and pin in CHAIN_CLOCKS.values() for inst, pin in design["nets"][net]["pins"]):
+                return True
+            cell, _ = drivers.get(net, (None, None))
+            if cell is None or not TREE_CELL.match(master(cell)):
+                return False
+            net = net_of.get((cell, "CLK")) or net_of.get((cell, "A"))
+            if net is None:
+                return False
+        return False
+
+    def spare_problems(flop):
+        def connection(pin):
+            net = net_of.get((flop, pin))
+            if net is None:
+                return "floating", None
+            driver = drivers.get(net)
+            if driver and master(driver[0]) in TIES:
+                return TIES[master(driver[0])], net
+            if on_clock_tree(net):
+                return "clock", net
+            return "signal", net
+
+        q = net_of.get((flop, "Q"))
+        return unused_problems(connection, q is None or design["nets"][q]["pins"] == [(flop, "Q")])
+
     flops = {c for c, v in design["components"].items() if v[0].startswith("sg13g2_sdf")}
     plain = [c for c, v in design["components"].items() if re.match(r"sg13g2_df", v[0])]
     if plain:
@@ -381,19 +412,30 @@ def check_scan(design, masters):
             fail(f"chain {k} is clocked by {sorted(map(str, domains))}, not {clock} alone")
         stitched.update(chain)
         lengths[k] = len(chain)
-    if flops - stitched:
-        fail(f"{len(flops - stitched)} scan flops on no chain, such as {sorted(flops - stitched)[0]}")
+
+    # Flops off the chains
+    allowed, unused, spares, others = sort_off_chain(flops - stitched, listed, spare_problems)
+    for flop, problems in spares.items():
+        fail(f"spare flop {flop} is on no chain and not tied as unused: {', '.join(problems)}")
+    if others:
+        fail(f"{len(others)} scan flops on no chain and not listed as not scanned, such as {' '.join(others[:5])}")
+    for flop in sorted(stitched):
+        if unescaped(flop) in listed:
+            fail(f"{flop} is listed as not scanned but is on a chain")
     clk_lengths = [lengths[k] for k in lengths if CHAIN_CLOCKS[k] == "clk"]
     if clk_lengths and max(clk_lengths) - min(clk_lengths) > 1:
         fail(f"clk chains are unbalanced: {clk_lengths}")
-    print(f"scan: {len(lengths)} chains, lengths {[lengths[k] for k in sorted(lengths)]}")
+    print(f"scan: {len(lengths)} chains, lengths {[lengths[k] for k in sorted(lengths)]}, "
+          f"unused spare flops off them: {len(unused)}, listed as not scanned: {len(allowed)}")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", nargs="?", default="build/flow/3_place/wheatear_dpd.def")
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--not-scanned", help="list of flops that may stay off the chains, each with its reason")
     args = parser.parse_args()
+    listed = read_not_scanned(args.not_scanned)
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2")
     srams = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
@@ -418,7 +460,7 @@ def main():
             check_keepouts(design, masters, boxes, orients)
         check_pins(design, notch, boxes)
     check_layers(design, args.flow)
-    check_scan(design, masters)
+    check_scan(design, masters, listed)
 
     print(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} problems")
     return 1 if failures else 0

@@ -4,8 +4,15 @@
 import argparse
 import re
 import sys
+from collections import Counter
+
+from spare_flops import read_not_scanned, sort_off_chain, unused_problems
 
 CHAINS = 8
+CLOCK_PORTS = ("clk", "ring_clk")
+OUTPUT_PINS = ("X", "Y", "Q", "GCLK", "L_LO", "L_HI")
+TREE_CELL = re.compile(r"sg13g2_(buf|inv|slgcp|lgcp)")
+TIES = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
 SCAN_FLOP = re.compile(r"sg13g2_sdf")
 # cells that a scan path may pass through: input pin, output pin, inverting
 PASS_THROUGH = [(re.compile(r"sg13g2_(buf|dlygate)"), "A", "X", False),
@@ -52,6 +59,57 @@ def trace(index, instances, drivers):
     return flops[::-1], inversions, None
 
 
+def read_connections(path, instances):
+    """Where the pins of the spare flops lead: the tie nets, the driver and
+    number of pins of every net, and the nets that a port or an assign names."""
+    text = re.sub(r"//.*", "", open(path).read())
+    named = set(re.findall(r"^\s*(?:input|output|inout)\s+(?:\[\d+:\d+\]\s*)?(\w+)\s*;", text, re.M))
+    for statement in re.findall(r"^\s*assign\s+(.*?);", text, re.M):
+        named.update(plain(name) for name in re.split(r"\s*=\s*", statement))
+    ties, drivers, pins_on = {}, {}, Counter()
+    for name, (cell, pins) in instances.items():
+        for pin, net in pins.items():
+            if net:
+                pins_on[net] += 1
+                if pin in OUTPUT_PINS:
+                    drivers[net] = name
+        for prefix, (pin, level) in TIES.items():
+            if cell.startswith(prefix) and pins.get(pin):
+                ties[pins[pin]] = level
+    return {"named": named, "ties": ties, "drivers": drivers, "pins_on": pins_on}
+
+
+def on_clock_tree(net, instances, connections):
+    """Whether a net is buffered or gated from a clock port by the tree's cells."""
+    for _ in range(64):
+        if net in CLOCK_PORTS:
+            return True
+        driver = connections["drivers"].get(net)
+        if driver is None or not TREE_CELL.match(instances[driver][0]):
+            return False
+        pins = instances[driver][1]
+        net = pins.get("CLK") or pins.get("A")
+    return False
+
+
+def spare_problems(flop, instances, connections):
+    pins = instances[flop][1]
+
+    def connection(pin):
+        net = pins.get(pin, "")
+        if not net:
+            return "floating", None
+        if net in connections["ties"]:
+            return connections["ties"][net], net
+        if on_clock_tree(net, instances, connections):
+            return "clock", net
+        return "signal", net
+
+    q = pins.get("Q", "")
+    q_open = not q or (connections["pins_on"][q] == 1 and re.sub(r"\[\d+\]$", "", q) not in connections["named"])
+    return unused_problems(connection, q_open)
+
+
 def read_chain_file(path):
     order = {}
     for line in open(path):
@@ -66,9 +124,11 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("chain_file")
     parser.add_argument("--lengths", required=True, help="plusargs file for the shift testbench")
+    parser.add_argument("--not-scanned", help="list of flops that may stay off the chains, each with its reason")
     args = parser.parse_args()
 
     instances, drivers = read_netlist(args.netlist)
+    listed = read_not_scanned(args.not_scanned)
     stitched = read_chain_file(args.chain_file)
     scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)}
     seen, lengths, failed = set(), [], 0
@@ -94,11 +154,20 @@ def main():
         failed += bool(problems)
         print(f"{verdict} trace chain {index} length {len(flops)} {'; '.join(problems)}".rstrip())
 
-    stray = sorted(scan_flops - seen)
-    verdict = "FAIL" if stray else "PASS"
-    failed += bool(stray)
-    print(f"{verdict} trace {len(seen)} of {len(scan_flops)} scan flops on a chain"
-          + (f", not on one: {' '.join(stray[:5])}" if stray else ""))
+    # Flops off the chains
+    connections = read_connections(args.netlist, instances) if scan_flops - seen else None
+    allowed, unused, spares, stray = sort_off_chain(
+        scan_flops - seen, listed, lambda flop: spare_problems(flop, instances, connections))
+    for flop, problems in spares.items():
+        print(f"FAIL trace spare flop {flop} is on no chain and not tied as unused: {', '.join(problems)}")
+    chained = sorted(flop for flop in seen if flop in listed)
+    for flop in chained:
+        print(f"FAIL trace {flop} is listed as not scanned but is on a chain")
+    verdict = "FAIL" if stray or spares or chained else "PASS"
+    failed += verdict == "FAIL"
+    print(f"{verdict} trace {len(seen)} of {len(scan_flops)} scan flops on a chain, unused spare flops off them: "
+          f"{len(unused)}, listed as not scanned: {len(allowed)}"
+          + (f", others not on one: {' '.join(stray[:5])}" if stray else ""))
 
     with open(args.lengths, "w") as handle:
         handle.write("\n".join(f"+length{index}={length}" for index, length in enumerate(lengths)) + "\n")

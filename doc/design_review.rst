@@ -7,8 +7,9 @@ resets and the ring crossing (R2-1 to R2-3), and a reading of the signed-off
 block's constraints, flow and records before hand-off added four more (R3-1
 to R3-4). The review of the two-lane derivative added DR-15 to DR-17, that of the
 125 MHz speed grade DR-18 to DR-21, that of the power recovery ECO
-DR-22 to DR-26, and that of the same ECO on the two-lane macro and the grade
-DR-27 to DR-32. Each
+DR-22 to DR-26, that of the same ECO on the two-lane macro and the grade
+DR-27 to DR-32, and that of the spare cells and the metal-only change DR-33
+to DR-40. Each
 row gives the failing case, its severity, the fix now in the specification or
 the flow (or the reason for none) and the run that covers it. Bench runs are
 named by their plusargs.
@@ -385,6 +386,80 @@ named by their plusargs.
        the derivative starts its mask logic east of the multiplier.
      - the before-and-after table of sign-off's worst paths
        (``d2-eco2-signoff-1``)
+   * - DR-33
+     - The plan listed Metal1 to Metal5 and Via1 to Via4 under eco4's frozen
+       layers. Sign-off compares each listed layer net by net, so every net
+       that the change reconnects (a spare input moved from its tie onto a
+       LAG copy bit, say) fails there.
+     - serious
+     - The layer list names what the change must not touch (TopVia1,
+       TopMetal1; the DEF has no TopMetal2 wiring), base layers hold the
+       cells and fill, the rerouted nets must equal the run record's list,
+       and the GDS comparison allows differences on the signal metals and
+       vias alone.
+     - eco4's ``frozen`` (``eco4-signoff-1``), ``make gds-compare-check
+       ECO=eco4`` with its shifted-stream negative
+   * - DR-34
+     - The plan put 88 spare scan flops on no chain, which the chain trace
+       and the floorplan check fail.
+     - serious
+     - The spares stay off the chains with SCE and SCD tied, and both checks
+       learn them by name: an unused spare flop may be off the chains only
+       while its data, scan and reset pins are tied and its output is open.
+     - the chain trace and the floorplan check on eco3 and eco4, each
+       failing on a spare flop with SCE untied and on an ordinary flop taken
+       off its chain
+   * - DR-35
+     - The plan dropped the clock tree from eco3's frozen list and let the
+       clock arrival comparison stand in, but that comparison passed a row
+       only when the sink set equalled the reference's, and compared no
+       sink.
+     - serious
+     - eco3 keeps the clock tree with the spare cells excepted, eco4 keeps
+       it with no exception, and the clock comparison matches sinks by name
+       over the reference's sinks and reports the spares apart.
+     - both ``frozen`` checks, ``make clock-compare-check`` with its
+       moved-sink negative
+   * - DR-36
+     - The plan held eco3's pins to eco2's and eco4's to eco3's, so a pin
+       could drift 0.045 ns at each step unlisted.
+     - serious
+     - Both chip views are held to eco1's (0.05 ns a pin figure, 0.02 ns a
+       clock mean), with any figure beyond listed for the chip.
+     - ``make pin-compare-check`` and ``make clock-compare-check`` with
+       ``ECO=eco3`` and ``ECO=eco4``
+   * - DR-37
+     - LAG_LIMIT from DONE and the LAG copy alone reads 1 after the
+       all-zero singular case (STATUS 0x16), and a host would step its delay
+       line on a dead feedback path.
+     - serious
+     - LAG_LIMIT also needs SINGULAR at 0, so that case reads 0x06.
+     - eco4's bench (the zero case and a singular case at lag 0), and its
+       negative on a copy of eco4's RTL without the SINGULAR term
+   * - DR-38
+     - The group's area was given as about 255 um2 with ties.
+     - minor
+     - By the kit's LEF a group takes 312.1 um2 (82.6 um of row), so 44
+       groups take 13,731 um2 and the design area moves from 56.6% to 57.3%
+       of the core. The plan's count of 15 logic cells does not match its own
+       table, which holds 13, and the 141.5 um2 it gives is that of the 13.
+     - the spare-cell check's list and the run record's utilization
+       (``eco3-signoff-1``)
+   * - DR-39
+     - ``spare_<group>_<cell>`` gave both cells of a kind in a group one
+       name.
+     - minor
+     - ``spare_<group>_<cell>_<index>``.
+     - the spare-cell check, which lists each cell
+   * - DR-40
+     - Choosing for each spare flop the nearest leaf with fewer than 8 pins
+       can put both flops of a group on a 7-pin leaf.
+     - minor
+     - For n flops the leaf drives at most 8 - n pins, counted again after
+       each connection. The trial passed with tied clocks, so eco3 connects
+       no spare clock, and the rule stands for a later change (and in the
+       eco3 script's leaf mode).
+     - sign-off's electrical check (fanout 8) on eco3 (``eco3-signoff-1``)
 
 Two-lane derivative
 -------------------
@@ -431,3 +506,13 @@ remove the lowest bit of the base term as a constant. It also named the
 one-lane macro's slack target and pin and clock references. It now takes all
 of these from the base.
 
+Spare cells and the metal-only change
+-------------------------------------
+
+The review of the plan for eco3 and eco4 gave DR-33 to DR-40. Its serious
+cases concern what sign-off and the project's own checks make of a
+metal-only change and of spare flops: the frozen layers (DR-33), the scan
+checks (DR-34), the clock comparison (DR-35), the pin reference (DR-36) and
+LAG_LIMIT in the all-zero case (DR-37). No target of the requirements is
+relaxed, and the released RTL and bench are not edited, since eco4's RTL,
+model and tests are patches for its build.

@@ -19,8 +19,19 @@ Revisions
 Release 1.2 mends the input pin loads of both macros by an ECO on their
 routed databases, and release 1.4 lowers the one-lane macro's power by a
 second ECO, ``eco2``, on ``eco1``'s routed database (section `Power recovery
-revision of the one-lane macro`_). The chip should take ``eco2`` of the
-one-lane macro and ``eco1`` of the two-lane one.
+revision of the one-lane macro`_). Release 1.5 adds the same ECO to the
+two-lane macro and the 125 MHz grade. Release 1.6 adds spare cells to the
+one-lane macro's ``eco2`` as ``eco3``, and the first metal-only change on
+them as ``eco4`` (sections `Spare-cell revision of the one-lane macro`_ and
+`Metal-only revision of the one-lane macro`_).
+
+The chip should take ``eco3`` of the one-lane macro, or ``eco4`` where its
+firmware uses STATUS bit 4 (LAG_LIMIT), and ``eco2`` of the two-lane macro.
+Both one-lane revisions draw what ``eco2`` draws (18.16 mW at the workload
+against eco1's 30.69) and keep eco1's pin timing. In place of the one-lane
+macro it can take the 125 MHz grade's ``eco2`` (19.85 mW, with the grade's
+pin timing). The two-lane ``eco2`` takes 24.83 mW against its eco1's 35.37,
+with that eco1's pin timing.
 
 An ``eco1`` revision keeps the cell name, outline, pins, pin order and logic
 of the revision that it mends, and its views have the same names. What differs is a buffer
@@ -54,7 +65,17 @@ takes. The sections `Pin-load revision of the one-lane macro`_ and
      - ``eco2``, the power recovery ECO on ``eco1``
      - 1.4
      - none
+     - superseded by ``eco3``
+   * - ``wheatear_dpd``
+     - ``eco3``, spare cells on ``eco2``
+     - 1.6
+     - none
      - take this one, with eco1's pin timing
+   * - ``wheatear_dpd``
+     - ``eco4``, STATUS bit 4 in metal on ``eco3``
+     - 1.6
+     - none
+     - take this one where the firmware reads LAG_LIMIT
    * - ``wheatear_dpd_2lane``
      - routed layout of release 1.1
      - 1.1
@@ -65,10 +86,20 @@ takes. The sections `Pin-load revision of the one-lane macro`_ and
      - ``eco1``
      - 1.2
      - none
-     - take this one
+     - superseded by ``eco2``
+   * - ``wheatear_dpd_2lane``
+     - ``eco2``, the power recovery ECO on ``eco1``
+     - 1.5
+     - none
+     - take this one, with eco1's pin timing
    * - ``wheatear_dpd_125mhz``
      - routed layout of release 1.3
      - 1.3
+     - none
+     - superseded by ``eco2``
+   * - ``wheatear_dpd_125mhz``
+     - ``eco2``, the power recovery ECO on the grade
+     - 1.5
      - none
      - the 125 MHz grade of ``wheatear_dpd``, in its place
 
@@ -4425,3 +4456,450 @@ pass and fails on any other that is more than 0.05 ns worse.
      - 0.305
 
 .. wheatear_dpd_125mhz_eco2 pins worse than eco1 end
+
+Spare-cell revision of the one-lane macro
+-----------------------------------------
+
+``wheatear_dpd`` revision ``eco3`` is ``eco2``'s routed layout with 44
+groups of spare cells on free sites: 40 on a grid of 196 um over the
+standard-cell rows and four beside the ring node and the sequencer. Each
+group holds two inverters, two NAND2, two NOR2, a NAND3, a NOR3, an AOI21,
+an OAI21, a MUX2, an XOR2, a BUF4 and two of the design's scan flops, every
+input tied to a tie cell of the group (the flops' resets high, everything
+else low, their clocks included) and every output open. No cell of eco2
+moved. The cell name, ports, pins, pin order, outline, clock tree, scan
+chains, logic and results are those of ``eco2``, so the chip takes eco3's
+views in place of eco2's and needs no other change. Its value is that a
+later fix can be made in metal alone, on the base masks of eco3.
+
+Views
+~~~~~
+
+``make handoff ECO=eco3`` writes the views into ``build/handoff_eco3/``
+under 1.0's file names. ``make eco3`` writes the database, DEF and netlist
+into ``build/eco3/final/`` (``flow/eco3.tcl`` on eco2's final database),
+with the GDS and the list of groups, ``spare_groups.txt``.
+
+Spare groups
+~~~~~~~~~~~~
+
+The table gives each group's kind (on the grid, beside the ring node or
+beside the sequencer) and the centre of its cells. Every standard cell lies
+within 250 um (Manhattan) of some group's inverter, NAND2 and flop.
+
+.. wheatear_dpd_eco3 spare groups begin
+.. wheatear_dpd_eco3 spare groups end
+
+Using a spare
+~~~~~~~~~~~~~
+
+A later metal ECO takes a spare by name (``spare_<group>_<cell>_<index>``),
+moves its inputs from the tie nets onto the nets of the change and connects
+its output, and routes only the nets that changed, as ``eco4`` does. A tie
+net may lose pins but never gains any, so no tie drives more than eight.
+A spare flop needs a clock: its CLK moves from its tie to the nearest leaf
+net of ``clk`` (groups on the grid) or ``ring_clk`` (groups beside the ring
+node and the sequencer) that is not behind a clock gate and drives at most
+8 - n pins for its n new flops. It is then either stitched into a scan chain
+by metal (SCE to a ``scan_en`` net with room, SCD and Q into its chain
+beside a neighbour, with the chain lengths and order updated in the test
+program) or listed in ``eco/not_scanned.txt`` as not scanned, which the
+project's scan checks then accept. The clock arrival of the leaf's other
+sinks moves slightly and must be compared with eco1's again.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The rules for reading the views are those given for 1.0 above.
+
+.. wheatear_dpd_eco3 pin timing begin
+.. generated by scripts/pin_timing.py from make chip-view ECO=eco3; rerun it rather than edit
+
+.. list-table:: Inputs, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tdata``, ``tx_tvalid``
+     - ``clk``
+     - 0.898
+     - 0.925
+     - 0.326
+     - 0.391
+     - 0.0061
+     - 0.0062
+   * - ``fb_tdata``, ``fb_tvalid``
+     - ``clk``
+     - 1.076
+     - 0.956
+     - 0.390
+     - 0.400
+     - 0.0060
+     - 0.0062
+   * - ``coef_tready``
+     - ``clk``
+     - 1.029
+     - 0.777
+     - 0.377
+     - 0.328
+     - 0.0063
+     - 0.0064
+   * - ``rst_n``
+     - ``clk``
+     - -0.783
+     - -
+     - -0.315
+     - -
+     - 0.0108
+     - 0.0116
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - -0.481
+     - 0.938
+     - -0.222
+     - 0.393
+     - 0.0069
+     - 0.0068
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - 1.521
+     - 0.218
+     - 0.560
+     - 0.089
+     - 0.0071
+     - 0.0070
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0.056
+     - -
+     - 0.023
+     - -
+     - 0.0112
+     - 0.0119
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - 0.024
+     - 0.189
+     - 0.006
+     - 0.075
+     - 0.0065
+     - 0.0066
+   * - ``scan_en``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0065
+     - 0.0066
+   * - ``test_mode``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0101
+     - 0.0089
+
+.. list-table:: Outputs, nominal, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Max, slow
+     - Min, slow
+     - Max, fast
+     - Min, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tready``
+     - ``clk``
+     - 2.721
+     - 2.580
+     - 1.066
+     - 1.013
+     - 0.0006
+     - 0.0005
+   * - ``fb_tready``
+     - ``clk``
+     - 2.312
+     - 2.224
+     - 0.914
+     - 0.880
+     - 0.0011
+     - 0.0009
+   * - ``coef_tdata``, ``coef_tvalid``, ``coef_tlast``
+     - ``clk``
+     - 2.252
+     - 2.159
+     - 0.924
+     - 0.881
+     - 0.0030
+     - 0.0024
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - 3.294
+     - 2.234
+     - 1.246
+     - 0.903
+     - 0.0230
+     - 0.0181
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 1.797
+     - 1.511
+     - 0.678
+     - 0.583
+     - 0.0017
+     - 0.0013
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - 1.732
+     - 1.650
+     - 0.648
+     - 0.622
+     - 0.0014
+     - 0.0011
+
+.. list-table:: Clock pins, pF
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``clk``
+     - 0.0126
+     - 0.0130
+   * - ``ring_clk``
+     - 0.0076
+     - 0.0074
+
+.. wheatear_dpd_eco3 pin timing end
+
+Against eco1
+~~~~~~~~~~~~
+
+``make pin-compare-check ECO=eco3`` compares every figure of the chip view
+with eco1's, which the chip closed to, and fails on one that is worse for
+the chip by more than 0.05 ns. The figures that are worse are listed here.
+``make clock-compare-check ECO=eco3`` holds every clock sink of eco1 and
+each clock's mean arrival within 0.02 ns of eco1's.
+
+.. wheatear_dpd_eco3 pins worse than eco1 begin
+.. generated by scripts/pin_compare.py from make pin-compare-doc ECO=eco3; rerun it rather than edit
+
+No figure is worse than the reference's by more than 0.05 ns.
+
+.. wheatear_dpd_eco3 pins worse than eco1 end
+
+Metal-only revision of the one-lane macro
+-----------------------------------------
+
+``wheatear_dpd`` revision ``eco4`` is ``eco3`` with STATUS bit 4
+(LAG_LIMIT) added in metal: ten spare cells of the two groups beside the
+ring node are reconnected, and only the nets that changed are routed again.
+No cell, fill or supply wire differs from ``eco3``, so its base layers are
+eco3's. STATUS reads as before in every other bit, and bit 4 reads 1 exactly
+when DONE is 1, SINGULAR is 0 and the LAG copy is 0 or 31 (the interface
+specification gives the cases). The chip takes eco4's views in place of
+eco3's where its firmware uses the bit.
+
+Views
+~~~~~
+
+``make handoff ECO=eco4`` writes the views into ``build/handoff_eco4/``.
+``make eco4`` writes the database, DEF and netlist into
+``build/eco4/final/`` (``flow/eco4.tcl`` on eco3's final database), with the
+GDS, and the list of changed nets into ``build/eco4/reports/``.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+.. wheatear_dpd_eco4 pin timing begin
+.. generated by scripts/pin_timing.py from make chip-view ECO=eco4; rerun it rather than edit
+
+.. list-table:: Inputs, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tdata``, ``tx_tvalid``
+     - ``clk``
+     - 0.898
+     - 0.925
+     - 0.326
+     - 0.391
+     - 0.0061
+     - 0.0062
+   * - ``fb_tdata``, ``fb_tvalid``
+     - ``clk``
+     - 1.076
+     - 0.956
+     - 0.390
+     - 0.400
+     - 0.0060
+     - 0.0062
+   * - ``coef_tready``
+     - ``clk``
+     - 1.029
+     - 0.777
+     - 0.377
+     - 0.328
+     - 0.0063
+     - 0.0064
+   * - ``rst_n``
+     - ``clk``
+     - -0.783
+     - -
+     - -0.315
+     - -
+     - 0.0108
+     - 0.0116
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - -0.481
+     - 0.938
+     - -0.222
+     - 0.393
+     - 0.0069
+     - 0.0068
+   * - ``ring_in_data``, ``ring_in_valid``
+     - ``ring_clk``
+     - 1.525
+     - 0.218
+     - 0.560
+     - 0.089
+     - 0.0071
+     - 0.0070
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 0.056
+     - -
+     - 0.023
+     - -
+     - 0.0112
+     - 0.0119
+   * - ``scan_in[7]``
+     - ``ring_clk``
+     - 0.024
+     - 0.189
+     - 0.006
+     - 0.075
+     - 0.0065
+     - 0.0066
+   * - ``scan_en``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0065
+     - 0.0066
+   * - ``test_mode``
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0.0101
+     - 0.0089
+
+.. list-table:: Outputs, nominal, ns after the edge at the clock pin, and pF
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Max, slow
+     - Min, slow
+     - Max, fast
+     - Min, fast
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``tx_tready``
+     - ``clk``
+     - 2.721
+     - 2.580
+     - 1.066
+     - 1.013
+     - 0.0006
+     - 0.0005
+   * - ``fb_tready``
+     - ``clk``
+     - 2.312
+     - 2.224
+     - 0.914
+     - 0.880
+     - 0.0011
+     - 0.0009
+   * - ``coef_tdata``, ``coef_tvalid``, ``coef_tlast``
+     - ``clk``
+     - 2.252
+     - 2.159
+     - 0.924
+     - 0.881
+     - 0.0030
+     - 0.0024
+   * - ``scan_out[6:0]``
+     - ``clk``
+     - 3.294
+     - 2.234
+     - 1.246
+     - 0.903
+     - 0.0230
+     - 0.0181
+   * - ``ring_out_data``, ``ring_out_valid``
+     - ``ring_clk``
+     - 1.797
+     - 1.511
+     - 0.678
+     - 0.583
+     - 0.0017
+     - 0.0013
+   * - ``scan_out[7]``
+     - ``ring_clk``
+     - 1.732
+     - 1.651
+     - 0.648
+     - 0.622
+     - 0.0014
+     - 0.0011
+
+.. list-table:: Clock pins, pF
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance, slow
+     - Capacitance, fast
+   * - ``clk``
+     - 0.0126
+     - 0.0130
+   * - ``ring_clk``
+     - 0.0076
+     - 0.0074
+
+.. wheatear_dpd_eco4 pin timing end
+
+Against eco1
+~~~~~~~~~~~~
+
+``make pin-compare-check ECO=eco4`` and ``make clock-compare-check
+ECO=eco4`` hold eco4's chip view to eco1's as for ``eco3``.
+
+.. wheatear_dpd_eco4 pins worse than eco1 begin
+.. generated by scripts/pin_compare.py from make pin-compare-doc ECO=eco4; rerun it rather than edit
+
+No figure is worse than the reference's by more than 0.05 ns.
+
+.. wheatear_dpd_eco4 pins worse than eco1 end

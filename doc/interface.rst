@@ -199,7 +199,8 @@ A write takes effect in the cycle after its frame's closing idle cycle.
    * - 0x02
      - STATUS
      - read
-     - bit 0 BUSY, bit 1 DONE, bit 2 SINGULAR, bit 3 START_IGNORED
+     - bit 0 BUSY, bit 1 DONE, bit 2 SINGULAR, bit 3 START_IGNORED,
+       bit 4 LAG_LIMIT (``eco4``)
    * - 0x03
      - LAG
      - read
@@ -237,6 +238,21 @@ STATUS bits:
   after ``ring_rst_n`` until the next copy.
 - START_IGNORED is set by a START write that is not accepted, and cleared by
   an accepted START and by ``ring_rst_n``.
+- LAG_LIMIT (bit 4, revision ``eco4`` only) is 1 exactly when DONE is 1,
+  SINGULAR is 0 and the LAG copy is 0 or 31, the first or last lag of the
+  search window, where the true lag may lie outside it. It is combinational
+  from those three, so it is valid in the first ``ring_clk`` cycle in which
+  DONE reads 1 and reads 0 after ``ring_rst_n`` (the copy is then 0 but DONE
+  is 0), after an accepted START (the copy keeps the last lag, but DONE is
+  cleared), and after a singular solve, including one on all-zero captures,
+  whose lag metrics are all 0 so that the search keeps lag 0. ``rst_n`` alone
+  leaves it as it was until an update completes or START is accepted. In
+  every other revision bit 4 reads 0, and bits 7:5 read 0 in all of them.
+
+The all-zero capture case therefore reads STATUS 0x06 after DONE on every
+revision. A host that uses LAG_LIMIT reads it with DONE in the STATUS read
+that follows every update, and needs no LAG read to see that the search
+reached an end of its window.
 
 A START write (bit 0 of CONTROL set) is accepted when the ring side sees
 READY and no START handshake is under way, which is exactly when BUSY is 0.

@@ -1283,3 +1283,180 @@ against the same design's released RTL, which is also its negative.
 Equivalence is proved against the patched RTL and the patched synthesis
 netlist, and the base's netlist must differ from the patched RTL at the
 memory enable pins.
+
+Spare cells and a metal-only change
+-----------------------------------
+
+The chip takes ``wheatear_dpd_eco2``. Once its base layers are made, a change
+to the block can only be made in metal, and eco2 has no spare cells. Revision
+``wheatear_dpd_eco3`` adds groups of unconnected cells to eco2's routed
+database, and the chip takes it in eco2's place. Revision
+``wheatear_dpd_eco4`` then makes the first metal-only change on it, STATUS
+bit 4 (LAG_LIMIT, see the interface specification). Both keep eco2's targets
+and its goal on power at the workload (at most 24.0 mW).
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that most small fixes need:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_inv_2``
+     - 2
+     - inversion, polarity
+   * - ``sg13g2_nand2_2``, ``sg13g2_nor2_2``
+     - 2 each
+     - two-input logic
+   * - ``sg13g2_nand3_1``, ``sg13g2_nor3_1``
+     - 1 each
+     - decodes
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR terms
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``
+     - 1 each
+     - selects, compares
+   * - ``sg13g2_buf_4``
+     - 1
+     - a drive or a delay
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - state, as the design's own scan flop
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 5, 1
+     - input ties
+
+That is 13 logic cells and two flops. By the kit's LEF the logic cells take
+141.5 um2, the flops 127.0 um2 and the six ties 43.5 um2, so a group takes
+312.1 um2, or 82.6 um of a 3.78 um row. The 13 logic cells have 28 inputs
+and the flops six more (D, SCD and SCE), and the flops' clocks are tied low
+too (see below), so 36 inputs go to the five TIELO cells at no more than 8
+each, the kit's fanout limit that sign-off holds on every net. The flops'
+two resets go to the TIEHI. Every output is left open. Cells are named
+``spare_<group>_<cell>_<index>`` (``spare_g41_nor2_2_1``), their ties
+``spare_<group>_tie_lo_<k>`` and ``spare_<group>_tie_hi``, so scripts and
+checks find them by name.
+
+Count and places
+~~~~~~~~~~~~~~~~
+
+The standard-cell rows of the L cover 1,289,594 um2. Less the placement
+blockages beside the macros, 1,245,403 um2 is free for cells, and one group
+per 31,000 um2 or so gives 40 groups. With the four below, the 44 groups
+hold 572 logic cells and 88 flops.
+They lie on a square grid over the rows. A grid point that falls on a macro
+or a blockage moves to the nearest free row within half a pitch, or is
+dropped. The L and the memory strips lose so many points at their edges
+that 40 points need a pitch of 196 um (``scripts/spare_grid.py`` tries from
+180 um in 1 um steps and takes the first pitch that gives 40). Four more
+groups lie 40 um either side of the ring node's cells and of the sequencer's
+state register, where the control logic that host-visible changes touch
+lies. Each group starts from its point in two lines of cells and the
+legalizer moves it onto the nearest free sites, with every placed cell
+locked, so no cell of eco2 moves. Fill is removed where the groups go and
+put back after (the layout has no decap cells). The run record gives every
+group's place, and the integration notes list them for the chip.
+
+The 44 groups take 13,731 um2. With the macros (491,781 um2) the design area
+is 1,020,763 um2 before and 1,034,494 um2 after, 56.6% and 57.3% of the
+1,804,276 um2 core, or 42.5% and 43.6% of the free rows.
+
+Every standard cell must lie within 250 um (Manhattan) of some group's
+inverter, NAND2 and flop, so that a fix can reach a spare without a long
+wire. At a 196 um pitch a cell midway between four points is 196 um from
+each.
+
+Spare flops
+~~~~~~~~~~~
+
+A spare flop is the design's scan flop with D, SCD and SCE tied low and its
+reset tied high. Before the grid was placed, a trial with one group and the
+flop clocks tied low was signed off for timing and logic, to see whether a
+register with a tied clock fails ``constrained``. It passed (see the run
+record), so the spare flops keep their clocks tied. A later change that uses
+a spare flop connects its clock to the nearest leaf of its clock's tree that
+is not behind a clock gate, choosing for n flops a leaf that drives at most
+8 - n pins and counting again after each connection. The four groups beside
+the ring node and the sequencer are meant for ``ring_clk`` logic, the rest
+for ``clk``.
+
+The spare flops are on no scan chain, so the chains keep 528 to 529 and 90
+flops, and neither the ``scan_en`` tree nor any chain's nets change in the
+chip's revision. Stitching all 88 spares in now would put 88 more loads on
+the released ``scan_en`` tree and reroute the chains for flops that may never
+be used. The chain trace and the floorplan check learn the spare flops by
+name: an unused spare flop may be off the chains only while its data, scan
+and reset pins are tied and its output is open, and a used one must be on a
+chain, stitched by metal (SCE to a ``scan_en`` net with room, SCD and Q into
+its chain beside a neighbour), or listed as not scanned.
+
+LAG_LIMIT
+~~~~~~~~~
+
+STATUS bit 4 reads 1 exactly when DONE reads 1, SINGULAR reads 0 and the LAG
+copy is 0 or 31, the first or the last lag of the search window, where the
+true lag may lie outside it. The host reads STATUS after every update for
+DONE and SINGULAR, so the bit saves it the LAG read and lets its delay-line
+step follow in the same frame. DONE qualifies it because the LAG copy is 0
+after ``ring_rst_n`` and keeps the last update's value after an accepted
+START. SINGULAR qualifies it because captures with no signal (all zero)
+leave every lag metric at 0, so the search keeps lag 0 and the solve is
+singular. None of these has found a lag at the window's edge, and the
+all-zero case reads STATUS 0x06 on eco4 as on every other revision.
+
+In the netlist the change takes ten spare cells from the two groups beside
+the ring node: a NOR3 and a NOR2 on the five LAG copy bits (all zero), a
+NAND3, a NAND2 and a NOR2 (all one), an AOI21 that combines the two into the
+inverse of "at an edge", an inverter on DONE and a NOR3 with SINGULAR for
+LAG_LIMIT itself, and an inverter and an AOI21 that AND LAG_LIMIT with the
+existing STATUS address decode into bit 4's read value. The read mux takes
+bit 4's value inverted from the AND-OR-invert cell that also takes LAG bit 4,
+so the new term is ANDed into that cell's output net ahead of the response
+select. The ECO script finds the decode as the one net that the read mux
+ANDs with DONE, SINGULAR and START_IGNORED alike, and the cell as the one
+inverting AND-OR cell that reads LAG bit 4. Every new path lies in
+``ring_clk`` at 40 ns and ends at the response register.
+
+Frozen rules
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Start
+     - Kept
+   * - ``wheatear_dpd_eco3``
+     - eco2's final DEF
+     - ports, pins, pin order, outline, placement, clock tree (the spare
+       cells excepted)
+   * - ``wheatear_dpd_eco4``
+     - eco3's final DEF
+     - ports, pins, pin order, outline, base layers, clock tree, and the
+       TopVia1 and TopMetal1 wiring net by net
+
+Sign-off's clock tree list holds every cell with a clock pin, so the spare
+flops show as added there although their clocks are tied, and eco3 excepts
+the ``spare_*`` cells alone. eco4 starts from eco3, so it has no exception.
+Its layer list names what the change must not touch: the supply straps and
+their vias on TopVia1 and TopMetal1 (the DEF has no TopMetal2 wiring). The
+signal metals and their vias are left out, because every net that the change
+reconnects is routed again on them. Sign-off must count no cell added,
+removed, moved or resized, and as many nets rerouted as the run record lists
+as changed. The project also compares eco4's GDS with eco3's layer by layer
+over the whole die, where only Metal1 to Metal5 and Via1 to Via4 may differ.
+Nothing may be added to eco4, fill included, so antenna repair can only
+change layers in the route, never add a diode, and a hold or slew fix can
+only use a spare buffer.
+
+The chip closed its paths to eco1's pin timing, so the chip views of eco3
+and eco4 are each compared with eco1's, not with their bases': every pin
+figure within 0.05 ns and each clock's mean arrival within 0.02 ns, with any
+figure beyond that listed for the chip to re-time. The clock comparison
+matches the sinks by name over eco1's sinks and reports the spare sinks
+apart, so that a spare flop hung on a leaf later does not hide a moved sink.

@@ -78,7 +78,7 @@ scan-shift: $(DFT_NETLIST_STEP)
 	fi
 	@rm -f $(DFT_SHIFT)/results.txt $(DFT_SHIFT)/lengths.f
 	$(call dft_run,$(DFT_SHIFT)/trace.log,$(DFT_SHIFT)/results.txt,trace,\
-	  $(PYTHON) scripts/scan_chains.py $(NETLIST) $(DFT_CHAIN_FILE) --lengths $(DFT_SHIFT)/lengths.f)
+	  $(PYTHON) scripts/scan_chains.py $(NETLIST) $(DFT_CHAIN_FILE) --not-scanned $(NOT_SCANNED) --lengths $(DFT_SHIFT)/lengths.f)
 	$(call dft_run,$(DFT_SHIFT)/shift.log,$(DFT_SHIFT)/results.txt,shift,\
 	  $(DFT_SHIFT)/scan_shift $$(cat $(DFT_SHIFT)/lengths.f 2>/dev/null))
 	$(call dft_summary,$(DFT_SHIFT)/results.txt)
@@ -123,11 +123,13 @@ layout-figures:
 # Negative checks
 # Each target must fail on a netlist with one fault and pass on the placed one.
 # Swapped flops still shift, so the trace against the stitched order catches them.
+# The trace alone is also run on a bad copy of NETLIST for each of
+# SCAN_FAULTS, which must fail on the flop that the copy changed.
 DFT_BAD := $(DFT)/negative
 DFT_FAULTS := scan-shift:cut_scan scan-shift:swap_scan four-state:lost_reset
 
 dft-negative: dft-placed
-	$(call dft_need,$(DFT_CHAIN_FILE))
+	$(call dft_need,$(DFT_CHAIN_FILE) $(NETLIST))
 	@mkdir -p $(DFT_BAD)
 	@rm -f $(DFT_BAD)/results.txt
 	@$(PYTHON) scripts/netlist_faults.py $(DFT_PLACED) $(DFT_BAD)/cut_scan.v \
@@ -141,6 +143,17 @@ dft-negative: dft-placed
 	  rc=0; $(MAKE) --no-print-directory $$target NETLIST=$$netlist > $(DFT_BAD)/$${target}_$$name.log 2>&1 || rc=1; \
 	  if [ $$rc -eq $$want ]; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict negative $$target on $$name: $$(grep -m1 '^FAIL' $(DFT_BAD)/$${target}_$$name.log || tail -1 $(DFT_BAD)/$${target}_$$name.log)" \
+	    | tee -a $(DFT_BAD)/results.txt; \
+	done
+	@for fault in $(SCAN_FAULTS); do \
+	  name=$${fault%%:*}; \
+	  flop=$$($(PYTHON) scripts/netlist_faults.py $(NETLIST) $(DFT_BAD)/$$name.v --chain-file $(DFT_CHAIN_FILE) $${fault#*:} \
+	    | sed -n 's/^flop \([^ ]*\): .*/\1/p'); \
+	  rc=0; $(PYTHON) scripts/scan_chains.py $(DFT_BAD)/$$name.v $(DFT_CHAIN_FILE) --not-scanned $(NOT_SCANNED) \
+	    --lengths $(DFT_BAD)/$$name.f > $(DFT_BAD)/trace_$$name.log 2>&1 || rc=1; \
+	  found=$$([ -n "$$flop" ] && grep '^FAIL' $(DFT_BAD)/trace_$$name.log | grep -m1 -F "$$flop"); \
+	  if [ $$rc -eq 1 ] && [ -n "$$found" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  printf '%s\n' "$$verdict negative trace on $$name: $${found:-no failure names $${flop:-the changed flop}}" \
 	    | tee -a $(DFT_BAD)/results.txt; \
 	done
 	$(call dft_summary,$(DFT_BAD)/results.txt)

@@ -28,7 +28,12 @@ SIM_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(p.replace(" ", "~"
 SIM_VERILATOR := verilator --binary --timing -j $(SIM_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 SIM_POPPY := poppy sim --timescale 1ns/1ps --threads 1 +notimingchecks
 
-.PHONY: sim sim-verilator sim-poppy
+.PHONY: sim sim-verilator sim-poppy sim-quick
+
+# The simulator that builds the bench in seconds, for short checks; its run
+# logs and summary go to SIM_QUICK_DIR.
+SIM_QUICK_DIR = $(SIM_BUILD)/poppy
+sim-quick: sim-poppy
 
 sim: sim-verilator sim-poppy
 

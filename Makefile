@@ -36,10 +36,15 @@ CONFIG := signoff/$(TOP)$(ECO_SUFFIX).toml
 # RTL (a patched copy) its layout is checked against, and names the layout it
 # is made on. eco2 is the power recovery ECO on eco1, or on the flow's final
 # layout for a design without eco1 (ECO2_BASE = flow).
-ECO_DESIGN := $(if $(ECO),$(if $(wildcard designs/$(TOP)$(ECO_SUFFIX).json),$(TOP)$(ECO_SUFFIX)))
+# eco3 adds spare cells alone, so it is checked against eco2's RTL; eco4 on
+# eco3 brings its own.
+ECO_DESIGN_wheatear_dpd_eco3 := wheatear_dpd_eco2
+ECO_DESIGN := $(if $(ECO),$(or $(ECO_DESIGN_$(TOP)$(ECO_SUFFIX)),$(if $(wildcard designs/$(TOP)$(ECO_SUFFIX).json),$(TOP)$(ECO_SUFFIX))))
 CHECK_RTL_FILES := $(if $(ECO_DESIGN),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(ECO_DESIGN).json"))["files"]))'),$(RTL_FILES))
 ECO2_BASE ?= eco1
 ECO_BASE_eco2 = $(ECO2_BASE)
+ECO_BASE_eco3 := eco2
+ECO_BASE_eco4 := eco3
 
 # stage results, shared by the make includes
 SYNTH_DIR := $(FLOW)/1_synth
@@ -90,6 +95,72 @@ $(ECO2_RTL_FILES) &: build/eco2/rtl.sha
 .PHONY: eco2-rtl
 eco2-rtl: $(ECO2_RTL_FILES)
 
+# eco4's sources: eco2's RTL, the model and the testbench, with eco/eco4.patch
+# (STATUS bit 4, LAG_LIMIT, in the RTL and the model) and eco/eco4_bench.patch
+# (the bench's tests of it) applied. The released sources are not changed.
+ECO4_SRC := build/eco4/src
+ECO4_PATCHES := eco/eco4.patch eco/eco4_bench.patch
+ECO4_SRC_FILES := $(patsubst $(ECO2_RTL)/%,$(ECO4_SRC)/rtl/%,$(ECO2_RTL_FILES)) $(ECO4_SRC)/model/wheatear_model.py \
+  $(patsubst tb/%,$(ECO4_SRC)/tb/%,$(wildcard tb/*.sv tb/*.svh)) $(ECO4_SRC)/tests/cases/lag1.hex
+$(eval $(call content_stamp,build/eco4/src.sha,$(ECO2_RTL_FILES) $(wildcard model/*.py tb/*.sv tb/*.svh tests/cases/*.hex) $(ECO4_PATCHES),))
+
+$(ECO4_SRC_FILES) &: build/eco4/src.sha
+	rm -rf $(ECO4_SRC)
+	mkdir -p $(ECO4_SRC)/rtl $(ECO4_SRC)/model $(ECO4_SRC)/tb $(ECO4_SRC)/tests/cases
+	cp $(ECO2_RTL)/*.sv $(ECO4_SRC)/rtl/
+	cp model/*.py $(ECO4_SRC)/model/
+	cp -r tb/* $(ECO4_SRC)/tb/
+	cp tests/cases/*.hex $(ECO4_SRC)/tests/cases/
+	for patch in $(ECO4_PATCHES); do patch -p1 -s -d $(ECO4_SRC) < $$patch || exit 1; done
+	$(PYTHON) $(ECO4_SRC)/model/make_cases.py --outdir $(ECO4_SRC)/tests/cases lag1
+
+.PHONY: eco4-src
+eco4-src: $(ECO4_SRC_FILES)
+
+# eco4's LAG_LIMIT runs must fail on RTL without LAG_LIMIT (eco2's) and on
+# eco4's with the SINGULAR term taken out of it. Each is run from a design
+# description of its own under build/eco4/negative, which keeps eco4's bench
+# and only the runs of test lag_limit. A failure counts when its first
+# mismatch is a STATUS check and not one of the bench's own.
+ECO4_NEGATIVE := build/eco4/negative
+ECO4_NO_SINGULAR := $(ECO4_NEGATIVE)/no_singular_rtl/dpd_ring_node.sv
+.PHONY: eco4-bench-negative
+
+$(ECO4_NO_SINGULAR): $(ECO4_SRC)/rtl/dpd_ring_node.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  assign lag_limit = status_done && \)!copy_singular && /\1/' $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 1 || { echo "FAIL: the SINGULAR term was not taken out"; exit 1; }
+
+# $(call eco4_negative_json,NAME,FROM,TO): eco4's description with FROM replaced by TO in its RTL
+# paths, rewritten only when it changes, since the bench's build depends on it
+define eco4_negative_json
+$(PYTHON) -c 'import json, sys; d = json.load(open("designs/wheatear_dpd_eco4.json")); \
+  d["files"] = [f.replace(sys.argv[2], sys.argv[3]) for f in d["files"]]; \
+  d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if "lag_limit" in p]; \
+  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(ECO4_NEGATIVE)/$(1).json.new $(2) $(3); \
+cmp -s $(ECO4_NEGATIVE)/$(1).json.new $(ECO4_NEGATIVE)/$(1).json && rm $(ECO4_NEGATIVE)/$(1).json.new \
+  || mv $(ECO4_NEGATIVE)/$(1).json.new $(ECO4_NEGATIVE)/$(1).json
+endef
+
+eco4-bench-negative: $(ECO4_SRC_FILES) $(ECO2_RTL_FILES) $(ECO4_NO_SINGULAR)
+	@mkdir -p $(ECO4_NEGATIVE)
+	@$(call eco4_negative_json,eco2,$(ECO4_SRC)/rtl/,$(ECO2_RTL)/)
+	@$(call eco4_negative_json,no_singular,$(ECO4_SRC)/rtl/dpd_ring_node.sv,$(ECO4_NO_SINGULAR))
+	@status=0; \
+	for variant in eco2 no_singular; do \
+	  case $$variant in eco2) label="eco2's RTL, without LAG_LIMIT";; *) label="eco4's RTL without the SINGULAR term";; esac; \
+	  runs=$(ECO4_NEGATIVE)/$$variant/tb/$(notdir $(SIM_QUICK_DIR)); \
+	  rm -f $$runs/summary.txt $$runs/test=*.log; \
+	  $(MAKE) --no-print-directory DESIGN=wheatear_dpd_eco4 DESIGN_JSON=$(ECO4_NEGATIVE)/$$variant.json \
+	    BUILD=$(ECO4_NEGATIVE)/$$variant sim-quick > $(ECO4_NEGATIVE)/$$variant.log 2>&1; \
+	  first=$$(cat $$runs/test=lag_limit*.log 2>/dev/null | grep -m1 '^BENCH FAIL at' | sed 's/^BENCH FAIL at //'); \
+	  run=$$(cut -d' ' -f1 $$runs/summary.txt 2>/dev/null | tr '\n' ' ' | sed 's/ $$//'); \
+	  if grep -q FAIL $$runs/summary.txt 2>/dev/null && echo "$$first" | grep -q STATUS && ! echo "$$first" | grep -q 'ns: bench:'; \
+	  then echo "pass: $$label fails $$run at $$first"; \
+	  else echo "FAIL: $$label is not caught by $${run:-no run} ($${first:-no mismatch}, see $(ECO4_NEGATIVE)/$$variant.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
 include $(sort $(wildcard tools/*.mk))
 
 all: synth place equiv early bench
@@ -99,11 +170,13 @@ all: synth place equiv early bench
 DERIVATIVE := wheatear_dpd_2lane
 GRADE := wheatear_dpd_125mhz
 ECO2_DESIGN := wheatear_dpd_eco2
+ECO4_DESIGN := wheatear_dpd_eco4
 TEST_CHECKS ?= model bench lane-gate synth place equiv early floorplan-check scan-shift four-state \
   $(addprefix $(DERIVATIVE)-,synth place equiv early floorplan-check) \
   $(addprefix $(GRADE)-,synth place equiv early floorplan-check) \
   eco2-rtl $(ECO2_DESIGN)-synth read-enable-check \
-  $(DERIVATIVE)_eco2-synth $(DERIVATIVE)-read-enable-check
+  $(DERIVATIVE)_eco2-synth $(DERIVATIVE)-read-enable-check \
+  eco4-src $(ECO4_DESIGN)-synth $(ECO4_DESIGN)-sim-quick eco4-bench-negative
 
 $(DERIVATIVE)-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) $*
@@ -113,6 +186,9 @@ $(GRADE)-%: FORCE
 
 $(ECO2_DESIGN)-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(ECO2_DESIGN) $*
+
+$(ECO4_DESIGN)-%: FORCE
+	@$(MAKE) --no-print-directory DESIGN=$(ECO4_DESIGN) $*
 
 $(DERIVATIVE)_eco2-%: FORCE
 	@$(MAKE) --no-print-directory DESIGN=$(DERIVATIVE)_eco2 $*
@@ -135,8 +211,33 @@ test:
 model:
 	$(PYTHON) -m pytest -q tests
 
-floorplan-check: $(PLACE_DEF)
-	$(PYTHON) scripts/check_floorplan.py $(PLACE_DEF)
+# Floorplan and scan targets of the placed layout, or with
+# FLOORPLAN_CHECK_DEF=FILE of another. A scan flop may stay off the chains
+# only as an unused spare flop (spare_*, tied as it was placed) or when
+# NOT_SCANNED lists it with a reason. The check is also run on a bad copy of
+# the DEF for each of SCAN_FAULTS, which must fail on the flop it changed: a
+# spare flop's SCE moved to an ordinary flop's scan enable net, the same
+# left floating, and an ordinary flop taken off its chain. A layout without
+# spare flops gets one, tied as unused, before its SCE is changed.
+NOT_SCANNED := eco/not_scanned.txt
+SCAN_FAULTS := spare_sce_net:--spare-sce-net spare_sce_floating:--spare-sce-floating unchained:--unchain=3
+FLOORPLAN_CHECK_DEF ?= $(PLACE_DEF)
+FLOORPLAN_NEGATIVE := $(BUILD)/floorplan_check$(ECO_SUFFIX)
+floorplan-check: $(FLOORPLAN_CHECK_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_CHECK_DEF) --not-scanned $(NOT_SCANNED)
+	@mkdir -p $(FLOORPLAN_NEGATIVE)
+	@status=0; \
+	for fault in $(SCAN_FAULTS); do \
+	  name=$${fault%%:*}; bad=$(FLOORPLAN_NEGATIVE)/$$name.def; \
+	  flop=$$($(PYTHON) scripts/def_faults.py $(FLOORPLAN_CHECK_DEF) $$bad --chain-file $(DFT_CHAIN_FILE) $${fault#*:} \
+	    | sed -n 's/^flop \([^ ]*\): .*/\1/p'); \
+	  rc=0; $(PYTHON) scripts/check_floorplan.py $$bad --not-scanned $(NOT_SCANNED) > $(FLOORPLAN_NEGATIVE)/$$name.log 2>&1 || rc=1; \
+	  rm -f $$bad; \
+	  if [ $$rc -eq 1 ] && [ -n "$$flop" ] && grep '^FAIL' $(FLOORPLAN_NEGATIVE)/$$name.log | grep -qF "$$flop"; then \
+	    printf '%s\n' "pass floorplan: a layout with $$name fails on $$flop"; \
+	  else cat $(FLOORPLAN_NEGATIVE)/$$name.log; printf '%s\n' "FAIL floorplan: a layout with $$name did not fail on $${flop:-the changed flop}"; status=1; fi; \
+	done; \
+	exit $$status
 
 # The pin order table of the integration notes is generated from the final
 # DEF. The check fails when the table is stale, and is seen to fail on a copy
@@ -197,7 +298,7 @@ RELEASE_DEF_DIR := $(BUILD)/release_def$(ECO_SUFFIX)
 .PHONY: release-def-check
 release-def-check:
 	@test -n "$(RELEASED_DEF_MD5)" || { echo "FAIL release-def: $(TOP)$(ECO_SUFFIX) has no released DEF"; exit 1; }
-	@$(MAKE) --no-print-directory DESIGN=$(DESIGN) $(if $(filter eco2,$(ECO)),eco2,$(if $(ECO),pin-eco,final))
+	@$(MAKE) --no-print-directory DESIGN=$(DESIGN) $(if $(filter eco2 eco3 eco4,$(ECO)),$(ECO),$(if $(ECO),pin-eco,final))
 	@mkdir -p $(RELEASE_DEF_DIR)
 	@{ cat $(MACRO_DEF); echo "# changed"; } > $(RELEASE_DEF_DIR)/changed.def
 	@for def in $(MACRO_DEF) $(RELEASE_DEF_DIR)/changed.def; do \
@@ -257,7 +358,11 @@ frozen-outline-check: $(MACRO_DEF)
 # table must be current. The check is also run on a copy of the slow corner's
 # table with one input's setup 0.051 ns worse than the reference's, which must
 # fail on that pin. Every part runs, and any failure fails the target at the end.
-ECO_BASE_ECO := $(if $(ECO_DESIGN),$(filter-out flow,$(ECO_BASE_$(ECO))))
+# The spare-cell layouts are held to eco1, which the chip closed to, not to
+# their bases, so that small steps can't add up unlisted.
+ECO_REFERENCE_eco3 := eco1
+ECO_REFERENCE_eco4 := eco1
+ECO_BASE_ECO := $(if $(ECO_DESIGN),$(or $(ECO_REFERENCE_$(ECO)),$(filter-out flow,$(ECO_BASE_$(ECO)))))
 REFERENCE_DESIGN := $(if $(ECO_DESIGN),$(DESIGN),wheatear_dpd)
 REFERENCE_ECO := $(if $(ECO_DESIGN),$(ECO_BASE_ECO),eco1)
 REFERENCE_LABEL := $(if $(ECO_DESIGN),$(or $(ECO_BASE_ECO),$(TOP)),eco1)
@@ -332,25 +437,94 @@ pin-compare-listed-check: chip-view
 	else cat $(BUILD)/pin_compare_listed/results.txt; echo "FAIL pin_compare: a view with one unlisted pin 0.051 ns worse did not fail on $$pin"; status=1; fi; \
 	exit $$status
 
-# Mean clock arrivals against the revision the chip closed to
-# Each clock's mean arrival at both corners, from the chip view's clock
-# insertion report, may move by at most the tolerance, over the same sinks.
-# The check is also run on a copy of the report with clk's slow mean moved
-# by 0.001 ns more than that, which must fail.
+# Clock arrivals against the revision the chip closed to
+# Every register sink of the reference's chip view must be in this design's
+# and arrive within the tolerance of the reference at both corners, as must
+# each clock's mean over those sinks. A new sink fails unless it is a spare
+# flop (spare_*), which is listed apart. The check is also run on two copies
+# of the sink file: one with a clk sink 0.03 ns later than in the reference,
+# which must fail on that sink, and one with every clk sink at the slow
+# corner later by the tolerance and 0.001 ns, which must fail on the mean.
 CLOCK_COMPARE_TOLERANCE := 0.02
 CLOCK_COMPARE = $(PYTHON) scripts/clock_compare.py --tolerance $(CLOCK_COMPARE_TOLERANCE)
 .PHONY: clock-compare-check
 clock-compare-check: chip-view pin-compare-reference
 	@status=0; \
 	$(CLOCK_COMPARE) $(CHIP_VIEW) $(REFERENCE) || status=1; \
-	mkdir -p $(BUILD)/clock_compare; \
-	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  found = re.compile(r"^(clk +slow +\d+ +-?\d+\.\d{3} +)(-?\d+\.\d{3})", re.M).search(text); \
-	  open(sys.argv[2], "w").write(text[:found.start(2)] + "%.3f" % (float(found.group(2)) + float(sys.argv[3]) + 0.001) + text[found.end(2):])' \
-	  $(REFERENCE)/clock_insertion.txt $(BUILD)/clock_compare/clock_insertion.txt $(CLOCK_COMPARE_TOLERANCE) || exit 1; \
-	if $(CLOCK_COMPARE) $(BUILD)/clock_compare $(REFERENCE) > $(BUILD)/clock_compare/results.txt 2>&1; then \
-	  cat $(BUILD)/clock_compare/results.txt; echo "FAIL clock_compare: a report with clk moved by $(CLOCK_COMPARE_TOLERANCE) ns and 0.001 passed"; status=1; \
-	else echo "pass clock_compare: a report with clk moved by $(CLOCK_COMPARE_TOLERANCE) ns and 0.001 fails"; fi; \
+	mkdir -p $(BUILD)/clock_compare/sink $(BUILD)/clock_compare/mean; \
+	sink=$$($(PYTHON) -c 'import csv, sys; rows = list(csv.reader(open(sys.argv[1]))); \
+	  reference = {row[2]: float(row[3]) for row in csv.reader(open(sys.argv[2])) if row[:2] == ["clk", "slow"]}; \
+	  moved = next(row for row in rows if row[:2] == ["clk", "slow"] and row[2] in reference); \
+	  write = lambda path, rows: csv.writer(open(path, "w"), lineterminator="\n").writerows(rows); \
+	  write(sys.argv[3], [row[:3] + ["%.6f" % (reference[row[2]] + 0.03)] if row is moved else row for row in rows]); \
+	  write(sys.argv[4], [row[:3] + ["%.6f" % (reference[row[2]] + float(sys.argv[5]) + 0.001)] \
+	    if row[:2] == ["clk", "slow"] and row[2] in reference else row for row in rows]); \
+	  print(moved[2])' \
+	  $(CHIP_VIEW)/clock_sinks.csv $(REFERENCE)/clock_sinks.csv $(BUILD)/clock_compare/sink/clock_sinks.csv \
+	  $(BUILD)/clock_compare/mean/clock_sinks.csv $(CLOCK_COMPARE_TOLERANCE)) || exit 1; \
+	$(CLOCK_COMPARE) $(BUILD)/clock_compare/sink $(REFERENCE) > $(BUILD)/clock_compare/sink/results.txt 2>&1; negative=$$?; \
+	if [ $$negative -ne 0 ] && grep -qF "FAIL clock_compare clk slow sink $$sink: " $(BUILD)/clock_compare/sink/results.txt; then \
+	  echo "pass clock_compare: a sink file with $$sink 0.03 ns late fails on it"; \
+	else tail -n 20 $(BUILD)/clock_compare/sink/results.txt; echo "FAIL clock_compare: a sink file with one sink 0.03 ns late did not fail on $$sink"; status=1; fi; \
+	$(CLOCK_COMPARE) $(BUILD)/clock_compare/mean $(REFERENCE) > $(BUILD)/clock_compare/mean/results.txt 2>&1; negative=$$?; \
+	if [ $$negative -ne 0 ] && grep -q "^FAIL clock_compare clk slow mean: " $(BUILD)/clock_compare/mean/results.txt; then \
+	  echo "pass clock_compare: a sink file with clk moved by $(CLOCK_COMPARE_TOLERANCE) ns and 0.001 fails on the mean"; \
+	else tail -n 20 $(BUILD)/clock_compare/mean/results.txt; echo "FAIL clock_compare: a sink file with clk moved by $(CLOCK_COMPARE_TOLERANCE) ns and 0.001 did not fail on the mean"; status=1; fi; \
+	exit $$status
+
+# Spare cells
+# eco3 places 44 spare-cell groups on eco2, and eco4 reconnects a few of them
+# by metal. The check reads the final DEF of ECO=eco3 or ECO=eco4, and for
+# eco4 compares it with eco3's. It is also run on two copies of that DEF,
+# each of which must fail: one with a spare input taken off its tie net,
+# and one without group SPARE_DROP_GROUP (its cells, tie nets and pins).
+SPARE_DEF ?= $(MACRO_DEF)
+SPARE_START ?= $(BUILD)/eco3/final/$(TOP).def
+SPARE_DROP_GROUP ?= g07
+SPARE_NEGATIVE := $(BUILD)/spare_cells
+SPARE_CELLS = $(PYTHON) scripts/spare_cells.py --stage $(ECO) $(if $(filter eco4,$(ECO)),--start $(SPARE_START))
+.PHONY: spare-cell-check
+spare-cell-check:
+	@case "$(ECO)" in eco3|eco4) ;; *) echo "FAIL spare_cells: give ECO=eco3 or ECO=eco4"; exit 1;; esac
+	@status=0; \
+	$(SPARE_CELLS) $(SPARE_DEF) || status=1; \
+	mkdir -p $(SPARE_NEGATIVE); \
+	pin=$$($(PYTHON) scripts/spare_negatives.py floating $(SPARE_DEF) $(SPARE_NEGATIVE)/$(ECO)_floating.def) || exit 1; \
+	$(SPARE_CELLS) $(SPARE_NEGATIVE)/$(ECO)_floating.def > $(SPARE_NEGATIVE)/$(ECO)_floating.txt 2>&1; negative=$$?; \
+	if [ $$negative -ne 0 ] && grep -qF "FAIL spare_cells: $$pin is floating" $(SPARE_NEGATIVE)/$(ECO)_floating.txt; then \
+	  echo "pass spare_cells: a copy with $$pin floating fails"; \
+	else tail -n 20 $(SPARE_NEGATIVE)/$(ECO)_floating.txt; echo "FAIL spare_cells: a copy with $$pin floating did not fail on it"; status=1; fi; \
+	$(PYTHON) scripts/spare_negatives.py without-group --group $(SPARE_DROP_GROUP) $(SPARE_DEF) $(SPARE_NEGATIVE)/$(ECO)_without_group.def \
+	  > /dev/null || exit 1; \
+	$(SPARE_CELLS) $(SPARE_NEGATIVE)/$(ECO)_without_group.def > $(SPARE_NEGATIVE)/$(ECO)_without_group.txt 2>&1; negative=$$?; \
+	if [ $$negative -ne 0 ] && grep -qF "FAIL spare_cells: group $(SPARE_DROP_GROUP) is missing" $(SPARE_NEGATIVE)/$(ECO)_without_group.txt; then \
+	  echo "pass spare_cells: a copy without group $(SPARE_DROP_GROUP) fails"; \
+	else tail -n 20 $(SPARE_NEGATIVE)/$(ECO)_without_group.txt; echo "FAIL spare_cells: a copy without group $(SPARE_DROP_GROUP) did not fail on it"; status=1; fi; \
+	exit $$status
+
+# Layers against the start stream
+# A metal-only ECO may change Metal1 to Metal5 and Via1 to Via4, and no
+# other layer. Both streams are XORed layer by layer over the whole die. The
+# check is also run on a copy of the new stream with every instance of its
+# top cell moved by one site (0.48 um in x), which must fail on a base layer.
+GDS_COMPARE_NEW ?= $(MACRO_GDS)
+GDS_COMPARE_START ?= $(BUILD)/eco3/final/$(TOP).gds
+GDS_NEGATIVE := $(BUILD)/gds_compare
+GDS_COMPARE = $(KLAYOUT_PYTHON) scripts/gds_compare.py --threads $(THREADS) \
+  --layer-properties $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+.PHONY: gds-compare-check
+gds-compare-check:
+	@status=0; \
+	$(GDS_COMPARE) $(GDS_COMPARE_START) $(GDS_COMPARE_NEW) || status=1; \
+	mkdir -p $(GDS_NEGATIVE); \
+	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); top = layout.top_cell(); \
+	  [top.transform(instance, db.DCplxTrans(0.48, 0)) for instance in list(top.each_inst())]; layout.write(sys.argv[2])' \
+	  $(GDS_COMPARE_NEW) $(GDS_NEGATIVE)/$(TOP)$(ECO_SUFFIX)_shifted.gds || exit 1; \
+	$(GDS_COMPARE) $(GDS_COMPARE_START) $(GDS_NEGATIVE)/$(TOP)$(ECO_SUFFIX)_shifted.gds > $(GDS_NEGATIVE)/$(TOP)$(ECO_SUFFIX)_shifted.txt 2>&1; negative=$$?; \
+	if [ $$negative -ne 0 ] && grep -q "^Activ.drawing .* FAIL differs$$" $(GDS_NEGATIVE)/$(TOP)$(ECO_SUFFIX)_shifted.txt; then \
+	  echo "pass gds_compare: a copy with every cell moved by 0.48 um fails on Activ"; \
+	else tail -n 20 $(GDS_NEGATIVE)/$(TOP)$(ECO_SUFFIX)_shifted.txt; echo "FAIL gds_compare: a copy with every cell moved by 0.48 um did not fail on Activ"; status=1; fi; \
+	rm -f $(GDS_NEGATIVE)/$(TOP)$(ECO_SUFFIX)_shifted.gds; \
 	exit $$status
 
 # The read-enable check on the handed-off layout's netlist

@@ -154,3 +154,20 @@ wheatear_dpd_eco3,setup_slack_ns,0.691667
 wheatear_dpd_eco3,synth_cells,29306
 wheatear_dpd_eco3,timed_endpoints,27149
 wheatear_dpd_eco3,wire_length_um,1.86797e+06
+wheatear_dpd_eco4,bench_build_cycles,77837
+wheatear_dpd_eco4,bench_lanes,1
+wheatear_dpd_eco4,bench_update_cycles,105984
+wheatear_dpd_eco4,build_cycles_per_term,512.086
+wheatear_dpd_eco4,cell_area_um2,542714
+wheatear_dpd_eco4,core_area_um2,2.53328e+06
+wheatear_dpd_eco4,die_area_um2,2.59081e+06
+wheatear_dpd_eco4,excepted_endpoints,23004
+wheatear_dpd_eco4,exceptions,19
+wheatear_dpd_eco4,hold_slack_ns,0.108905
+wheatear_dpd_eco4,max_delays_ns,72.695
+wheatear_dpd_eco4,period_ns,8.695
+wheatear_dpd_eco4,power_mw,18.1626
+wheatear_dpd_eco4,setup_slack_ns,0.691671
+wheatear_dpd_eco4,synth_cells,29278
+wheatear_dpd_eco4,timed_endpoints,27149
+wheatear_dpd_eco4,wire_length_um,1.86841e+06

@@ -283,8 +283,9 @@ pin-timing-check: chip-view
 # later revision changed in the shared scripts: release 1.0 and the two-lane
 # derivative of release 1.1, with ECO=eco1 their pin-load ECOs of release
 # 1.2, the 125 MHz grade of release 1.3, and with ECO=eco2 the power recovery
-# ECOs of releases 1.4 and 1.5. The check is also run on a copy with one line
-# added, which must fail.
+# ECOs of releases 1.4 and 1.5, and with ECO=eco3 and ECO=eco4 the spare-cell
+# layout and the metal-only change of release 1.6. The check is also run on a
+# copy with one line added, which must fail.
 RELEASED_DEF_MD5_wheatear_dpd := 1dbf459aadbc180d575b48cd4e849ff0
 RELEASED_DEF_MD5_wheatear_dpd_2lane := a1af39bdfb5dc9badbaa3f777aff5541
 RELEASED_DEF_MD5_wheatear_dpd_eco1 := f4878343fce2dcff60aacba2d96bd603
@@ -293,6 +294,8 @@ RELEASED_DEF_MD5_wheatear_dpd_eco2 := c3f5038c737b600e5248969ecd53793e
 RELEASED_DEF_MD5_wheatear_dpd_125mhz := 0c8f84be589cbffd29493bb1d7dd0c31
 RELEASED_DEF_MD5_wheatear_dpd_2lane_eco2 := 7725c1dbfe06600312fc9d8126ba6731
 RELEASED_DEF_MD5_wheatear_dpd_125mhz_eco2 := 5f92638c79b2d01fe161ef5bf313b0a9
+RELEASED_DEF_MD5_wheatear_dpd_eco3 := 6bbe37686ddecde2d31355292c9fdf1c
+RELEASED_DEF_MD5_wheatear_dpd_eco4 := 00bbcd6784c4b87da3a6e6a11eab8e69
 RELEASED_DEF_MD5 := $(RELEASED_DEF_MD5_$(TOP)$(ECO_SUFFIX))
 RELEASE_DEF_DIR := $(BUILD)/release_def$(ECO_SUFFIX)
 .PHONY: release-def-check

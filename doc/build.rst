@@ -105,18 +105,18 @@ write its figures to ``runs/signoff.csv``, which later runs compare against.
    * - Target
      - What it builds or checks
    * - ``make signoff``
-     - builds the routed block and its GDS, checks the final DEF's MD5
-       against the released one, runs the whole sign-off and then the own
-       checks of the routed block: the scan shift, the four-state check, the
-       equivalence of the hand-off netlist, the floorplan, the pin order and
-       the pin timing tables, each with its failing case. It then applies
-       the pin-load ECO and does the same for the ECO's layout, with the
-       pin-load check and its failing case too. For ``wheatear_dpd`` it also
-       checks eco1's final DEF, applies eco2 to eco1's layout and signs that
-       off with the same checks and eco2's own: the pin and clock comparison
-       with eco1, equivalence with the patched synthesis netlist, eco1's
-       netlist failing against the patched RTL, and the read-enable check on
-       the ECO's netlist
+     - rebuilds release 1.0, its eco1 and its eco2 and checks each final
+       DEF's MD5 against the released one (with eco3's and eco4's once they
+       are released), then builds eco3 and eco4 to GDS and signs each off
+       whole, followed by the own checks of its routed block: the scan
+       shift, the chain trace and the four-state check, the equivalence of
+       the hand-off netlist, the floorplan, the pin order, pin timing and
+       pin-load tables, the pin and clock comparison with 1.0 eco1, the
+       equivalence with the synthesis netlist of its RTL (eco2's for eco3,
+       eco4's patched RTL for eco4), the read-enable check, the spare-cell
+       check, and for eco4 eco3's netlist failing against eco4's RTL and the
+       GDS comparison with eco3's, each with its failing case. The sign-offs
+       of 1.0, eco1 and eco2 themselves are in the release record
    * - ``make signoff DESIGN=wheatear_dpd_2lane``
      - the same for the two-lane derivative, its eco1 and its eco2, and
        checks 1.0's final DEF as well

@@ -567,3 +567,50 @@ with ``write_pass != write_passes`` stuck at 1, also counts the last cycle of
 the build tail. The checker finds it not equivalent on BUILD_CYCLES, which
 reads 38,928 against 38,927 at the end of the first update, about 49,800
 cycles after the reset (1,590 s).
+
+STATUS bit 4 (eco4)
+-------------------
+
+Revision ``eco4`` adds LAG_LIMIT to STATUS. Its bench is the released one
+with ``eco/eco4_bench.patch`` applied (``make eco4-src``), so the released
+testbench stays as it is. In the patched copy every STATUS answer is
+checked for bits 7:5 at 0 and for LAG_LIMIT never set without DONE or with
+SINGULAR, the STATUS read after every update expects LAG_LIMIT from the
+model's LAG and SINGULAR, and the singular run expects bits 4:1 at 0011.
+Every released run passes on eco4's patched RTL in both simulators. One
+run is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``lag_limit,lag_limit_reset``, seed 10
+     - updates whose captures are built with lags 1, 0, 30 and 31 (the
+       ``lag1`` case is written by the model's case generator at build
+       time), each STATUS read in the first ``ring_clk`` cycle in which DONE
+       reads 1 (lag 30 in the cycle before it, which checks the bench's own
+       timing), in an order in which each value follows the opposite kind;
+       then ``ring_rst_n`` and ``rst_n`` alone after DONE and during the
+       captures, with STATUS read from the first frame the node can answer,
+       an accepted START with the copy still at 31 (STATUS 01, LAG 31), and
+       the all-zero singular solve at lag 0, which must read 06 or 07 from
+       DONE on
+
+``make eco4-bench-negative`` runs the new run on eco2's patched RTL, which
+has no bit 4, and on eco4's RTL with the SINGULAR term taken out. Both must
+fail at a STATUS check:
+
+.. code-block:: text
+
+   pass: eco2's RTL, without LAG_LIMIT fails test=lag_limit_lag_limit_reset_seed=10 at 1855037.8 ns: lag0: STATUS 03 in DONE's first ring_clk cycle, expected 12 (BUSY aside)
+   pass: eco4's RTL without the SINGULAR term fails test=lag_limit_lag_limit_reset_seed=10 at 4565317.8 ns: STATUS 16: LAG_LIMIT without DONE, or with SINGULAR
+
+Known limits of these tests: the prediction of DONE's first ring cycle
+rests on the RTL's fixed crossing latencies (18 ``clk`` edges, 3 ring
+edges), so a change of those would fail as a STATUS mismatch. The zero
+case sends no coefficient beat, so its first DONE cycle can't be aimed at
+and is read every five ring cycles. After an accepted START the fall of
+LAG_LIMIT is seen five ring cycles later at the earliest. A LAG_LIMIT taken
+from the core's live lag rather than the copy passes, since the core holds
+its lag while DONE reads 1, and only a review of the crossing shows it.

@@ -505,6 +505,23 @@ spare-cell-check:
 	else tail -n 20 $(SPARE_NEGATIVE)/$(ECO)_without_group.txt; echo "FAIL spare_cells: a copy without group $(SPARE_DROP_GROUP) did not fail on it"; status=1; fi; \
 	exit $$status
 
+# The integration notes' table of eco3's spare groups, from the list that
+# make eco3 writes beside the final DEF. The check fails when the table is
+# stale, and is seen to fail on a list with one group moved by 1 um.
+SPARE_TABLE = $(PYTHON) scripts/spare_table.py --doc doc/integration.rst --table "wheatear_dpd_eco3 spare groups" \
+  --source "make spare-table-doc"
+.PHONY: spare-table-doc spare-table-check
+spare-table-doc: $(BUILD)/eco3/final/spare_groups.txt
+	$(SPARE_TABLE) $<
+
+spare-table-check: $(BUILD)/eco3/final/spare_groups.txt
+	$(SPARE_TABLE) $< --check
+	@mkdir -p $(BUILD)/spare_table
+	@awk '!done && !/^#/ { $$3 = sprintf("%.1f", $$3 + 1); done = 1 } { print }' $< > $(BUILD)/spare_table/moved.txt
+	@if $(SPARE_TABLE) $(BUILD)/spare_table/moved.txt --check > /dev/null 2>&1; then \
+	  echo "FAIL spare_table: a list with one group moved passed"; exit 1; \
+	else echo "pass spare_table: a list with one group moved by 1 um fails"; fi
+
 # Layers against the start stream
 # A metal-only ECO may change Metal1 to Metal5 and Via1 to Via4, and no
 # other layer. Both streams are XORed layer by layer over the whole die. The

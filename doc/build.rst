@@ -196,6 +196,10 @@ so that a check that passes everything is caught.
    * - ``make spare-cell-check ECO=eco4``
      - the same on eco4's DEF against eco3's, listing the spares used with
        their nets, no spare added or removed
+   * - ``make spare-table-doc``, ``make spare-table-check``
+     - writes, or checks against eco3's group list, the integration notes'
+       table of spare groups; a list with one group moved must fail the
+       check
    * - ``make gds-compare-check ECO=eco4``
      - eco4's GDS against eco3's, layer by layer over the die, where only
        Metal1 to Metal5 and Via1 to Via4 may differ. A copy with the cells

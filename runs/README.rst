@@ -657,12 +657,96 @@ of each run follows the table.
      - n/a
      - n/a
      - n/a
+   * - ``eco3-trial-1``
+     - ``e85e496``, scripts uncommitted
+     - one spare group on eco2, flop clocks tied, ``signoff run
+       signoff/wheatear_dpd_eco3.toml --only timing,logic``: 14 passed,
+       ``constrained`` among them, so the spare flops keep tied clocks
+     - +0.696
+     - 0
+     - +0.109 (fast)
+     - n/a
+     - n/a
+     - 529,295
+   * - ``eco3-1``
+     - ``e85e496``, scripts uncommitted
+     - ``make eco3``: 44 groups, no cell moved, 264 tie nets routed,
+       final DEF ``6bbe3768``
+     - +0.626 own extraction
+     - 0
+     - +0.129 (fast)
+     - n/a
+     - router clean
+     - 542,714
+   * - ``eco4-1``
+     - ``e85e496``, scripts uncommitted
+     - ``make eco4``, first try: other nets' wires copied as special wires
+       but left in place, one new Metal1 spacing fault; groups by distance
+       (g04 first). Not used
+     - +36.49 new paths
+     - 0
+     - +0.454 new paths (fast)
+     - n/a
+     - 1 fault
+     - 542,714
+   * - ``eco4-2``
+     - ``c573d35``
+     - ``make eco4``: held nets' own wires set aside, eco3's ring-node
+       groups, 24 nets changed and rerouted, final DEF ``00bbcd67``
+     - +36.49 new paths
+     - 0
+     - +0.454 new paths (fast)
+     - n/a
+     - router clean
+     - 542,714
+   * - ``eco3-signoff-1``
+     - ``1c46a06``
+     - whole sign-off of eco3: 30 passed, ``record`` failed (no row yet)
+     - +0.692
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 542,714
+   * - ``eco3-signoff-2``
+     - ``6d41d2b``
+     - ``signoff run signoff/wheatear_dpd_eco3.toml --record``: ``SIGNOFF
+       PASS wheatear_dpd_eco3: 30 passed``, power 18.163 mW; own checks
+       (``make ECO=eco3 signoff-own``) all passed
+     - +0.692
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 542,714
+   * - ``eco4-partial-1``
+     - ``e0804bc``
+     - ``--only logic,timing,layout,decks`` of eco4: 23 passed, ``frozen``
+       with no cell changed and 24 nets rerouted
+     - +0.692
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 542,714
+   * - ``eco4-signoff-1``
+     - ``88a62d7``
+     - ``signoff run signoff/wheatear_dpd_eco4.toml --record``: ``SIGNOFF
+       PASS wheatear_dpd_eco4: 30 passed``, power 18.163 mW; own checks
+       (``make ECO=eco4 signoff-own``) all passed
+     - +0.692
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 542,714
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
 ``d2-signoff-6`` for their ``eco1`` revisions, of ``g125-signoff-2``
 for the 125 MHz grade, of ``eco2-signoff-1`` for eco2 and of ``d2-eco2-signoff-1``
-and ``g125-eco2-signoff-1`` for the two-lane macro's and the grade's eco2, written by the sign-off
+and ``g125-eco2-signoff-1`` for the two-lane macro's and the grade's eco2, and of
+``eco3-signoff-2`` and ``eco4-signoff-1`` for eco3 and eco4, written by the sign-off
 command's ``--record``, which later runs compare against. ``d2-signoff-4``
 wrote the same 17 values as ``d2-signoff-2``, and ``signoff-8`` and
 ``d2-signoff-6`` the same values for the bases, so those rows did not
@@ -688,6 +772,9 @@ Records:
 - `Power recovery ECO on the two-lane macro and the grade
   <power_eco2_2lane_grade.rst>`_ (``d2-eco2-1``, ``g125-eco2-1``,
   ``d2-eco2-2``, ``d2-eco2-signoff-1``, ``g125-eco2-signoff-1``)
+- `Spare cells and the metal-only ECO <spare_cells.rst>`_
+  (``eco3-trial-1``, ``eco3-1``, ``eco4-1``, ``eco4-2``, ``eco3-signoff-1``,
+  ``eco3-signoff-2``, ``eco4-partial-1``, ``eco4-signoff-1``)
 - `Releases <release.rst>`_: 1.0 (``signoff-6``, ``release-1``,
   ``chip-view-2``), 1.1 (``d2-release-1``, ``release-2``, ``signoff-7``,
   ``d2-signoff-5``), 1.2 (``eco1-release-1``, ``d2-eco1-release-1``,

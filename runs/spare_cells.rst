@@ -16,8 +16,9 @@ Before the grid was placed, ``make eco3 SPARE_GROUPS=1
 ECO3_DIR=build/eco3_trial`` put one group (g00, 21 cells) on eco2's database
 with every input tied, the flops' clocks included, and ``signoff run
 signoff/wheatear_dpd_eco3.toml -D eco=build/eco3_trial --only timing,logic``
-judged it (``eco3-trial-1``, on the working tree that became ``1c46a06``; the
-group's cells and ties were placed as in the final script). All 14 checks
+judged it (``eco3-trial-1``, at ``e85e496`` with the eco3 script not yet
+committed; it placed the group's cells and ties as the script committed in
+``1c46a06`` does). All 14 checks
 passed. The lines that decided:
 
 ::
@@ -172,3 +173,145 @@ eco3's.
 
    The two groups beside the ring node, 130 x 60 um, with only the 24
    changed nets' wires drawn (``make eco4-picture``).
+
+Sign-off of eco4
+----------------
+
+``eco4-partial-1`` (``--only logic,timing,layout,decks`` at ``e0804bc``)
+passed 23 checks before the bench was ready, and ``eco4-signoff-1``, run
+with ``--record`` at ``88a62d7``, ended ``SIGNOFF PASS wheatear_dpd_eco4:
+30 passed; not applicable: rebuilt, levels, faults, record``. Its
+``frozen`` check against eco3's final DEF:
+
+::
+
+    ports | 0 changes
+    base_layers | 0 changes
+    clock_tree | 0 changes
+    layer/TopVia1 | 0 changes
+    layer/TopMetal1 | 0 changes
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 24
+
+The 24 rerouted nets are the 24 of ``build/eco4/reports/changed_nets.txt``.
+The bench's nine runs, ``lag_limit,lag_limit_reset`` among them, pass on the
+RTL, and ``gatesim`` passes all nine on the synthesis netlist of eco4's RTL
+and on eco4's final netlist from four start states each. ``equiv`` and
+``rtl`` prove eco4's netlist against the synthesis netlist of eco4's patched
+RTL and against that RTL. The final DEF's MD5 is
+``00bbcd6784c4b87da3a6e6a11eab8e69``, the same from eco3 built at 4 and at 8
+threads.
+
+The project's own checks of eco4 (``make ECO=eco4 signoff-own``, every one
+passed):
+
+::
+
+    pass spare_cells: 44 groups of 21 cells in build/eco4/final/wheatear_dpd.def, 10 used by the ECO, the rest tied within its group and open
+    pass gds_compare: build/eco4/final/wheatear_dpd.gds differs from build/eco3/final/wheatear_dpd.gds on Metal1-Metal5 and Via1-Via4 at most, 35 layers compared in 151 s
+    pass gds_compare: a copy with every cell moved by 0.48 um fails on Activ
+    pass: the base's netlist differs from eco4's RTL at the ring's output register bit 4 (STATUS bit 4), with no trace (exit 2)
+    pass clock_compare: every sink and mean arrival of build/chip_view_eco4 is within 0.02 ns of build/chip_view_eco1's, with 0 spare flop sinks besides
+    pass pin_compare: none of the 143 pins of build/chip_view_eco4 is worse than build/chip_view_eco1 by more than 0.05 ns at either corner
+    PASS trace 3788 of 3876 scan flops on a chain, unused spare flops off them: 88, listed as not scanned: 0
+
+The GDS comparison found differences on Metal1 to Metal4 and Via1 to Via3
+alone (Metal2 69.7 um2, Metal3 194.3 um2 of XOR). eco3's netlist against
+eco4's RTL ends as the equivalence checker's inconclusive difference, as
+eco2's base did: one point differs, ``ring_out_data[4]``'s data, with
+``_29225_`` and its net ``_03785_`` named as the suspects, and no trace,
+because the difference needs a completed update. The check accepts exit 2
+only with that suspect named.
+
+Before and after
+----------------
+
+Sign-off figures of ``eco2-signoff-1``, ``eco3-signoff-2`` and
+``eco4-signoff-1``; pins and clocks from the chip views against 1.0 eco1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco2
+     - eco3
+     - eco4
+   * - Setup slack, func, slow corner
+     - +0.69623 ns
+     - +0.69167 ns
+     - +0.69167 ns
+   * - Hold slack, func, fast corner
+     - +0.10893 ns
+     - +0.10891 ns
+     - +0.10891 ns
+   * - Power at the workload, typical
+     - 18.158 mW
+     - 18.163 mW
+     - 18.163 mW
+   * - Static drop, worse rail
+     - 0.064% (0.77 mV)
+     - 0.064% (0.77 mV)
+     - 0.064% (0.77 mV)
+   * - Standard-cell area
+     - 528,983 um2
+     - 542,714 um2
+     - 542,714 um2
+   * - Design area over the core
+     - 56.6%
+     - 57.3%
+     - 57.3%
+   * - ``frozen`` against the base
+     - 98 added, 154 nets rerouted (eco1)
+     - 924 added, none moved, 462 nets rerouted (eco2)
+     - none added, removed, moved or resized, 24 nets rerouted (eco3)
+   * - Largest pin change against eco1
+     - +0.007 ns
+     - +0.030 ns (``scan_out[0]`` latest, slow)
+     - +0.030 ns (the same)
+   * - Largest clock sink change against eco1
+     - +0.015 ns
+     - +0.015 ns (``u_ctrl.base[5]``, clk, slow)
+     - +0.015 ns (the same)
+   * - Clock means against eco1
+     - within 0.001 ns
+     - within 0.0003 ns
+     - within 0.0006 ns
+   * - Mutants, all / control
+     - 27 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+     - 27 of 30, 18 of 20
+   * - DRC, LVS
+     - pass
+     - pass
+     - pass
+
+Both limits of the plan hold: eco3's worst setup and hold paths are within
+0.005 ns of eco2's and its power 0.005 mW above eco2's 18.16 mW (at most
+0.5), and eco4's are within 0.00001 ns and 0.0001 mW of eco3's (at most 0.02
+ns and 0.1 mW). The spare cells add leakage alone, since every input is
+tied. ``scan_out[0]``'s latest output moved by 0.030 ns at the slow corner
+in eco3, inside the 0.05 ns the chip allows; the route of the tie nets moved
+198 neighbouring nets, and that output's path is among them.
+
+What failed or was not checked
+------------------------------
+
+- The trial's eco3 was routed without holding neighbouring wires, so eco3
+  moved 198 nets beside its tie nets, which its ``frozen`` list allows.
+- eco4's first route, described above, left one spacing fault and was not
+  used.
+- Sign-off's mutant draws put no mutant into the LAG_LIMIT logic. The
+  survivors are in unchanged RTL: 30, 90, 92 and 102 on eco2's RTL in
+  ``eco3-signoff-2``, and 5, 24, 30, 90 and 92 on eco4's in
+  ``eco4-signoff-1``, within both bars. The released bench is locked, so no
+  test was added for them here. Changes to LAG_LIMIT made by hand in a
+  scratch copy (no DONE term, the bit a cycle late or early, lag 0 alone)
+  each failed the new run, and one taken from the core's live lag passed
+  (see the verification document).
+- The base-netlist negatives of eco4 end inconclusive with the difference
+  named, not with a trace.
+- eco4's new paths are timed by the flow's extraction and by sign-off,
+  which reads them among all ``ring_clk`` paths; no separate extraction
+  was made.
+- The SRAMs are black boxes in DRC and LVS, as in every release.
+- The spare flops are on no scan chain and are not tested by the scan
+  flush; their ties are checked by the spare-cell check alone.

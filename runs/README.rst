@@ -740,6 +740,37 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 542,714
+   * - ``eco3-release-1``
+     - ``7541ee6``
+     - ``signoff run --release`` of ``wheatear_dpd_eco3`` for release 1.6,
+       ``SIGNOFF PASS``, 31 passed, same figures as ``eco3-signoff-2``
+     - +0.692
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 542,714
+   * - ``eco4-release-1``
+     - ``7541ee6``
+     - ``signoff run --release`` of ``wheatear_dpd_eco4`` for release 1.6,
+       ``SIGNOFF PASS``, 31 passed, same figures as ``eco4-signoff-1``
+     - +0.692
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 542,714
+   * - ``signoff-10``
+     - ``7541ee6``
+     - ``make signoff`` in a clean clone of ``v1.6``: 1.0, eco1, eco2, eco3
+       and eco4 rebuilt to their released DEFs, eco3 and eco4 ``SIGNOFF
+       PASS``, every own check passed, exit 0, 82 min
+     - +0.692
+     - 0
+     - +0.109 (fast)
+     - none
+     - drc and lvs pass
+     - 542,714
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
@@ -782,8 +813,10 @@ Records:
   ``g125-signoff-3``, ``bench-phase-1``), 1.4 (``eco2-release-1``,
   ``eco2-signoff-2``, ``g125-frozen-retry-1``) and 1.5
   (``d2-eco2-release-1``, ``g125-eco2-release-1``, ``d2-eco2-signoff-2``,
-  ``g125-eco2-signoff-2``, ``ci-1.5``, ``g125-frozen-retry-2``), with what each release closed, left
-  open and did not check
+  ``g125-eco2-signoff-2``, ``ci-1.5``, ``g125-frozen-retry-2``) and 1.6
+  (``eco3-release-1``, ``eco4-release-1``, ``signoff-10``, ``ci-1.6``,
+  ``ci-1.6b``), with
+  what each release closed, left open and did not check
 
 Pictures
 --------

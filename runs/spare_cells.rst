@@ -40,7 +40,7 @@ passed. The lines that decided:
 So a spare flop whose clock is tied low is neither an unclocked register nor
 an unconstrained endpoint to sign-off, the open outputs are no constant
 output, and the equivalence checks leave the unpaired spare flops out
-(eqcheck lists them as registers without partner). The spare flops
+(the equivalence checker lists them as registers without a partner). The spare flops
 therefore keep their clocks tied, no clock leaf takes a load, and the clock
 tree is the same net by net. ``clock_tree`` still lists both spare flops as
 added, which the ``spare_*`` exception allows. The trial's setup slack at

@@ -271,3 +271,29 @@ sim-faults: $(SIM_FAULT_DIR)/$(SIM_TOP)
 	    echo "FAIL: the clean run's LANES reads '$$read', the design has $(LANES)" | tee -a $(SIM_FAULT_DIR)/summary.txt; \
 	  fi
 	@! grep -q -e MISSED -e '^FAIL' $(SIM_FAULT_DIR)/summary.txt
+
+# Update time at the ports: the workload run of the bench at each seed of
+# UC_SEEDS (the seed sets the phase of ring_clk against clk), at the design's
+# clk period, with a value dump of the bench's top level; scripts/update_cycles.py
+# then counts the clk cycles of each update from the START frame's closing
+# idle cycle and from the capture tready edge to the last coefficient. A run
+# that does not end BENCH PASS, or a dump that the script cannot read, fails.
+# The dumps are large (about 0.6 GB) and are deleted once read.
+UC_DIR := $(SIM_BUILD)/update_cycles
+UC_SEEDS ?= 1 2 3 4 5 6 7
+UC_PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(next(c["period_ns"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"] if c["port"] == "clk"))')
+.PHONY: update-cycles
+
+update-cycles: $(SIM_BUILD)/poppy/files.f scripts/update_cycles.py
+	@mkdir -p $(UC_DIR)
+	@rm -f $(UC_DIR)/summary.txt
+	@test -n "$(UC_PERIOD_NS)" || { echo "FAIL update-cycles: no clk period_ns in $(DESIGN_JSON)"; exit 1; }
+	@status=0; for seed in $(UC_SEEDS); do \
+	  log=$(UC_DIR)/seed$$seed.log; rc=0; \
+	  $(SIM_POPPY) -f $< --top $(SIM_TOP) --seed $$seed --cache $(SIM_BUILD)/poppy/cache \
+	    -vcd $(UC_DIR)/seed$$seed.vcd +test=workload +seed=$$seed +period_ns=$(UC_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+	  if [ "$$($(call sim_verdict,$$log,$$rc))" != pass ]; then echo "FAIL update-cycles: the run at seed $$seed did not pass"; status=1; continue; fi; \
+	  echo "seed $$seed, clk $(UC_PERIOD_NS) ns, $$(grep -o 'ring_clk .* from [0-9.]* ns' $$log)" >> $(UC_DIR)/summary.txt; \
+	  $(PYTHON) scripts/update_cycles.py $(UC_DIR)/seed$$seed.vcd $(UC_PERIOD_NS) >> $(UC_DIR)/summary.txt || status=1; \
+	  rm -f $(UC_DIR)/seed$$seed.vcd; \
+	done; cat $(UC_DIR)/summary.txt; exit $$status

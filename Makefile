@@ -211,6 +211,20 @@ test:
 model:
 	$(PYTHON) -m pytest -q tests
 
+# Share of singular solves against the feedback level, from the model, for
+# white and band-limited Gaussian captures (scripts/singular_level.py).
+SINGULAR_LEVELS ?= -30:-3:0.5
+SINGULAR_TRIALS ?= 200
+SINGULAR_JOBS ?= 8
+.PHONY: singular-level
+singular-level:
+	@mkdir -p build/singular_level
+	@for kind in white band; do \
+	  $(PYTHON) scripts/singular_level.py --kind $$kind --levels=$(SINGULAR_LEVELS) --trials $(SINGULAR_TRIALS) \
+	    --jobs $(SINGULAR_JOBS) > build/singular_level/$$kind.txt || exit 1; \
+	  cat build/singular_level/$$kind.txt; \
+	done
+
 # Floorplan and scan targets of the placed layout, or with
 # FLOORPLAN_CHECK_DEF=FILE of another. A scan flop may stay off the chains
 # only as an unused spare flop (spare_*, tied as it was placed) or when

@@ -16,7 +16,8 @@ repeatable and does not depend on --jobs.
 
 Usage: singular_level.py [--kind white|band] [--levels FROM:TO:STEP]
                          [--trials N] [--jobs J]
-Prints one line a level and exits 1 if a model run fails.
+Prints one line a level, with the terms at which the singular solves
+stopped, and exits 1 if a model run fails.
 """
 import argparse
 import math
@@ -59,7 +60,7 @@ def trial(args):
     result = wm.run_update(tx, fb, lanes=1)
     measured = 20.0 * math.log10(math.sqrt(sum((i * i + q * q) for i, q in
                                                (wm.unpack_iq(w) for w in fb)) / N) / mc.FULL)
-    return level, result["singular"], result["lag"] == lag, measured
+    return level, result["singular"], result["lag"] == lag, measured, result["singular_at"]
 
 
 def levels(text):
@@ -83,13 +84,18 @@ def main(argv=None):
     with multiprocessing.Pool(args.jobs) as pool:
         results = pool.map(trial, work, chunksize=8)
     print(f"kind {args.kind}, {args.trials} trials a level")
-    print("level_dbfs  singular  share  lag_found  measured_dbfs")
+    print("level_dbfs  singular  share  lag_found  measured_dbfs  stopped_at_term")
     for lv in args.levels:
         rows = [r for r in results if r[0] == lv]
         singular = sum(r[1] for r in rows)
         found = sum(1 for r in rows if r[2])
         mean = sum(r[3] for r in rows) / len(rows)
-        print(f"{lv:10.2f}  {singular:8d}  {singular / len(rows):5.2f}  {found:9d}  {mean:13.2f}")
+        terms = {}
+        for r in rows:
+            if r[1]:
+                terms[r[4]] = terms.get(r[4], 0) + 1
+        stops = " ".join(f"{t}:{n}" for t, n in sorted(terms.items())) or "-"
+        print(f"{lv:10.2f}  {singular:8d}  {singular / len(rows):5.2f}  {found:9d}  {mean:13.2f}  {stops}")
     return 0
 
 

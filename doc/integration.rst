@@ -1069,10 +1069,9 @@ Clocks and insertion delay
    * - Port
      - Requirement
    * - ``clk``
-     - 115 MHz (8.695 ns), running whenever ``rst_n`` is asserted
+     - 115 MHz (8.695 ns)
    * - ``ring_clk``
-     - 25 MHz (40 ns) or slower, asynchronous to ``clk``, running whenever
-       ``ring_rst_n`` is asserted
+     - 10 to 25 MHz (40 to 100 ns), asynchronous to ``clk``
    * - both in scan test
      - 25 MHz from the tester
 
@@ -1355,12 +1354,13 @@ Resets
 
 Both resets are asserted and released through two-flop synchronizers in the
 block, so its outputs change only on clock edges. The outputs are defined
-once each reset has been held for its minimum length. The resets have no
-required order. Either may be asserted alone at any time, and the ring side
-and the core side recover from each other's reset as the interface document
-describes. Inside the block each reset reaches its synchronizer's first
-flop within 4 ns of its pin, so the chip need give the resets no timing
-relation to either clock.
+once each reset has been held for its minimum length. At power-up,
+``rst_n`` must be asserted no later than ``ring_rst_n`` is released. After
+that, either reset may come alone at any time, and the ring side and the core
+side recover from each other's reset as the interface document describes.
+Inside the block each reset reaches its synchronizer's first flop within 4 ns
+of its pin, so the chip need give the resets no timing relation to either
+clock.
 
 Scan
 ----
@@ -1452,9 +1452,9 @@ and again for the release as ``d2-signoff-4`` with the same figures. Its
 ports, clocks, resets, register ring and coefficient packets are those
 described above. The LANES register reads 2, and the build takes about half
 the cycles (BUILD_CYCLES 38,927 in the workload run at commit ``0c8aa60``).
-An update takes 58,900 cycles from START to the last coefficient, against
-105,984 at one lane, both at 8.695 ns (the benches of ``d2-signoff-2`` and
-``signoff-5``), and gives the same coefficients, LAG and SINGULAR. The
+An update takes 58,891 ``clk`` cycles, against 105,975 at one lane, counted
+as the interface document's Update time says (run ``update-cycles-1`` at
+commit ``392c726``), and gives the same coefficients, LAG and SINGULAR. The
 figures measured on 1.0's routed block (insertion delays, pin loads, view
 timing, the ``scan_en`` tree, power and static drop) do not carry over. The
 derivative's figures below come from ``d2-signoff-2`` and from its chip view
@@ -3192,13 +3192,9 @@ figures in this section come from the final database of run ``g125-1`` at
 commit ``c26e489`` and its chip view (``make chip-view
 DESIGN=wheatear_dpd_125mhz``).
 
-An update takes 105,985 clk cycles from the START write to the last
-coefficient, 847.88 us at 8.000 ns (run ``g125-signoff-2``), where eco1's
-sign-off counts 105,984 at 8.695 ns (``signoff-8``). The engine's cycles are
-the same. The
-START request crosses from ``ring_clk`` to clk, so the count from a START
-write depends on where the ``ring_clk`` edge falls in the clk cycle, by one
-cycle at most.
+An update takes 105,975 ``clk`` cycles, as at 115 MHz, and so 847.80 us at
+8.000 ns, counted as the interface document's Update time says (run
+``update-cycles-1`` at commit ``392c726``).
 
 .. figure:: layout_125mhz_routed.png
    :width: 600

@@ -30,7 +30,7 @@ Ports
      - in
      - 1
      -
-     - ring clock, 25 MHz, asynchronous to ``clk``
+     - ring clock, 10 to 25 MHz (40 to 100 ns), asynchronous to ``clk``
    * - ``ring_rst_n``
      - in
      - 1
@@ -145,6 +145,15 @@ next update. The two ports are independent: either may finish first, and
 alignment starts when both have finished. Outside the capture phase both
 ``tready`` outputs are low, and ``tvalid`` and ``tdata`` are ignored.
 
+The feedback capture must not be too small: the 16-bit basis rounds orders 5
+and 7 to zero for small samples, and the solve then becomes singular. Expect
+singular solves below -14 dBFS rms feedback. In the reference model, with
+200 Gaussian feedback captures a level (rms magnitude against a full scale of
+32,768 on I and on Q, white or band-limited), none was singular from -14 to
+-3 dBFS, 8 to 9% were at -15 dBFS, about half at -16 dBFS, 84 to 98% from
+-17 to -22 dBFS, and all from -23.5 dBFS down (run ``singular-level-1``,
+commit ``1e620b9``).
+
 Coefficient port
 ----------------
 
@@ -163,8 +172,8 @@ wait at the port: the one on ``coef_tdata`` and two behind it (fewer at the
 end of a packet). From the edge on which ``coef_tready`` is high again,
 ``coef_tvalid`` stays high, and one waiting beat is taken on every edge with
 ``coef_tready`` high, until all that waited have left. So a receiver that
-stalls for long enough and then takes beats in every cycle receives the next
-three beats on three consecutive edges.
+stalls for 12 ``clk`` cycles or more and then takes beats in every cycle
+receives the next three beats on three consecutive edges.
 
 A ``rst_n`` during the packet drops ``coef_tvalid`` at the clock edge on
 which the synchronized reset asserts (the second or third edge after
@@ -179,7 +188,8 @@ The node forwards every byte from ``ring_in`` to ``ring_out`` two
 ``ring_clk`` cycles later, data and valid alike. It answers a frame of the
 specification's form whose byte 0 equals ``NODE_ID`` (5) by replacing byte 3
 with its response: a read returns the register's value, a write returns byte 2.
-A write takes effect in the cycle after its frame's closing idle cycle.
+A read returns the register's value in its frame's closing idle cycle. A
+write takes effect in the cycle after its frame's closing idle cycle.
 
 .. list-table::
    :header-rows: 1
@@ -195,7 +205,7 @@ A write takes effect in the cycle after its frame's closing idle cycle.
    * - 0x01
      - CONTROL
      - write
-     - bit 0 START (reads 0)
+     - bit 0 START; CONTROL reads 0
    * - 0x02
      - STATUS
      - read
@@ -278,6 +288,37 @@ Where requests meet
 - Both capture ports: beats on the two ports in the same cycle are both
   taken.
 
+Update time
+-----------
+
+An update's time is counted at the ports, from the ``ring_clk`` edge that
+samples the closing idle cycle of the START write's frame to the ``clk`` edge
+that takes the last coefficient. With capture sources and coefficient
+receiver that never stall, it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - ``clk`` cycles
+     - Time
+   * - ``wheatear_dpd``, one lane, and its revisions
+     - 105,975
+     - 921.45 us at 8.695 ns
+   * - ``wheatear_dpd_2lane``, two lanes, and its revisions
+     - 58,891
+     - 512.06 us at 8.695 ns
+   * - ``wheatear_dpd_125mhz``, one lane, and its revision
+     - 105,975
+     - 847.80 us at 8.000 ns
+
+The START request crosses into ``clk`` through a synchronizer, which may add
+one cycle to these counts. The capture ``tready`` outputs rise on the fifth
+``clk`` edge after the reference edge (the sixth with that cycle). A capture source or coefficient
+receiver that stalls makes the update longer. (Run ``update-cycles-1`` at
+commit ``392c726``: three updates at each of seven ``ring_clk`` phases on
+every macro's RTL.)
+
 Resets
 ------
 
@@ -292,17 +333,26 @@ DONE rises in the ``clk`` domain on the 18th ``clk`` edge after the edge that
 takes the last coefficient. A ``rst_n`` that is low at the 16th of those edges
 ends the update without DONE, and the ring keeps its old copy. A ``rst_n``
 asserted once DONE has been high for longer than a ``ring_clk`` period leaves
-DONE set and the new copy taken.
+DONE set and the new copy taken. In between, either outcome can occur, and
+the copy is always that of one update.
 
 ``ring_rst_n`` alone clears the ring node's registers, its copy of the
 results and its side of the handshakes. An update that is running goes on,
-and BUSY reads 1 until it ends. The ring forwards nothing while in reset,
+and BUSY reads 1 until the update is over. The ring forwards nothing while in reset,
 and decodes nothing after it until an idle cycle.
 
-Each reset must last at least 4 cycles of its own clock, with both clocks
-running. Accesses in the first cycle after a reset ends are served: a beat
-offered on a capture port is taken once an update runs, and a ring byte is
-forwarded.
+Each reset must last at least 4 cycles of its own clock. Each reset needs
+only its own clock running. At power-up, ``rst_n`` must be asserted no later
+than ``ring_rst_n`` is released. After that, either reset may come alone at
+any time.
+
+A reset ends on the second edge of its own clock that samples its pin high,
+when the synchronized release reaches the domain. Accesses in the first
+cycle after a reset ends are served: a beat offered on a capture port is
+taken once an update runs, and a ring byte is forwarded. So ``ring_in`` is
+neither forwarded nor decoded on the first two ``ring_clk`` edges after
+``ring_rst_n`` rises, and the idle cycle that enables decoding must come on
+the third edge or later.
 
 Power recovery ECO
 ------------------

@@ -52,7 +52,7 @@ through the phases below and returns to idle with DONE set.
      - 9,703
    * - Output
      - 16 coefficients as Q2.14 on the coefficient stream.
-     - 16 or more
+     - 61 or more
    * - Finish
      - Results are loaded two cycles after the last coefficient is taken
        (or as a singular solve ends), DONE rises 16 cycles later, and the
@@ -170,7 +170,7 @@ skid register is empty, so that it empties on the next cycle. Up to three
 beats therefore wait while ``coef_tready`` is low, one in each stage, and
 they leave back to back once it is high again: ``coef_tvalid`` does not fall
 while a beat waits in the skid or the conversion stage and ``coef_tready`` is
-high. The solver offers a coefficient at most every fourth cycle.
+high. The solver offers a coefficient every fourth cycle.
 
 Alignment
 ---------
@@ -284,7 +284,7 @@ Clocks, resets and modes
      - 8.695 ns (115 MHz)
      - everything but the ring node
    * - ``ring_clk``
-     - 40 ns (25 MHz), asynchronous to ``clk``
+     - 40 to 100 ns (25 to 10 MHz), asynchronous to ``clk``
      - ring node, its registers and its side of the crossings
 
 The timing modes are ``func`` and ``shift``. In ``shift`` both clocks run at
@@ -294,8 +294,8 @@ hold, with 5% on-chip variation, early and late.
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain. Each
 is taken through a two-flop reset synchronizer in its own clock, for the
 assertion as well as the release, so every register of the domain, port
-registers included, changes only after a clock edge. Both clocks must run
-during reset. ``test_mode`` bypasses the synchronizers for scan test.
+registers included, changes only after a clock edge. ``test_mode`` bypasses
+the synchronizers for scan test.
 
 Minimum reset lengths:
 
@@ -304,9 +304,8 @@ Minimum reset lengths:
   metastable.
 - ``ring_rst_n``: 4 cycles of ``ring_clk``, for the same reason.
 
-Neither reset needs the other domain's clock to complete. Every handshake
-between the domains recovers from either reset alone, as set out under
-Crossings.
+Every handshake between the domains recovers from either reset alone, as set
+out under Crossings.
 
 Crossings
 ---------
@@ -329,7 +328,13 @@ The ring node talks to the sequencer over four crossings:
   still gives a consistent copy.
 - BUSY is read from the ring side: it is set while the START handshake is
   under way or the synchronized READY is low. READY rises 16 ``clk`` cycles
-  after DONE, so BUSY falls only after the copy has been taken.
+  after DONE, so BUSY falls only after the copy has been taken. The argument
+  rests on the ``ring_clk`` period of 100 ns at most: a ``ring_clk`` edge
+  then falls between DONE's rise and READY's (16 ``clk`` cycles, 139 ns at
+  115 MHz and 128 ns at 125 MHz), so DONE's synchronizer and edge register
+  set DONE no later than READY's synchronizer clears BUSY. A slower
+  ``ring_clk`` can show BUSY 0 without DONE after an update, and one slower
+  than a whole update can miss its DONE.
 
 Register ring
 -------------
@@ -655,11 +660,11 @@ read differently:
      - 77,837
      - 38,927
 
-In the workload run at two lanes an update takes 58,900 cycles from START to
-the last coefficient beat, and ``build_cycles * lanes / 152`` is 512.2. The
-sign-off testbench passes all 8 runs on the derivative, with 98.1% of lines
-and 96.8% of branches covered, and catches 27 of 30 mutants (18 of 20 in the
-control logic).
+In the workload run at two lanes an update takes 58,891 cycles at the ports
+(interface document, Update time), and ``build_cycles * lanes / 152`` is
+512.2. The sign-off testbench passes all 8 runs on the derivative, with 98.1%
+of lines and 96.8% of branches covered, and catches 27 of 30 mutants (18 of 20
+in the control logic).
 
 Size
 ~~~~
@@ -859,8 +864,8 @@ The ECO's two revisions are ``wheatear_dpd_eco1`` and
 125 MHz (8.000 ns) for the same place in the chip as ``wheatear_dpd_eco1``.
 Its top instantiates ``wheatear_dpd`` as ``u_core`` with the same ports and
 no logic of its own, so that the grade has its own cell name. Every cycle
-count stays as it is, so an update of 105,984 cycles takes 847.9 us instead
-of 921.5 us. It is built with ``make <target> DESIGN=wheatear_dpd_125mhz``
+count stays as it is, so an update of 105,975 cycles (interface document,
+Update time) takes 847.80 us instead of 921.45 us. It is built with ``make <target> DESIGN=wheatear_dpd_125mhz``
 in ``build/wheatear_dpd_125mhz``. Releases 1.0 to 1.2 keep building to their
 released DEFs, which every sign-off of the grade checks.
 

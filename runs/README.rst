@@ -771,6 +771,29 @@ of each run follows the table.
      - none
      - drc and lvs pass
      - 542,714
+   * - ``update-cycles-1``
+     - ``392c726``
+     - ``make update-cycles`` on the RTL of all seven macros, seeds 1 to 7:
+       105,975 cycles from the START frame's closing idle cycle to the last
+       coefficient at one lane (921.45 us at 8.695 ns, 847.80 us at
+       8.000 ns), 58,891 at two, in every update
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``singular-level-1``
+     - ``1e620b9``
+     - ``make singular-level``: the model's singular solves against the
+       feedback level, none from -14 to -3 dBFS rms, about half at -16 dBFS,
+       all from -23.5 dBFS down
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``signoff.csv`` holds the figures of ``signoff-5`` for 1.0, of
 ``d2-signoff-4`` for the derivative, of ``signoff-8`` and
@@ -817,6 +840,8 @@ Records:
   (``eco3-release-1``, ``eco4-release-1``, ``signoff-10``, ``ci-1.6``,
   ``ci-1.6b``), with
   what each release closed, left open and did not check
+- `Update time and feedback level <interface_figures.rst>`_
+  (``update-cycles-1``, ``singular-level-1``)
 
 Pictures
 --------

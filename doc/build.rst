@@ -244,3 +244,12 @@ Reports
      - one path class stage by stage in every lane
    * - ``make scan-enable-report``
      - the ``scan_en`` tree and its arrivals in shift mode
+   * - ``make update-cycles``
+     - the clk cycles of each update at the ports, from the START frame's
+       closing idle cycle and from the capture ``tready`` edge to the last
+       coefficient, in the bench's workload run at seeds 1 to 7 (set
+       ``UC_SEEDS``) and the design's clk period. It takes ``DESIGN``
+   * - ``make singular-level``
+     - the model's share of singular solves against the feedback level,
+       for white and band-limited Gaussian captures, in
+       ``build/singular_level/``
